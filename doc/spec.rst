@@ -471,17 +471,21 @@ chains are ordered by clock group.
 Floorplan
 ---------
 
-The outline follows from the specification's 53% utilization (standard
-cells, taps and macros over the core) and aspect ratio 1.6.
-``flow/floorplan.tcl`` derives it from the synthesized netlist at each run,
-with allowances for scan (each flip-flop's scan twin), placement repair
+The outline is frozen at a core of 274.104 x 171.180 um and a die of
+276.264 x 173.340 um (47,888 um2), set as fixed numbers in the flow's
+settings; the chip floorplan holds this outline, and no later netlist
+moves it. It was derived once, on the frozen RTL's netlist, from the
+specification's 53% utilization (standard cells, taps and macros over the
+core) and aspect ratio 1.6, with allowances for scan (each flip-flop's scan twin), placement repair
 (4%), hold repair (2%), the clock tree (one BUFx4 for every ten sinks) and
 taps. For the frozen RTL (run r1) synthesis gives 68,635 cells and
 8,725 um2 of cells beside the macros' 14,284 um2; with scan (753 um2),
 repair and hold (542 um2), tree (106 um2) and taps (165 um2) that is
-24,576 um2, which at 53% and rounded to whole rows and sites gives the
-frozen outline: a core of 274.104 x 171.180 um and a die of 276.264 x
-173.340 um (47,888 um2). The routed block fills 53.1% of its core.
+24,576 um2, which at 53% and rounded to whole rows and sites gives that
+outline. The floorplan stage prints the utilization that the current
+netlist is planned to reach inside it (53.0% for the frozen netlist), and
+the floorplan check fails a die that is not the frozen outline. The routed
+block of run r1 fills 53.1% of its core.
 
 The nine hold-buffer macros stand in one row along the north edge, ordered
 by slice, so that the three macros holding one 128-bit slice stand side by

@@ -38,22 +38,21 @@ set repair_area [expr {$cell_area * ($repair_allowance + $hold_allowance)}]
 puts [format "synthesized cells %.1f um2, macros %.1f um2, %d clock sinks" $cell_area $macro_area $sinks]
 puts [format "allowances: scan %.1f, repair and hold %.1f, tree %.1f um2" $scan_growth $repair_area $tree_area]
 
-# Size the core
-# Taps depend on the number of rows, so the size is found in a few rounds.
-set tap_area [master_area [$db findMaster $tap_cell]]
-set taps 0.0
-for {set round 0} {$round < 4} {incr round} {
-    set core_area [expr {($macro_area + $cell_area + $scan_growth + $repair_area + $tree_area + $taps) / $utilization}]
-    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-    set core_height [expr {$core_area / $core_width}]
-    set taps [expr {$core_height / $row_height * $taps_per_row * $tap_area}]
+# The frozen outline
+# The outline was derived once, from the frozen RTL's netlist (the
+# specification, "Floorplan"), and is now fixed: a later netlist changes
+# the utilization, never the outline. The planned utilization counts the
+# same allowances as the derivation did.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set rows [expr {int(round($core_height / $row_height))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+    error "the frozen core $core_width x $core_height um is not whole rows and sites"
 }
-set rows [expr {int(round($core_height / $row_height / 2.0)) * 2}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
+puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.0f um2), frozen" \
+    $core_width $core_height $rows $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -182,5 +181,7 @@ set core_total [expr {$core_width * $core_height}]
 set planned [expr {($macro_area + $cell_area + $scan_growth + $repair_area + $tree_area + $tap_total) / $core_total}]
 puts [format "taps %.1f um2; planned utilization %.1f%%, now %.1f%%" $tap_total [expr {100 * $planned}] \
     [expr {100 * ($macro_area + $cell_area + $tap_total) / $core_total}]]
+puts [format "utilization of this netlist in the frozen outline: %.1f%% planned (target %.0f%%)" \
+    [expr {100 * $planned}] [expr {100 * $utilization}]]
 
 save_stage floorplan

@@ -30,21 +30,23 @@ set row_height 0.270
 set site_width 0.054
 
 # Floorplan
+# Targets of the specification; the outline below was derived from them
+# on the frozen netlist (the specification, "Floorplan") and is fixed.
 set utilization 0.53
 set aspect_ratio 1.6
+set frozen_core_width 274.104
+set frozen_core_height 171.180
 set die_margin 1.080
 set macro_halo 2.0
 set macro_channel 10.0
 set snapshot_gap 10.0
-# Allowances for what comes after synthesis, as shares of the synthesized
+# Allowances for what comes after synthesis, which the floorplan counts into
+# the planned utilization, as shares of the synthesized
 # standard-cell area: repair at placement, then hold repair after the tree.
 # The clock tree is counted as one BUFx4 for every ten clock sinks.
 set repair_allowance 0.04
 set hold_allowance 0.02
 set tree_sinks_per_buffer 10
-# Taps come to about nine a row: two end caps on each row piece, five pieces
-# in the rows beside the memory row, and a tap about every 100 um.
-set taps_per_row 9
 
 # Pins
 set pin_order_file flow/pin_order.txt

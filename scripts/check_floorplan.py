@@ -29,7 +29,7 @@ def read_settings(path):
         found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2).strip("{}")
-    for key in ("utilization", "aspect_ratio", "macro_halo", "macro_channel", "pin_layers", "signal_layers",
+    for key in ("utilization", "aspect_ratio", "frozen_core_width", "frozen_core_height", "die_margin", "macro_halo", "macro_channel", "pin_layers", "signal_layers",
                 "clock_layers", "scan_chains", "pin_order_file"):
         if key not in settings:
             raise CheckError(f"{path}: no setting {key}")
@@ -193,6 +193,21 @@ def check_settings(settings, limits, layers, report):
         good = low in layers and high in layers and layers.index(high) <= layers.index(top)
         report.item(f"settings {key}", good, f"{low} to {high} (top {top})")
     return chains
+
+
+def check_outline(design, settings, limits, report):
+    """The die is the frozen outline of the settings, within the locked die-area goal."""
+    margin = float(settings["die_margin"])
+    width = float(settings["frozen_core_width"]) + 2 * margin
+    height = float(settings["frozen_core_height"]) + 2 * margin
+    x0, y0, x1, y1 = design["die"]
+    same = abs(x0) < 1e-6 and abs(y0) < 1e-6 and abs(x1 - width) < 1e-6 and abs(y1 - height) < 1e-6
+    report.item("frozen outline", same, f"die {x1 - x0:.3f} x {y1 - y0:.3f} um (frozen {width:.3f} x {height:.3f} um)")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise CheckError("the limits hold no single die_area_um2 goal with a max")
+    area = (x1 - x0) * (y1 - y0)
+    report.item("die area", area <= goals[0]["max"], f"{area:.1f} um2 (goal at most {goals[0]['max']:g})")
 
 
 def check_utilization(design, masters, sites, report):
@@ -448,6 +463,7 @@ def main():
         design = read_def(arguments.def_file)
         print(f"{len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
         chains = check_settings(settings, limits, layers, report)
+        check_outline(design, settings, limits, report)
         core = check_utilization(design, masters, sites, report)
         check_macros(design, masters, settings, core, report)
         check_pins(design, settings, report)
