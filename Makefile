@@ -2,7 +2,10 @@
 
 TOP := fsync
 BUILD ?= build
-THREADS ?= 4
+# Thread counts are pinned, so that runs repeat exactly: layout stages with
+# THREADS, the sign-off with SIGNOFF_JOBS.
+THREADS ?= 8
+SIGNOFF_JOBS ?= 12
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/fsync.toml
 FUNC_SDC ?= constraints/func.sdc
@@ -321,4 +324,4 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	@$(MAKE) --no-print-directory skew-table SKEW_STAGE=final
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full
