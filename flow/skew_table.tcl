@@ -94,7 +94,8 @@ dict for {group pins} $members {
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
-set latest 0.0
+set latest_ss 0.0
+set latest_ff 0.0
 foreach scene {SS FF} {
     dict for {group pins} $members {
         set mids {}
@@ -102,7 +103,8 @@ foreach scene {SS FF} {
             lassign [arrival $pin $scene] early late
             set time [expr {($early + $late) / 2}]
             lappend mids $time
-            if {$scene eq "SS" && $time > $latest} { set latest $time }
+            if {$scene eq "SS" && $time > $latest_ss} { set latest_ss $time }
+            if {$scene eq "FF" && $time > $latest_ff} { set latest_ff $time }
         }
         dict set mid $scene $group [mean $mids]
         dict set spread $scene $group [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
@@ -134,11 +136,12 @@ set skew_ff [dict get $spread FF unscheduled]
 proc verdict {pass} { expr {$pass ? "PASS" : "FAIL"} }
 set limits [list \
     [list "Unscheduled mean arrival" [format %.1f [dict get $mid SS unscheduled]] [format %.1f [dict get $mid FF unscheduled]] "" ""] \
-    [list "Insertion at the latest sink" [format %.1f $latest] "" $insertion_limit [verdict [expr {$latest <= $insertion_limit}]]] \
+    [list "Insertion at the latest sink" [format %.1f $latest_ss] [format %.1f $latest_ff] $insertion_limit \
+        [verdict [expr {$latest_ss <= $insertion_limit}]]] \
     [list "Unscheduled skew" [format %.1f $skew_ss] [format %.1f $skew_ff] $unscheduled_skew_limit \
         [verdict [expr {$skew_ss <= $unscheduled_skew_limit && $skew_ff <= $unscheduled_skew_limit}]]]]
-if {$latest > $insertion_limit} {
-    lappend failures [format "FAIL insertion: latest wclk sink at %.1f ps at SS, over %d ps" $latest $insertion_limit]
+if {$latest_ss > $insertion_limit} {
+    lappend failures [format "FAIL insertion: latest wclk sink at %.1f ps at SS, over %d ps" $latest_ss $insertion_limit]
 }
 foreach scene {SS FF} {
     if {[dict get $spread $scene unscheduled] > $unscheduled_skew_limit} {
