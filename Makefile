@@ -325,3 +325,20 @@ signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	@$(MAKE) --no-print-directory skew-table SKEW_STAGE=final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full
+	@$(MAKE) --no-print-directory timing-report
+
+# Timing report of the signed-off layout
+# Each mode and corner is timed in a session of its own, on the sign-off's
+# parasitics, and compared with the sign-off's own reports. It reads
+# build/final and build/signoff_full and rebuilds nothing, so run it after
+# the sign-off. A session counts only if its log ends with a verdict.
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+.PHONY: timing-report
+timing-report:
+	@mkdir -p $(BUILD)/timing_report
+	@for run in $(TIMING_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/timing_report/$$run.log; \
+	    TIMING_MODE=$$mode $(call layout_corner,flow/timing_report.tcl,$$corner,$$log); \
+	    grep -q '^timing report: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
+	done
+	@cat $(foreach run,$(TIMING_RUNS),$(BUILD)/timing_report/$(run).txt)
