@@ -307,25 +307,90 @@ own-check-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb $(BUILD)/stitch/$(TOP).odb
 	@echo "own check cases: every spoiled input failed"
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, so the
-# fast view never takes the slow corner's delays.
-.PHONY: handoff
-handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds
-	@mkdir -p $(BUILD)/handoff
-	@HANDOFF_CORNER=SS $(call layout,flow/handoff.tcl,$(BUILD)/handoff/handoff_SS.log)
-	@HANDOFF_CORNER=FF $(call layout,flow/handoff.tcl,$(BUILD)/handoff/handoff_FF.log)
-	@cp $(BUILD)/final/$(TOP).gds $(BUILD)/handoff/
-	@grep -h '^handoff:' $(BUILD)/handoff/handoff_SS.log $(BUILD)/handoff/handoff_FF.log
+# Each mode and corner has its timing model written in a session of its
+# own, so the fast view never takes the slow corner's delays. The plain
+# constraints are written by the timer, one single-threaded session for
+# each mode and corner, all four at once. Logs and working files go to
+# handoff_work.
+.PHONY: handoff handoff-readback handoff-cases
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+STA ?= sta
+OPENROAD ?= openroad
+HANDOFF_MODES ?= func shift
+HANDOFF_CORNERS ?= SS FF
+
+# $(call each_session,COMMAND): COMMAND once for each mode and corner, with
+# $$mode and $$corner set, all at once; fails if any of them fails
+define each_session
+pids=""; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    ( $(1) ) & pids="$$pids $$!"; done; done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+endef
+
+handoff: SKEW_STAGE = final
+handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/model_$${mode}_$${corner}.log); done; done
+	@$(call each_session,BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    nice $(STA) -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log; exit 1; })
+	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
+	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF)
+	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(HANDOFF_WORK)/sdc_*.log
+
+# Readback of the views, as an integrator reads them
+# The block is timed flat from the hand-off netlist and parasitics by the
+# timer, and as its timing model in a wrapper by OpenROAD, which reads the
+# LEF, in each mode and corner with the plain constraints alone. A session
+# that fails leaves no results, and the verdict then fails.
+# HANDOFF_SDC_EDIT names a sed script that spoils a copy of the constraints.
+READBACK ?= $(BUILD)/handoff_readback
+HANDOFF_SDC_EDIT ?=
+READBACK_ENV = BUILD_DIR=$(BUILD) READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) \
+    HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
+
+handoff-readback:
+	@test -f $(HANDOFF)/MANIFEST.rst || { echo "handoff-readback: no views in $(HANDOFF), run make handoff"; exit 1; }
+	@rm -rf $(READBACK) && mkdir -p $(READBACK)
+	@echo "handoff readback: flat sessions ($(HANDOFF_MODES) at $(HANDOFF_CORNERS))"
+	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=flat \
+	    nice $(STA) -no_splash -exit flow/readback.tcl > $(READBACK)/flat_$${mode}_$${corner}.log 2>&1) || true
+	@echo "handoff readback: model sessions"
+	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=model \
+	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${mode}_$${corner}.log 2>&1) || true
+	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	    --top $(TOP) --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
+
+# Each sed script in tests/cases/handoff spoils a copy of the plain
+# constraints, and the readback must fail on it, with the message that its
+# "# expect:" line gives. Cases run in the functional mode at SS alone.
+handoff-cases:
+	@for edit in tests/cases/handoff/*.sed; do \
+	    case=$$(basename $$edit .sed); log=$(BUILD)/handoff_cases/$$case.log; mkdir -p $(BUILD)/handoff_cases; \
+	    status=0; $(MAKE) --no-print-directory handoff-readback READBACK=$(BUILD)/handoff_cases/$$case \
+	        HANDOFF_SDC_EDIT=$$edit HANDOFF_MODES=func HANDOFF_CORNERS=SS > $$log 2>&1 || status=$$?; \
+	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    grep '^FAIL' $$log | grep -e "$$expect" | head -n 2; \
+	    if [ $$status -eq 0 ] || ! grep -q '^handoff readback: FAIL' $$log; then echo "$$edit: the readback did not fail on it"; exit 1; fi; \
+	    grep -q "^FAIL.*$$expect" $$log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
+	done
+	@echo "handoff cases: every spoiled copy failed"
 
 # Sign-off
-# Rebuilds the layout to GDS and the hand-off views, runs the project's own
-# checks on the final stage, then the whole sign-off.
+# Rebuilds the layout to GDS and the hand-off views with the offset table,
+# runs the project's own checks on the final stage and the whole sign-off,
+# then reports the margins and reads the views back.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory skew-table SKEW_STAGE=final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full
 	@$(MAKE) --no-print-directory timing-report
+	@$(MAKE) --no-print-directory handoff-readback
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's

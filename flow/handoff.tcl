@@ -2,40 +2,238 @@
 
 source flow/common.tcl
 
-# Open the final layout at one corner, the one this session writes
+# Timing models, abstract, netlist and parasitics (layout tool)
+# Each mode and corner has a timing model, written in a session of its own;
+# the functional ones keep the plain name. The other views are written once,
+# from the functional session at the slow corner.
 set corner $::env(HANDOFF_CORNER)
-set libs [expr {$corner eq "SS" ? $slow_libs : $fast_libs}]
-foreach lib $libs { read_liberty $lib }
-read_db $build/final/$design.odb
-set ::clock_tree_built 1
-
-# Read the constraints without the driving cells
-# A timing model counts the clock port's driving cell into every arc, so the
-# views come from a copy of the functional constraints with the
-# set_driving_cell lines taken out.
+set mode $::env(HANDOFF_MODE)
+set source_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set out $build/handoff
-file mkdir $out
-set source [open $func_sdc]
-set lines [split [read $source] \n]
-close $source
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
-if {[llength $kept] == [llength $lines]} { error "no set_driving_cell line found in $func_sdc" }
-set view_sdc [open $out/views.sdc w]
-puts $view_sdc [join $kept \n]
-close $view_sdc
-read_sdc $out/views.sdc
-read_spef $build/final/$design.spef
+set work $build/handoff_work
+file mkdir $out $work
+set libs [expr {$corner eq "SS" ? $slow_libs : $fast_libs}]
 
-# Write the timing model of this corner
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-puts "handoff: $out/${design}_$corner.lib"
+# Split an SDC into whole commands, comments and blank lines kept
+proc sdc_chunks {path} {
+    set file [open $path]
+    set chunks {}
+    set pending ""
+    foreach line [split [string trimright [read $file] \n] \n] {
+        append pending $line
+        if {[info complete $pending]} {
+            lappend chunks $pending
+            set pending ""
+        } else {
+            append pending \n
+        }
+    }
+    close $file
+    if {$pending ne ""} { error "$path ends inside a command" }
+    return $chunks
+}
 
-# Write the abstract, the netlist and the constraints once, from the slow session
-if {$corner eq "SS"} {
-    write_abstract_lef $out/$design.lef
-    write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$design.v
-    file copy -force $build/final/$design.spef $out/$design.spef
-    file copy -force $func_sdc $out/${design}_func.sdc
-    file copy -force $shift_sdc $out/${design}_shift.sdc
-    puts "handoff: $out/$design.lef, netlist, SPEF and constraints"
+# Read the clock gates as the sign-off does, so that shift times the
+# registers behind them
+source flow/liberty_copies.tcl
+set libs [clock_gate_copies $libs $work/liberty_$::env(HANDOFF_STEP)_${mode}_$corner]
+
+if {$::env(HANDOFF_STEP) eq "model"} {
+    foreach lib $libs { read_liberty $lib }
+    read_db $build/final/$design.odb
+    set ::clock_tree_built 1
+    source tools/timer_settings.tcl
+
+    # Read the constraints without the driving cells
+    # A timing model counts the clock port's driving cell into every arc, so
+    # the model comes from a copy of the constraints with the
+    # set_driving_cell lines taken out.
+    set kept [lsearch -all -inline -not -regexp [sdc_chunks $source_sdc] {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength [sdc_chunks $source_sdc]]} { error "no set_driving_cell line found in $source_sdc" }
+    set view_sdc [open $work/views_$mode.sdc w]
+    puts $view_sdc [join $kept \n]
+    close $view_sdc
+    read_sdc $work/views_$mode.sdc
+    read_spef $build/final/$design.spef
+
+    set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+    write_timing_model -library_name $name $out/$name.lib
+    puts "handoff: $out/$name.lib"
+    if {$mode eq "func" && $corner eq "SS"} {
+        # Block every layer that the block uses over the whole die, so that a
+        # router at the top sees no channel through it.
+        write_abstract_lef -bloat_occupied_layers $out/$design.lef
+        write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$design.v
+        file copy -force $build/final/$design.spef $out/$design.spef
+        puts "handoff: $out/$design.lef, netlist and SPEF"
+    }
+} else {
+    # Plain constraints (timer)
+    # The committed SDC counts the port budgets from the register clock pin that
+    # at_mean_arrival picks on this layout, and the layout tool's arrival there
+    # differs from the timer's by up to 1.5 ps. So the constraints are written
+    # by the timer that sign-off uses, from the hand-off netlist and parasitics,
+    # one mode and corner at a time.
+    foreach lib $libs { read_liberty $lib }
+    read_verilog $out/$design.v
+    link_design $design
+    read_spef $out/$design.spef
+    set ::clock_tree_built 1
+    read_sdc $source_sdc
+
+    # Rewrite the constraints as plain SDC
+    # at_mean_arrival picks the register clock pin nearest the mean arrival.
+    # Written out, each budget holds that pin's arrival as a number instead:
+    # late for -max, early for -min, as the timer takes the reference pin. Every
+    # other command is written with its variables and object lists filled in.
+    # A command that is neither SDC nor a plain Tcl step stops the script.
+    set plain_commands {
+        create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+        set_propagated_clock set_clock_groups set_case_analysis set_driving_cell set_drive set_load
+        set_input_transition set_timing_derate set_input_delay set_output_delay set_max_delay set_min_delay
+        set_false_path set_multicycle_path set_disable_timing set_max_transition set_max_capacitance
+        set_max_fanout group_path
+    }
+    set object_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins all_inputs all_outputs all_clocks all_registers}
+
+    proc plain_word {word} {
+        if {[dict exists $::plain_objects $word] || [regexp {^[-+\w.:/*]+$} $word]} { return $word }
+        list $word
+    }
+
+    proc plain_object {command args} {
+        set text "\[[join [concat $command [lmap word $args { plain_word $word }]]]\]"
+        dict set ::plain_objects $text 1
+        return $text
+    }
+
+    # Arrival of the rising edge of a clock at a pin, early and late
+    # The timer runs the report outside this procedure, so the pin goes through
+    # a global.
+    proc edge_arrival {clock pin} {
+        set ::arrival_pin $pin
+        sta::with_output_to_variable text { report_arrival -digits 6 $::arrival_pin }
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "no $clock arrival at [get_full_name $pin]"
+        }
+        list $early $late
+    }
+
+    proc plain_reference {clock} {
+        if {![dict size $::references]} {
+            lappend ::plain_lines "# Propagate every clock, as at_mean_arrival does once the tree is built" \
+                "set_propagated_clock \[all_clocks\]"
+        }
+        if {![dict exists $::references $clock]} {
+            set words [at_mean_arrival $clock]
+            set at [lsearch -exact $words -reference_pin]
+            if {$at < 0} { error "at_mean_arrival gave no reference pin for $clock: the clock has no tree here" }
+            set pin [lindex $words $at+1]
+            lassign [edge_arrival $clock $pin] early late
+            dict set ::references $clock [dict create pin [get_full_name $pin] early $early late $late \
+                mean [mean_clock_arrival $clock]]
+        }
+        return [list -clock $clock -reference_pin "@$clock"]
+    }
+
+    proc plain_command {command args} {
+        set reference ""
+        set words {}
+        set positions {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            if {$word eq "-reference_pin" && [string match @* [lindex $args $index+1]]} {
+                set reference [string range [lindex $args [incr index]] 1 end]
+                continue
+            }
+            if {$word in {-clock -from -to -through -rise_from -rise_to -fall_from -fall_to -rise_through -fall_through
+                    -name -period -waveform -source -lib_cell -pin -library -from_pin -to_pin -master_clock
+                    -divide_by -multiply_by -edges -edge_shift -group -logically_exclusive -physically_exclusive
+                    -asynchronous -cell_delay_value}} {
+                lappend words $word [lindex $args [incr index]]
+                continue
+            }
+            if {![string match -* $word] || [string is double -strict $word]} { lappend positions [llength $words] }
+            lappend words $word
+        }
+        if {$reference eq ""} {
+            lappend ::plain_lines [join [concat $command [lmap word $words { plain_word $word }]]]
+            return
+        }
+        if {$command ni {set_input_delay set_output_delay}} { error "$command counts from a reference pin" }
+        set delay_at [lindex $positions 0]
+        set delay [lindex $words $delay_at]
+        set sides [lmap side {-max -min} { if {$side in $words} { set side } else continue }]
+        if {![llength $sides]} {
+            set sides {-max -min}
+            lappend words -max
+        }
+        set found [dict get $::references $reference]
+        foreach side $sides {
+            set arrival [dict get $found [expr {$side eq "-max" ? "late" : "early"}]]
+            set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+            set line [lreplace $words $delay_at $delay_at [format %.3f $value]]
+            set line [lmap word $line { expr {$word in {-max -min} ? $side : $word} }]
+            lappend ::plain_lines [join [concat $command [lmap word $line { plain_word $word }]]]
+        }
+    }
+
+    set plain_objects {}
+    set references {}
+    set child [interp create]
+    foreach command $plain_commands { interp alias $child $command {} plain_command $command }
+    foreach command $object_commands { interp alias $child $command {} plain_object $command }
+    interp alias $child at_mean_arrival {} plain_reference
+    interp alias $child source {} list
+    $child eval { rename unknown {}; proc unknown {command args} { error "$command is not a plain SDC command" } }
+
+    set lines {}
+    foreach chunk [sdc_chunks $source_sdc] {
+        if {[regexp {^\s*(#|$)} $chunk]} {
+            lappend lines $chunk
+            continue
+        }
+        set plain_lines {}
+        $child eval $chunk
+        lappend lines {*}$plain_lines
+    }
+    interp delete $child
+
+    # Say what each reference stands for, after the title
+    set notes [list "# Generated by flow/handoff.tcl from $source_sdc on the routed layout at $corner. Do not edit." \
+        "# Read it at $corner only: the port delays hold the clock arrivals of this corner." ""]
+    dict for {clock found} $references {
+        dict with found {}
+        lappend notes "# $clock budgets count from the mean $clock arrival at the $clock registers at $corner," \
+            [format "# %.1f ps. The committed constraints take it at %s," $mean $pin] \
+            [format "# where the %s edge arrives %.3f ps early and %.3f ps late." $clock $early $late]
+        puts [format "handoff: %s %s reference %s, mean %.1f ps, early %.3f ps, late %.3f ps" $mode $clock $pin $mean $early $late]
+    }
+    set lines [linsert $lines 1 {*}$notes]
+    set plain [open $out/${design}_${mode}_$corner.sdc w]
+    puts $plain [join $lines \n]
+    close $plain
+    puts "handoff: $out/${design}_${mode}_$corner.sdc"
+
+    # Record the port slacks under the committed constraints
+    # The readback must find the same slacks under the plain ones. The
+    # parasitics are read again, as sign-off does, because a net's reduced model
+    # is kept from the first arrival that the constraints asked for.
+    read_spef $out/$design.spef
+    # The gaps that check_setup finds under them are kept too: the readback
+    # fails on any gap that the plain constraints add.
+    set slacks [open $work/committed_${mode}_$corner.tsv w]
+    foreach port [concat [all_inputs] [all_outputs]] {
+        puts $slacks [join [list port [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] \t]
+    }
+    sta::with_output_to_variable text { check_setup -verbose }
+    set heading ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: (.*)$} $line -> heading]} continue
+        if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> name]} { puts $slacks [join [list gap $heading $name] \t] }
+    }
+    close $slacks
+    puts "handoff: $work/committed_${mode}_$corner.tsv"
 }

@@ -46,29 +46,9 @@ switch -- $corner {
     }
 }
 
-# Copy the sequential libraries without the clock gates' condition
-# The kit lets a gate's clock fall through only "when ENA or SE". A timer
-# can read that as no edge once test_mode holds SE at 1, which leaves the
-# registers behind the gates untimed in shift. The sign-off reads the
-# gates without the condition, and so does this report.
-set copies $out/liberty_$corner
-file mkdir $copies
-set libs [lmap lib $libs {
-    if {![string match *_SEQ_* [file tail $lib]]} {
-        set lib
-    } else {
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        if {!$count} { error "no clock gate condition found in $lib" }
-        set copy $copies/[file tail $lib]
-        set file [open $copy w]
-        puts -nonewline $file $text
-        close $file
-        set copy
-    }
-}]
+# Read the clock gates as the sign-off does
+source flow/liberty_copies.tcl
+set libs [clock_gate_copies $libs $out/liberty_$corner]
 
 # Read the layout at one corner
 foreach lib $libs { read_liberty $lib }
@@ -76,6 +56,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $def
 set ::clock_tree_built 1
+source tools/timer_settings.tcl
 
 # Read the parasitics ahead of the constraints
 # The port budgets take their reference register from the clock arrivals
