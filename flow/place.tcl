@@ -5,11 +5,45 @@ open_stage stitch
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
 estimate_parasitics -placement
 
 # Repair
 repair_design
 repair_timing -setup
+
+# Buffer far inputs at their pins
+# Repair has put the timed inputs' first cells at their pins. An input
+# whose nearest load still stands far from its pin leaves that wire to
+# the chip's driver, and a timing model of the block reduces it to a pin
+# capacitance, which read up to 11 ps optimistic for hold on the scan
+# inputs. A buffer at the pin keeps the wire inside the block. Clock
+# inputs have their own root buffers.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $port in $clock_ports} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} { error "input $port has no placed pin" }
+    set nearest ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq "" || $nearest <= $pin_buffer_distance} continue
+    set location [list [microns $pin_x] [expr {[microns $pin_y] + $die_margin + $row_height}]]
+    insert_buffer -net [$bterm getNet] -buffer_cell $pin_buffer_cell -location $location \
+        -buffer_name pin_buffer -net_name pin_net
+    puts [format "pin buffer: %s, nearest load %.1f um from the pin" $port $nearest]
+    incr pin_buffers
+}
+puts "pin buffers: $pin_buffers inputs buffered at their pins"
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 global_connect
 check_placement -verbose

@@ -68,6 +68,9 @@ set m6_m7_cut_pitch {0.078 0.078}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+# Inputs whose nearest load is farther than this get a buffer at the pin
+set pin_buffer_distance 50.0
+set pin_buffer_cell BUFx4_ASAP7_75t_R
 
 # Scan
 # Chains per clock domain, numbered in this order: chains 0 to 14 shift
