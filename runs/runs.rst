@@ -18,9 +18,15 @@ p3     b51ff54   16              placement     +19.5     0         not run     n
                                                                                                   run                 scan stitch takes CKINV buffers
 r1     c0c197a   16              routed,       +31.5     0         +7.4 (FF)   0          0      10,464.2      the schedule and the routed flow;
                                  sign-off                                                                      see cts_r1, shift_r1, signoff_r1
+r2     e7b01e4   16              routed,       +31.5     0         +7.4 (FF)   0          0      10,464.2      make signoff from a clean checkout
+                                 sign-off                                                                      passes; see signoff_r2
+d1     88a66bc+  16              routed,       +28.7     0         +7.7 (FF)   0          0      10,456.9      pin buffers on far inputs; see
+                                 slack only                                                                    handoff_readback
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-Areas are standard cells without taps or macros. p1 (marked \*) ran on the
+Areas are standard cells without taps or macros. d1 (marked +) ran on
+88a66bc with the pin buffers of dd9eae6, and only the sign-off's slack and
+electrical checks ran on it. p1 (marked \*) ran on the
 RTL that fce3617 committed, before the parameter went to 16 and before the
 reset synchronizer's test bypass was built from kit cells.
 
