@@ -1,0 +1,318 @@
+Tropea-FSYNC integration
+========================
+
+Tropea-FSYNC (``fsync``) is the frame synchronizer and equalizer-adaptation
+block of the 50G-PON ONU receiver, in ASAP7 at 1.0368 GHz. It takes 48 soft
+symbols a cycle from the receive equalizer on ``wclk``, passes aligned soft
+words and codeword starts to the LDPC decoder, and returns codeword verdicts
+and adapted decision-feedback taps to the equalizer. Its registers are
+reached by packets on a 32-bit valid/ready stream in the fabric clock
+``fclk``. It is one flat hard block with nine memories along its north edge,
+all 757 signal pins on its south edge and its supply pins on M7. The ports
+and registers are described in "Tropea-FSYNC interface", and the function
+in "Tropea-FSYNC specification". Every measured figure below names its
+run. Run r1 (flow of commit c0c197a, RTL frozen at commit 539b7df) is the
+last whole sign-off, which gave SIGNOFF PASS.
+
+``make handoff`` writes the views of the routed block into
+``build/handoff/``:
+
+===============  ==========================  ======================================================
+View             File                        Contents
+===============  ==========================  ======================================================
+GDS              ``fsync.gds``               Routed layout with fill, with the three memory masters
+                                             as empty black boxes, because the kit has no layout
+                                             for them
+LEF              ``fsync.lef``               Outline, signal and supply pins, and M1 to M7 blocked
+                                             over the whole die
+Liberty          ``fsync_SS.lib``,           Timing models of the functional mode at SS and FF
+                 ``fsync_FF.lib``
+Liberty, shift   ``fsync_shift_SS.lib``,     Timing models of the scan shift mode at SS and FF
+                 ``fsync_shift_FF.lib``
+Netlist          ``fsync.v``                 Routed netlist, without taps and fillers
+SPEF             ``fsync.spef``              Extracted parasitics of the routed block
+SDC              ``fsync_func_SS.sdc``,      Functional and shift constraints as plain SDC (ps, fF),
+                 ``fsync_func_FF.sdc``,      one file for each corner
+                 ``fsync_shift_SS.sdc``,
+                 ``fsync_shift_FF.sdc``
+Pin table        ``fsync_pins.csv``          Index from west to east, pin, interface, lane,
+                                             direction, layer and centre of every signal pin
+Offset table     ``fsync_offsets.csv``       Planned and routed offset of each scheduled group at
+                                             SS and FF, the unscheduled mean, the latest sink and
+                                             the unscheduled skew
+File list        ``MANIFEST.rst``            Every file of the set with its checksum
+===============  ==========================  ======================================================
+
+Each plain SDC holds its corner's clock arrivals in its port delays, so you
+read it only at its own corner. The committed constraints count the port
+budgets from the mean clock arrival at the domain's registers, through the
+register nearest that mean; the plain files write that register's early and
+late arrival into every input and output delay, and their header says which
+register and which mean each number stands for.
+
+Placement
+---------
+
+The block is placed with its south edge against the north edge of the DSP
+block, which holds the equalizer and the LDPC decoder. The outline is frozen
+at a die of 276.264 x 173.340 um (47,888 um2) with the core 1.08 um inside
+it on every side. The pins follow ``flow/pin_order.txt`` in seven groups,
+given here from west to east for the block in R0 (MY reverses them). Each
+lane i takes ``rx_soft[4i]`` to ``rx_soft[4i+3]`` and then ``dec_soft[4i]``
+to ``dec_soft[4i+3]``. Positions are pin centres in r1's DEF:
+
+=====================  ==============================================  =====  ==========  ==========
+Group                  Pins                                            Count  From x, um  To x, um
+=====================  ==============================================  =====  ==========  ==========
+Taps and verdict       ``tap_coef[0:255]``, ``tap_valid``,             262    1.980       96.016
+                       ``tap_restored``, ``vrd_*``
+Lanes 0 to 23          ``rx_soft`` then ``dec_soft`` of each lane      192    96.348      165.136
+Line controls          ``rx_valid``, ``wclk``, ``dec_valid``,          5      165.516     166.956
+                       ``dec_start``, ``dec_frame``
+Lanes 24 to 47         ``rx_soft`` then ``dec_soft`` of each lane      192    167.312     236.076
+Fabric stream          ``cfg_in_*``, ``cfg_out_*``                     68     236.432     260.556
+Clocks, resets, test   ``fclk``, ``wrst_n``, ``frst_n``, ``sclk``,     6      260.944     262.716
+                       ``test_mode``, ``scan_en``
+Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     263.120     274.284
+=====================  ==============================================  =====  ==========  ==========
+
+The pins are spread evenly from 2.0 um inside each corner, a step of
+(276.264 − 2 x 2.0) / 756 = 0.360 um, and alternate between M5 and M7,
+starting with ``tap_coef[0]`` on M5. Each is then moved to the nearest track
+of its layer (M5 every 48 nm, M7 every 64 nm), so in r1's DEF neighbours
+stand 0.308 to 0.412 um apart and pins on one layer 0.704 to 0.768 um apart.
+The shapes sit on the die edge and measure 0.024 x 0.084 um on M5 and
+0.032 x 0.070 um on M7. If the DSP block's pins repeat these positions and
+layers, every connection is a straight stub.
+
+The block uses M1 to M7 and nothing above, with signals on M2 to M7, clocks
+on M4 to M7 and its supply grid on M1, M2, M5, M6 and M7. The LEF blocks M1
+to M7 over the whole die, so no router at the top finds a channel through
+the block. You may route over it on M8 and above, where the chip's supply
+straps also cross.
+
+Supplies
+--------
+
+The supply pins are vertical M7 straps across the core, 26 for ``VSS`` and
+26 for ``VDD``, 0.544 um wide, each net at a 10.8 um pitch. The first
+``VSS`` strap is centred 2.0 um from the core's west edge, and each ``VDD``
+strap follows its ``VSS`` strap 0.544 um clear of it. In r1's DEF the ``VSS``
+centres lie at x = 3.080 + 10.8 k um and the ``VDD`` centres at
+x = 4.168 + 10.8 k um (k = 0 to 25), from y = 1.071 to 172.269 um.
+
+The block's drop was measured with each M7 pin held at the supply over its
+whole length, so your grid must feed every strap along its length. Cross
+them with M8 straps and via down at every crossing. Note that above M6
+pdngen's default via arrays place the cuts closer than the kit's via spacing
+allows, which only the sign-off DRC deck shows. The block gives its M6 to M7
+vias a cut pitch of 78 nm for that reason, and your M7 to M8 and M8 to M9
+connections need an explicit ``-cut_pitch`` too. The platform gives M8 and
+M9 no resistance, so set one before you analyze the chip's drop.
+
+The specification's limit of 3% static drop applies to each rail, from the
+chip's supply to any cell of the block. Drops add across the levels, so the
+limit is shared between them, and what the block uses is not available to
+the chip's grid. Sign-off counts each memory at its typical view's own power
+plus the specification's assumption of 2.0 mW for each 256x128 macro and
+1.0 mW for each snapshot macro, so the memory power and the drop that
+follows from it are estimates. Supply figures of run r1, on the workload at
+the typical corner and 0.70 V:
+
+=============================================  ================  ================  =====
+Figure                                         VDD               VSS               Limit
+=============================================  ================  ================  =====
+Static drop inside the block                   2.05% (14.4 mV)   1.87% (13.1 mV)   3%
+Left for the chip's grid up to the M7 pins     0.95% (6.6 mV)    1.13% (7.9 mV)
+Block power, of which memories (estimate)      78.3 mW, 52.2 mW
+=============================================  ================  ================  =====
+
+Clocks
+------
+
+=========  ========  =====================================  ============================================  =====
+Clock      Period    Source                                 Reaches                                       Mode
+=========  ========  =====================================  ============================================  =====
+``wclk``   964.5 ps  Line clock forwarded by the equalizer  Datapath, registers, memories                 func
+``fclk``   1250 ps   SoC fabric, asynchronous to ``wclk``   Fabric side of the configuration FIFOs        func
+``sclk``   10 ns     Tester                                 Both clock roots through the clock muxes,     shift
+                                                            while ``test_mode`` is 1
+=========  ========  =====================================  ============================================  =====
+
+Port budgets count from the mean arrival of ``wclk`` at the block's ``wclk``
+registers at each corner, not from the ``wclk`` pin. The hand-off
+functional constraints write this reference out in plain SDC, and the table
+below gives its value. The input delay of 390 ps on ``rx_soft`` and
+``rx_valid`` is the time from that edge to valid data at the pin, into which
+the equalizer's clock-to-output and the wire must fit. The output delays of
+430 ps on ``dec_*`` and 480 ps on ``tap_*`` and ``vrd_*`` are left, once the
+data is at the pin, for the wire and the receiving register's setup.
+Minimum delays are 0 ps, so the block assumes that its inputs change no
+earlier than the reference edge and ensures the same for its outputs. The
+fabric stream has 500 ps each way against the mean ``fclk`` register
+arrival, and the scan ports 2.0 ns each way against the mean ``sclk``
+arrival in shift mode.
+
+Because ``wclk`` is forwarded by the equalizer, you must balance it so that
+the equalizer's launch and capture registers and the decoder's capture
+registers see their edge when the block's mean register does, which is the
+arrival at the block's ``wclk`` pin plus the mean register arrival in the
+table. This must hold at SS and at FF, where the block's insertion differs,
+and any mismatch comes out of the budgets above. ``fclk`` needs no relation
+to ``wclk``, because the only paths between them are inside the
+configuration path, through two-stage synchronizers on Gray pointers.
+``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r1:
+
+===================================================  ========  ============  =======
+Figure                                               SS        FF            Limit
+===================================================  ========  ============  =======
+``wclk`` insertion at the latest sink                319.9 ps  [r2: figure]  350 ps
+``wclk`` mean arrival, unscheduled registers         304.4 ps  182.9 ps
+``wclk`` mean register arrival, the port reference   309.4 ps  186.3 ps
+``fclk`` mean register arrival, the port reference   336.1 ps  201.8 ps
+``sclk`` mean register arrival, shift mode           354.8 ps  214.6 ps
+Unscheduled ``wclk`` skew                            27.4 ps   18.8 ps       80 ps
+``wclk`` port registers, farthest from the mean      16.2 ps                 48.2 ps
+Worst setup and hold slack, every mode               +31.5 ps  +7.4 ps       0
+===================================================  ========  ============  =======
+
+Four groups of sinks are clocked off the unscheduled mean on purpose, to
+move slack inside the block. The memories are clocked early (S1, S2), and
+two register groups are planned on the mean and measured (S3, S4). No group
+is on a port path, so the offsets ask nothing of the chip, and the shortest
+clock-tree path in the models (the early memory clocks) is no reference for
+the budgets. Offsets of run r1, in ps:
+
+=====  =====================================  =====  ========  ==========  ==========
+Group  Sinks                                  Count  Plan, SS  Routed, SS  Routed, FF
+=====  =====================================  =====  ========  ==========  ==========
+S1     Hold-buffer memories                   9      −75       −77.9       −41.8
+S2     Snapshot memories                      2      −75       −72.8       −45.2
+S3     Syndrome checker staging and select    298    0         −3.5        −1.9
+S4     Hunter state and offset                8      0         +4.5        +2.3
+=====  =====================================  =====  ========  ==========  ==========
+
+Resets
+------
+
+``wrst_n`` and ``frst_n`` are active low and asynchronous to every clock.
+Each is sampled by a reset synchronizer in each domain that it resets, so
+it asserts and releases on a clock edge there and never reaches logic in
+mid-cycle. Note that assertion is synchronized too, so the clocks must run
+while a reset is low. Each reset must be held low for at least 20 ns
+(20 ``wclk`` or 16 ``fclk`` cycles), as the specification requires in
+section "Clocks, resets and modes". Both together do what each does alone.
+
+=================  ===================================================================
+Reset              Effect
+=================  ===================================================================
+``wrst_n`` alone   Clears the datapath, registers, counters, snapshot fill count and
+                   working taps, returns the hunter to hunting, and clears the
+                   configuration path in both domains. The fabric side keeps its
+                   packet framing and answers each request lost in the reset with
+                   ABORTED once the path is out of reset
+``frst_n`` alone   Clears the fabric side and the configuration path in both domains.
+                   The datapath and registers keep running, requests in flight get no
+                   response, and a register write being executed is done whole or not
+                   at all
+=================  ===================================================================
+
+The fabric port accepts and offers nothing during a reset of either domain.
+``cfg_in_ready`` and ``cfg_out_valid`` are 0 from 5 ``fclk`` cycles after
+either reset falls until at most 12 ``fclk`` cycles after the later of the
+two rises. From 6 ``wclk`` cycles after ``wrst_n`` falls until it rises,
+``dec_valid``, ``vrd_valid``, ``tap_valid``, ``vrd_locked``, ``dec_soft``
+and ``tap_coef`` are 0 and ``vrd_ffe_hold`` is 1, and ``rx_soft`` is ignored
+until at most 5 ``wclk`` cycles after ``wrst_n`` rises ("Tropea-FSYNC
+interface", section "Resets at the ports").
+
+Scan
+----
+
+Every flip-flop outside the reset synchronizers and ``sync_cell`` is a scan
+flip-flop (SDFH) on one of 16 chains, each within one clock domain. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``wclk``
+flip-flops and chain 15 the ``fclk`` side of the configuration FIFOs. SDFH
+has only an inverted output, so the data invert at every stage, and a chain
+inverts end to end when its length is odd. Chains of run r1:
+
+================================  ======  ==========  ============
+Chains                            Domain  Flip-flops  End to end
+================================  ======  ==========  ============
+0, 3, 6, 9, 12                    wclk    670         Not inverted
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14  wclk    671         Inverted
+15                                fclk    274         Not inverted
+Synchronizers, on no chain                32
+================================  ======  ==========  ============
+
+The chip's test controller must do the following:
+
+- Hold ``test_mode`` at 1 for the whole test and at 0 in mission mode, where
+  the block was timed with it at 0. At 1 it selects ``sclk`` at both clock
+  roots, opens the clock gates and bypasses the reset synchronizers.
+- Hold ``scan_en`` at 1 while shifting and at 0 in mission mode.
+- Run ``sclk`` at 100 MHz at most. Capture runs on ``sclk`` as well, and
+  capture at speed is not a sign-off mode.
+- Keep ``wrst_n`` and ``frst_n`` high during capture unless a pattern tests
+  them, because in test mode they act without their synchronizers. Shift
+  does not use them.
+
+Timing models
+-------------
+
+``fsync_SS.lib`` and ``fsync_FF.lib`` model the functional mode of the
+routed block with its extracted parasitics, and ``fsync_shift_SS.lib`` and
+``fsync_shift_FF.lib`` the scan shift mode. Each holds setup and hold arcs
+of every input against its clock, clock-to-output arcs of every output,
+the minimum period and pulse width of the clocks, and the clock-tree paths
+from each clock pin to its sinks.
+
+Read the models one corner per session, SS for setup and FF for hold, because
+with several corners loaded a model can take the other corner's
+clock-to-output and hide hold misses. They were written from the functional
+constraints without their ``set_driving_cell`` lines, so the arcs start at
+the pins and your own drivers and slews add to them. They leave out
+exceptions that end at a port, so the ``scan_out`` arcs can read tighter
+than the block is.
+
+``make handoff-readback`` reads the set back as you would, with no project
+script: flat from ``fsync.v``, ``fsync.spef`` and the plain SDC, and as the
+model in a wrapper with the LEF. At both ends of every bus and at every
+other port, the models' setup, hold and clock-to-output times agree with
+flat timing within 5 ps, the hold margin that the block is repaired to.
+Ports that only ``set_max_delay -ignore_clock_latency`` bounds (the resets,
+the scan ports in the functional mode and every functional port in shift)
+are not compared, because a model's arcs carry the clock tree's latency
+that such a bound leaves out, and they read 110 to 390 ps later in the
+models than flat.
+
+To time shift mode flat in OpenSTA you must read the kit's clock gate
+(``ICGx*``) without the ``when`` condition on its clock arc. With ``test_mode``
+at 1 its SE pin is 1, the timer then finds no clock edge through the gate,
+and the registers behind the gates go untimed. The sign-off and the
+readback read a copy of the kit's sequential Liberty with that condition
+taken out (``flow/liberty_copies.tcl``).
+
+The memories have typical-only black-box views, so their timing at SS and
+FF is the typical view with a 10% derate, and their paths, power and IR
+drop are estimates. In run r1 the DRC deck ran on 101 of the die's 504
+windows, as sign-off does at this size. The kit has no LVS deck, so
+sign-off traced the metal and vias to the pins.
+
+Open items
+----------
+
+The specification lists two stand-ins in section "Open items". Both need an
+RTL change and a new run, and the pins, the outline and the supply pins stay
+as they are.
+
+=====================  ==========================================================================
+Item                   State and effect at the chip
+=====================  ==========================================================================
+LDPC base matrix       A stand-in of the standard's shape (12 x 69 circulants of 256 bits, 384
+                       punctured bits) with shifts of its own. Codewords of the standard's code
+                       would fail far more checks than CHECK_LIMIT allows, so they would be
+                       judged errored and the taps would not adapt
+Sync pattern           ``0xC5E51840FD59BB49`` stands in for the 50G-PON PSync value. The block
+                       would not lock on a standard stream, and ``dec_valid`` would stay 0
+=====================  ==========================================================================
