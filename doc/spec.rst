@@ -498,7 +498,9 @@ edge in the order of ``flow/pin_order.txt``: taps and verdict; lanes 0 to
 23, each with its four ``rx_soft`` bits followed by its four ``dec_soft``
 bits; ``rx_valid``, ``wclk`` and the decoder flags; lanes 24 to 47; then the
 fabric stream, ``fclk``, the resets and the test ports. Pins are on M5 and
-M7.
+M7. Every input whose nearest load would stand over 50 um from its pin gets
+a buffer at the pin, so that the wire to its logic lies inside the block's
+timing model and not on the chip's driver.
 
 Power
 -----
@@ -508,7 +510,10 @@ and M6 straps at a 5.4 um pitch, and M7 straps at 10.8 um that are the
 block's supply pins, through which the chip feeds it. Each macro is
 strapped on M5 over its M4 supply pins. The static drop limit is 3% on each
 rail, with 2.0 mW for each hold-buffer macro and 1.0 mW for each snapshot
-macro. The block is one level, so the whole budget is its own.
+macro. The block has no levels inside it, so the 3% is judged on the
+block alone, from its M7 pins. In the chip the grid above the pins adds its
+own drop, and the two share the 3% ("Tropea-FSYNC integration",
+"Supplies").
 
 Test
 ----
