@@ -75,14 +75,17 @@ functional port in shift) are listed and not judged: a model's arcs carry
 the clock tree's latency, which the bound leaves out, so they read 112 to
 385 ps later in the model than flat.
 
-``make handoff-cases`` spoils a copy of the functional SDC at SS, and the
-readback failed on each copy with the expected message: a misspelt
+``make handoff-cases``, run on d1's views, spoils a copy of the functional
+SDC at SS, and the readback failed on each copy with the expected message: a misspelt
 ``rx_valid``::
 
     FAIL flat_func_SS: reading the constraints: Warning 366: flat_func_SS.sdc line 42, port 'rx_valld' not found.
 
 and a dropped late budget of the taps, which left ``tap_coef[0]`` and the
 rest of the bus unconstrained.
+
+The release run r3 rebuilt d1's layout and passed the same readback
+(runs/signoff_r3.rst).
 
 Not checked: the GDS against the LEF, the models' pin capacitances and
 limits, and the models in a real top.

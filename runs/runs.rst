@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run is of the whole block at the slow corner (SS) unless a column
-says otherwise. The slacks of r1 are the sign-off's, with extracted
-parasitics; its DRC column counts the router's markers, and the sign-off's
-deck found none either. Timing before the clock tree uses ideal clocks, the scan
+says otherwise. The slacks of r1 to r3 and d1 are the sign-off's, with
+extracted parasitics. The DRC column counts the router's markers, and the
+sign-off's deck, which ran on r1 to r3, found none either. Timing before the clock tree uses ideal clocks, the scan
 flip-flops and clock gates, 5% derates and 29 ps of setup uncertainty.
 
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
@@ -22,6 +22,8 @@ r2     e7b01e4   16              routed,       +31.5     0         +7.4 (FF)   0
                                  sign-off                                                                      passes; see signoff_r2
 d1     88a66bc+  16              routed,       +28.7     0         +7.7 (FF)   0          0      10,456.9      pin buffers on far inputs; see
                                  slack only                                                                    handoff_readback
+r3     d924abc   16              routed,       +28.7     0         +7.7 (FF)   0          0      10,456.9      release 1.0: make signoff passes with
+                                 sign-off                                                                      the views read back; see signoff_r3
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 Areas are standard cells without taps or macros. d1 (marked +) ran on
