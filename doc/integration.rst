@@ -291,6 +291,14 @@ are not compared, because a model's arcs carry the clock tree's latency
 that such a bound leaves out, and they read 110 to 390 ps later in the
 models than flat.
 
+A flat timing session with the plain SDC reports some endpoints as
+unconstrained. In the functional mode these are the SI pins of the 16
+chains' first flip-flops, whose check ``scan_en`` at 0 turns off, and the
+first stages of the four reset synchronizers, which only ``set_max_delay``
+bounds (20). In shift they are the D pins fed by the functional inputs and
+the resets, whose check ``scan_en`` at 1 turns off (247). Run r3's readback
+found exactly these, and the same under the committed constraints.
+
 To time shift mode flat in OpenSTA you must read the kit's clock gate
 (``ICGx*``) without the ``when`` condition on its clock arc. With ``test_mode``
 at 1 its SE pin is 1, the timer then finds no clock edge through the gate,

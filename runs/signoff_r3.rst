@@ -195,6 +195,17 @@ shift  scan ports           early       +0.2    +0.1
 The 64 ports that only ``set_max_delay -ignore_clock_latency`` bounds are
 listed, not compared ("Hand-off readback of r2 and d1").
 
+Every SDC command of the plain files matched its objects. The flat
+sessions' ``check_setup`` does report unconstrained endpoints, the same
+ones under the committed constraints, which the readback therefore lets
+pass: in func 20, the SI pins of the 16 chains' first flip-flops, whose
+check ``scan_en`` at 0 turns off, and the D pins of the four reset
+synchronizers' first stages, which only ``set_max_delay`` bounds; in shift
+247, the D pins that the input ports and the two reset paths feed
+(``u_rx.word0_q``, ``u_rx.part_q``, ``u_rx.invalid0_q``, the path resets'
+first stages and the four synchronizers), whose check ``scan_en`` at 1
+turns off. An integrator's timer will list them too.
+
 Offset table
 ------------
 
