@@ -455,7 +455,9 @@ the slow corner, so the unscheduled mean is aimed at 280 ps. The routed
 run r1 reached 304 ps, with the latest sink at 320 ps: S1's subtree needs
 three BUFx12 stages to reach the memory row 75 ps early, so the register
 tree starts one BUFx2 behind the root. Its routed offsets are S1 −77.9 ps,
-S2 −72.8 ps, S3 −3.5 ps and S4 +4.5 ps at SS, all within 20 ps of plan.
+S2 −72.8 ps, S3 −3.5 ps and S4 +4.5 ps at SS, all within 20 ps of plan. The
+release run r3 reached 302.4 ps with the latest sink at 318.6 ps, and
+offsets of S1 −82.1 ps, S2 −78.2 ps, S3 −6.5 ps and S4 +7.3 ps.
 
 Fast-corner hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~
