@@ -228,6 +228,21 @@ skew-analysis: $(BUILD)/place/$(TOP).odb
 	@$(call layout_corner,flow/skew_analysis.tcl,FF,$(BUILD)/place/skew_FF.log)
 	@grep -A5 '^# skew group' $(BUILD)/place/skew_SS.log $(BUILD)/place/skew_FF.log
 
+# Memory clock gates put on a clock tree without them
+# Reads the tree stage of a build of release 1.0 (BUILD=that build folder)
+# and changes nothing in it.
+.PHONY: gate-estimate power-plan
+gate-estimate:
+	@test -f $(BUILD)/cts/$(TOP).odb || { echo "gate-estimate: no tree stage in $(BUILD)"; exit 1; }
+	@$(call layout,flow/gate_estimate.tcl,$(BUILD)/cts/gate_estimate.log)
+	@grep -E '^(before|after|[0-9]+ leaf)|slack \(' $(BUILD)/cts/gate_estimate.log
+
+# Power by unit, memory accesses and register load rates of a sign-off run
+# with the power check (POWER_RUN=its output folder)
+POWER_RUN ?= $(BUILD)/signoff_full
+power-plan:
+	@$(PYTHON_EXE) scripts/power_plan.py $(POWER_RUN)
+
 # Picture of a stage's layout
 picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/layout_picture.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def \

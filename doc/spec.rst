@@ -507,6 +507,117 @@ timing model and not on the chip's driver.
 Power
 -----
 
+On the workload run, release 1.0 (run r3) drew 78.3 mW at TT: 58.3 mW
+from the Liberty views and 20.0 mW that the specification adds for the
+macros (2.0 mW for each hold-buffer macro and 1.0 mW for each snapshot
+macro, whatever their clocks do). Of the 58.3 mW, 30.8 mW was the macros'
+internal power. Each macro view charges 1.345 pJ on every clock edge,
+rising and falling, with or without ``ce_in``, so a macro on the free-running
+``wclk`` costs 2.8 mW however rarely it is used. Release 1.1 therefore
+clocks each macro only in the cycles in which it is accessed, and the
+hold buffer's data registers only in the cycles that load them.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+A hold-buffer bank is written while its codeword arrives, one line every
+other cycle, and read while a clean codeword is released, again one line
+every other cycle. The three macros of a bank are accessed in the same
+cycles. In steady clean traffic a bank takes one codeword in three, so each
+hold-buffer macro is accessed in 360 of every 1,080 cycles (180 writes and
+180 reads). The snapshot macros are accessed once for each published set
+(one write per clean codeword), once for each restore and once for each
+register read of ``SNAPSHOT``, which is at most 3 cycles in 1,080. The
+sign-off's activity of the workload on release 1.0's layout (run e1) gives
+the share of cycles in which each macro's ``ce_in`` is 1:
+
+==========================  =========  ==================  ===========================
+Macros                      Accessed   Internal power now   Clocked only on access
+==========================  =========  ==================  ===========================
+Hold buffer, bank 0 (3)     22.2%      3 x 2.80 mW         3 x 0.62 mW
+Hold buffer, bank 1 (3)     19.7%      3 x 2.80 mW         3 x 0.55 mW
+Hold buffer, bank 2 (3)     21.0%      3 x 2.80 mW         3 x 0.59 mW
+Snapshot taps and tags      0.15%      2 x 2.79 mW         2 x 0.004 mW
+All 11                                 30.76 mW            5.28 mW
+==========================  =========  ==================  ===========================
+
+Clocking each macro only on access is expected to save 25.5 mW on the
+workload, and 22.4 mW in steady clean traffic (16.8 mW in the hold buffer,
+5.6 mW in the snapshot store).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each macro has a gate of its own (``memory_clock_gate``, ICGx8DC), which
+drives only that macro's clock pin and is held open by ``test_mode`` in
+shift. The enable is the command register that the macro samples at the
+gated edge: ``ce_q`` of each hold-buffer slice and ``ram_ce`` of the
+snapshot store (one gate for each of its two macros). Every access, whether
+a hold-buffer write or release read, a snapshot write, a restore read or a
+register read of ``SNAPSHOT``, already sets that register. The register is
+loaded at edge k, the gate's latch takes it while the clock is low in
+cycle k, and the gate passes edge k + 1, at which the macro samples the
+command. The enable must therefore be settled by edge k + 1 at the gate's
+clock pin, less the gate's setup. An enable taken from the access sources a
+cycle earlier would open the gate at edge k, when the macro still sees the
+old command, and close it at k + 1, so every access would be lost.
+
+The gate takes the place of the macro's leaf buffer in the tree. The
+memory subtree is already the shortest path from the root, so a gate in
+series behind the leaf would push S1 past its tolerance or the latest sink
+past the 350 ps limit (the design review, P2). S1's nine gates hang on one trunk buffer
+at the middle of the memory row, which hangs on a feed buffer at the tree
+net of the planned arrival. S2's two gates each hang on a tree net near the
+snapshot macros. The kit's ICGx1 would give about 150 ps of delay and
+300 ps of slew into a 25 fF macro clock pin at SS, past the 227 ps of the
+macro view's table, while ICGx8DC gives 37 ps and 45 ps. Replacing the
+leaf buffers of release 1.0's tree by these gates, with wires estimated
+from the extraction rules (run e1), put the memories between 208.0 and
+230.5 ps at SS (offsets −94.4 to −71.9 ps against a mean of 302.4 ps), the
+latest sink at 325.4 ps, hold into the memories at +8.9 ps at FF before
+hold repair, and 35.9 ps of slew at each macro clock pin. The enables' clock
+gating checks had +448.1 ps of setup slack at SS and +123.7 ps of hold slack
+at FF.
+
+Other registers
+~~~~~~~~~~~~~~~
+
+An idle flip-flop on ``wclk`` costs about 1.25 uW in its clock pin. The
+groups of release 1.0 that load in a minority of cycles and stood outside
+a clock gate are listed below, with their load rates from the same
+activity (each taken from the register that enables the load). A group is
+gated where it saves over 0.5 mW, which pays many times for an ICGx1
+(0.4 uW) and the few buffers of its gated branch.
+
+===================  ===========  ============  =========  ============  ==========
+Group                Flip-flops   Load rate     Power      Most saved    Gated
+===================  ===========  ============  =========  ============  ==========
+Write data           1,152        12.3%         1.45 mW    1.24 mW       Yes
+Read data            1,152        7.4 to 9.9%   1.49 mW    1.28 mW       Yes
+Memory address       72           19.7 to 22%   0.09 mW    0.07 mW       No
+Released word        194          51.7%         0.33 mW    0.14 mW       No
+Bank tags            84           0.07%         0.10 mW    0.10 mW       No
+===================  ===========  ============  =========  ============  ==========
+
+The write data of a slice is clocked by ``load_even`` or ``load_odd`` (the
+middle slice has a gate for each half), and the read data by ``read_q``.
+The other flip-flops of the syndrome checker, the input capture and the
+aligner load in every cycle of traffic, and the scorers, tap engine,
+snapshot write data and register file were gated already. Together with
+the memories this plan expects to save about 28 mW on the workload, to
+about 50.5 mW.
+
+Unchanged
+~~~~~~~~~
+
+The 20.0 mW that the specification adds for the macros, and leakage
+(1.48 mW at TT, of which 1.42 mW is in the macros), do not change. The
+standard cells leak 0.06 mW at TT, so threshold swaps would save nothing
+worth a run.
+
+Supply grid
+~~~~~~~~~~~
+
 Signal and supply routing use M1 to M7. The grid has M1 and M2 rails, M5
 and M6 straps at a 5.4 um pitch, and M7 straps at 10.8 um that are the
 block's supply pins, through which the chip feeds it. Each macro is
@@ -528,7 +639,9 @@ Reset synchronizer and ``sync_cell`` flip-flops are not scanned, and
 ``test_mode`` bypasses the reset synchronizers and selects ``sclk`` at both
 clock roots. Clock gates are the kit's ICG cells behind ``clock_gate``,
 with their test enable on ``test_mode``, on the scorers, the tap engine, the
-snapshot store and the register file.
+snapshot store, the hold buffer's data registers and the register file.
+Each macro's gate (``memory_clock_gate``) has its test enable on
+``test_mode`` too, so that every macro is clocked in shift.
 
 Verification
 ------------
