@@ -10,6 +10,7 @@
     "rtl/clock_mux.sv",
     "rtl/hold_buffer.sv",
     "rtl/hunt_scorer.sv",
+    "rtl/memory_clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_capture.sv",
     "rtl/snapshot_store.sv",

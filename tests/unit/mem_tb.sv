@@ -30,6 +30,7 @@ module mem_tb;
     logic         rd_req = 1'b0;
     logic [5:0]   rd_entry = '0;
     logic [3:0]   rd_word = '0;
+    logic         test_mode = 1'b0;
 
     // Units under test, connected as in the top level
     logic [191:0] rel_word;
@@ -54,6 +55,7 @@ module mem_tb;
     hold_buffer u_hold (
         .clk       (clk),
         .rst       (rst),
+        .test_mode (test_mode),
         .word      (word),
         .valid     (valid),
         .start     (start),
@@ -95,7 +97,7 @@ module mem_tb;
     snapshot_store u_snap (
         .clk          (clk),
         .rst          (rst),
-        .test_mode    (1'b0),
+        .test_mode    (test_mode),
         .vrd_valid    (vrd_valid),
         .vrd_clean    (vrd_clean),
         .lock_lost    (lock_lost),
@@ -132,6 +134,38 @@ module mem_tb;
         assign bank_write[b] = |slice_write;
     end
 
+    // Macro clock pins and enables, the hold buffer slices first
+    localparam int MACROS = 11;
+
+    logic [MACROS-1:0] macro_clk;
+    logic [MACROS-1:0] macro_ce;
+    int                clock_edges [MACROS];
+
+    for (genvar b = 0; b < 3; b++) begin : g_clock_probe
+        for (genvar s = 0; s < 3; s++) begin : g_slice
+            assign macro_clk[3*b+s] = u_hold.g_bank[b].g_slice[s].u_sram.u_macro.clk;
+            assign macro_ce[3*b+s]  = u_hold.g_bank[b].g_slice[s].u_sram.u_macro.ce_in;
+        end
+    end
+
+    assign macro_clk[9]  = u_snap.u_taps_ram.u_macro.clk;
+    assign macro_ce[9]   = u_snap.u_taps_ram.u_macro.ce_in;
+    assign macro_clk[10] = u_snap.u_tags_ram.u_macro.clk;
+    assign macro_ce[10]  = u_snap.u_tags_ram.u_macro.ce_in;
+
+    for (genvar m = 0; m < MACROS; m++) begin : g_edge
+        always @(posedge macro_clk[m]) begin
+            clock_edges[m]++;
+        end
+    end
+
+    function automatic string macro_name(int m);
+        if (m < 9) begin
+            return $sformatf("u_hold.g_bank[%0d].g_slice[%0d].u_sram", m / 3, m % 3);
+        end
+        return (m == 9) ? "u_snap.u_taps_ram" : "u_snap.u_tags_ram";
+    endfunction
+
     // Failures
     int errors = 0;
     string test_name = "release";
@@ -146,6 +180,46 @@ module mem_tb;
             $fatal(1, "mem_tb: stopped");
         end
     endtask
+
+    // Macro clock pulses against the enables
+    bit gate_check_on = 1'b0;
+    bit gate_sampled = 1'b0;
+    bit test_due = 1'b0;
+    bit enable_due [MACROS];
+    int edges_before [MACROS];
+    int gate_cycles = 0;
+    int gate_edges [MACROS];
+    int gate_idle [MACROS];
+
+    // Sample a quarter cycle before each edge, so the enables and test mode have settled
+    always @(negedge clk) begin
+        int edges;
+        #0.25;
+        if (gate_check_on) begin
+            if (gate_sampled) begin
+                for (int m = 0; m < MACROS; m++) begin
+                    edges = clock_edges[m] - edges_before[m];
+                    if (edges != int'(enable_due[m] | test_due)) begin
+                        fail($sformatf("%s clock edge count %0d at the end of cycle %0d, with enable %0b and test mode %0b",
+                                       macro_name(m), edges, cyc - 1, enable_due[m], test_due));
+                    end
+                    gate_edges[m] += edges;
+                    if (edges == 0) begin
+                        gate_idle[m]++;
+                    end
+                end
+                gate_cycles++;
+            end
+            for (int m = 0; m < MACROS; m++) begin
+                enable_due[m]   = macro_ce[m];
+                edges_before[m] = clock_edges[m];
+            end
+            test_due     = test_mode;
+            gate_sampled = 1'b1;
+        end else begin
+            gate_sampled = 1'b0;
+        end
+    end
 
     // Codewords as driven
     typedef struct {
@@ -346,6 +420,8 @@ module mem_tb;
     int          directed_cycle = -1;
     int          directed_entry = 0;
     bit          reads_on = 1'b1;
+    int          read_accepted = -1;
+    int          read_acked = -1;
 
     function automatic logic [31:0] ref_read(int entry, int word_number);
         if (entry >= ref_fill) begin
@@ -622,18 +698,89 @@ module mem_tb;
                 fail($sformatf("snapshot read entry %0d word %0d gave %h, expected %h", rd_entry, rd_word, rd_data, read_expect));
             end
             reads_checked++;
+            read_acked = cyc;
             read_phase = READ_DONE;
         end else if (read_phase == READ_SENT && cyc > read_due) begin
             fail("snapshot read not acknowledged");
             read_phase = READ_DONE;
         end else if (read_phase == READ_WAIT && rd_req && !publish && !u_snap.issue) begin
-            entry       = int'(rd_entry);
-            read_expect = ref_read(entry, int'(rd_word));
-            read_due    = cyc + ((entry < ref_fill) ? 3 : 1);
-            read_phase  = READ_SENT;
+            entry         = int'(rd_entry);
+            read_expect   = ref_read(entry, int'(rd_word));
+            read_due      = cyc + ((entry < ref_fill) ? 3 : 1);
+            read_phase    = READ_SENT;
+            read_accepted = cyc;
             if (entry >= ref_fill) begin
                 reads_zero++;
             end
+        end
+    endtask
+
+    // Snapshot macro accesses and restore loads, logged by cycle
+    typedef struct {
+        int           cycle;
+        bit           write;
+        int           entry;
+        logic [255:0] taps;
+        logic [27:0]  tag;
+    } access_t;
+
+    access_t      accesses [$];
+    bit           access_log_on = 1'b0;
+    int           load_cycle = -1;
+    logic [255:0] load_taps;
+
+    always @(negedge clk) begin
+        if (access_log_on) begin
+            if (u_snap.u_taps_ram.u_macro.ce_in) begin
+                accesses.push_back('{cycle: cyc, write: u_snap.u_taps_ram.u_macro.we_in,
+                                     entry: int'(u_snap.u_taps_ram.u_macro.addr_in),
+                                     taps: u_snap.u_taps_ram.u_macro.wd_in, tag: u_snap.u_tags_ram.u_macro.wd_in});
+            end
+            if ({u_snap.u_tags_ram.u_macro.ce_in, u_snap.u_tags_ram.u_macro.we_in, u_snap.u_tags_ram.u_macro.addr_in}
+                    != {u_snap.u_taps_ram.u_macro.ce_in, u_snap.u_taps_ram.u_macro.we_in, u_snap.u_taps_ram.u_macro.addr_in}) begin
+                fail("snapshot taps and tags macros given different commands");
+            end
+            if (restore_load) begin
+                load_cycle = cyc;
+                load_taps  = restore_taps;
+            end
+        end
+    end
+
+    // First logged access of a kind to an entry from a cycle on, -1 if there is none
+    function automatic int find_access(bit write, int entry, int from);
+        foreach (accesses[i]) begin
+            if (accesses[i].write == write && accesses[i].entry == entry && accesses[i].cycle >= from) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Start a directed snapshot read in this cycle, with the random reads off
+    task automatic start_read(int entry, int word_number);
+        if (read_phase != READ_IDLE) begin
+            fail("directed snapshot read while another is open");
+        end
+        rd_req        = 1'b1;
+        rd_entry      = 6'(entry);
+        rd_word       = 4'(word_number);
+        read_phase    = READ_WAIT;
+        read_accepted = -1;
+        read_acked    = -1;
+    endtask
+
+    // Wait for the directed read to be acknowledged
+    task automatic finish_read();
+        int limit;
+        limit = cyc + 20;
+        while (read_phase != READ_IDLE && cyc < limit) begin
+            idle(1);
+        end
+        if (read_phase != READ_IDLE) begin
+            fail($sformatf("directed snapshot read of entry %0d not finished", rd_entry));
+            rd_req     = 1'b0;
+            read_phase = READ_IDLE;
         end
     endtask
 
@@ -807,6 +954,237 @@ module mem_tb;
         idle(500);
     endtask
 
+    // Macro clocks follow the enables under release, restore and read traffic, and run freely in test mode
+    task automatic run_gates();
+        localparam int TEST_CYCLES = 24;
+        int base [MACROS];
+
+        tap_step   = 8'd1;
+        tap_ref    = 3'd4;
+        run_length = 8'd2;
+        look_back  = 6'd1;
+        for (int i = 0; i < 8; i++) begin
+            tap_default[32*i +: 32] = $urandom;
+        end
+        gate_check_on = 1'b1;
+
+        $display("mem_tb: macro clocks under releases, restores and snapshot reads");
+        lose_lock(3);
+        idle(20);
+        frame(19'h00300, "CEC", 57);
+        frame(19'h00301, "CC", 56);
+        settle();
+        frame(19'h00302, "EE", 58);
+        settle();
+        frame(19'h00303, "CC", 60);
+        lose_lock(30);
+        settle();
+        frame(19'h00304, "ECC", 61);
+        settle();
+        idle(40);
+
+        // Report and check the traffic part
+        for (int b = 0; b < 3; b++) begin
+            $display("mem_tb: bank %0d slices clocked %0d, %0d and %0d times in %0d cycles", b,
+                     gate_edges[3*b], gate_edges[3*b+1], gate_edges[3*b+2], gate_cycles);
+        end
+        $display("mem_tb: snapshot taps and tags macros clocked %0d and %0d times in %0d cycles",
+                 gate_edges[9], gate_edges[10], gate_cycles);
+        for (int m = 0; m < MACROS; m++) begin
+            if (gate_edges[m] == 0) begin
+                fail($sformatf("%s never clocked", macro_name(m)));
+            end
+            if (gate_idle[m] == 0) begin
+                fail($sformatf("%s clocked in every cycle", macro_name(m)));
+            end
+        end
+
+        // Hold test mode with no traffic
+        $display("mem_tb: test mode for %0d cycles", TEST_CYCLES);
+        reads_on = 1'b0;
+        idle(10);
+        base      = clock_edges;
+        test_mode = 1'b1;
+        idle(TEST_CYCLES);
+        test_mode = 1'b0;
+        for (int m = 0; m < MACROS; m++) begin
+            if (clock_edges[m] - base[m] != TEST_CYCLES) begin
+                fail($sformatf("%s clocked %0d times in %0d test mode cycles", macro_name(m),
+                               clock_edges[m] - base[m], TEST_CYCLES));
+            end
+        end
+        idle(10);
+        gate_check_on = 1'b0;
+        $display("mem_tb: macro clocks checked against their enables in %0d cycles", gate_cycles);
+    endtask
+
+    // Read the entry being published, asked for in the cycle of its write
+    task automatic read_at_publish(logic [18:0] count, int word_number);
+        int          due;
+        int          entry;
+        int          write_index;
+        int          read_index;
+        logic [31:0] written;
+
+        frame(count, "C", 56);
+        while (releases.size() == 0 || !releases[0].done) begin
+            idle(1);
+        end
+        due = releases[0].last_seen + 3;
+        while (cyc < due) begin
+            idle(1);
+        end
+        entry = int'(wptr);
+        if (!publish || entry != ref_wptr) begin
+            fail($sformatf("entry %0d not published in cycle %0d", ref_wptr, due));
+        end
+
+        accesses.delete();
+        access_log_on = 1'b1;
+        start_read(entry, word_number);
+        finish_read();
+        access_log_on = 1'b0;
+
+        // The write must reach the macro first and the read return its data
+        if (read_accepted != due + 1) begin
+            fail($sformatf("entry %0d: read accepted in cycle %0d, expected %0d", entry, read_accepted, due + 1));
+        end
+        write_index = find_access(1'b1, entry, due);
+        read_index  = find_access(1'b0, entry, due);
+        if (write_index < 0 || read_index < 0) begin
+            fail($sformatf("entry %0d: no write or no read at the macro", entry));
+            return;
+        end
+        if (accesses[write_index].cycle != due + 1 || accesses[read_index].cycle != due + 2) begin
+            fail($sformatf("entry %0d: write at the macro in cycle %0d and read in %0d, expected %0d and %0d", entry,
+                           accesses[write_index].cycle, accesses[read_index].cycle, due + 1, due + 2));
+        end
+        if (word_number == 8) begin
+            written = {4'b0, accesses[write_index].tag};
+        end else begin
+            written = accesses[write_index].taps[32*word_number +: 32];
+        end
+        if (rd_data != written || written != ref_read(entry, word_number)) begin
+            fail($sformatf("entry %0d word %0d: read %h, written %h, expected %h", entry, word_number, rd_data,
+                           written, ref_read(entry, word_number)));
+        end
+        $display("mem_tb: entry %0d published in cycle %0d, read accepted in %0d, write at the macro in %0d, read in %0d, word %0d %h",
+                 entry, due, read_accepted, accesses[write_index].cycle, accesses[read_index].cycle, word_number, rd_data);
+        settle();
+    endtask
+
+    // Read a stored entry in the cancel cycle of a restore, triggered by a loss of lock or an errored verdict
+    task automatic read_at_cancel(bit by_verdict, logic [18:0] count, int entry, int word_number);
+        string        trigger_name;
+        int           trigger_cycle;
+        int           restore_entry;
+        int           read_index;
+        int           restore_index;
+        logic [31:0]  read_expect_word;
+        logic [255:0] restore_expect;
+
+        // Take the restored entry from the look-back rule
+        if (int'(look_back) < ref_fill) begin
+            restore_entry = (ref_wptr - 1 - int'(look_back) + 128) % 64;
+        end else begin
+            restore_entry = (ref_wptr - ref_fill + 128) % 64;
+        end
+        restore_expect   = ref_store_taps[restore_entry];
+        read_expect_word = ref_read(entry, word_number);
+        if (entry >= ref_fill || entry == restore_entry
+                || (word_number < 8 && read_expect_word == restore_expect[32*word_number +: 32])) begin
+            fail($sformatf("entry %0d cannot be told apart from the restored entry %0d", entry, restore_entry));
+        end
+
+        accesses.delete();
+        load_cycle    = -1;
+        access_log_on = 1'b1;
+        if (by_verdict) begin
+            trigger_name = "errored verdict";
+            frame(count, "E", 56);
+            trigger_cycle = codewords[codewords.size() - 1].last_cycle + 5;
+        end else begin
+            trigger_name  = "loss of lock";
+            trigger_cycle = cyc + 3;
+            lose_lock(3);
+        end
+        while (cyc < trigger_cycle + 1) begin
+            idle(1);
+        end
+
+        // Ask in the cancel cycle, before the restore read issues
+        if (restores_due.size() == 0 || restores_due[restores_due.size() - 1] != trigger_cycle) begin
+            fail($sformatf("no restore triggered in cycle %0d", trigger_cycle));
+        end
+        if (!cancel || u_snap.issue) begin
+            fail($sformatf("cycle %0d: cancel %0b and issue %0b, expected 1 and 0", cyc, cancel, u_snap.issue));
+        end
+        start_read(entry, word_number);
+        finish_read();
+        settle();
+        access_log_on = 1'b0;
+
+        // The read goes to the macro one cycle ahead of the restore read, and both return their own entry
+        if (read_accepted != trigger_cycle + 1) begin
+            fail($sformatf("read accepted in cycle %0d, expected %0d", read_accepted, trigger_cycle + 1));
+        end
+        read_index    = find_access(1'b0, entry, trigger_cycle);
+        restore_index = find_access(1'b0, restore_entry, trigger_cycle);
+        if (read_index < 0 || restore_index < 0) begin
+            fail($sformatf("no read of entry %0d or of restored entry %0d at the macro", entry, restore_entry));
+            return;
+        end
+        if (accesses[read_index].cycle != trigger_cycle + 2 || accesses[restore_index].cycle != trigger_cycle + 3) begin
+            fail($sformatf("read at the macro in cycle %0d and restore read in %0d, expected %0d and %0d",
+                           accesses[read_index].cycle, accesses[restore_index].cycle, trigger_cycle + 2, trigger_cycle + 3));
+        end
+        if (load_cycle != trigger_cycle + 4 || load_taps != restore_expect) begin
+            fail($sformatf("restore loaded in cycle %0d with %h, expected cycle %0d with entry %0d %h", load_cycle,
+                           load_taps, trigger_cycle + 4, restore_entry, restore_expect));
+        end
+        if (read_acked != trigger_cycle + 4 || rd_data != read_expect_word) begin
+            fail($sformatf("read acknowledged in cycle %0d with %h, expected cycle %0d with %h", read_acked, rd_data,
+                           trigger_cycle + 4, read_expect_word));
+        end
+        $display("mem_tb: %s in cycle %0d, read of entry %0d accepted in %0d, at the macro in %0d, restore read of entry %0d in %0d",
+                 trigger_name, trigger_cycle, entry, read_accepted,
+                 accesses[read_index].cycle, restore_entry, accesses[restore_index].cycle);
+        $display("mem_tb: restored set loaded in cycle %0d, read word %0d %h acknowledged in %0d", load_cycle,
+                 word_number, rd_data, read_acked);
+    endtask
+
+    // Order of configuration reads against writes and restores at the snapshot macros
+    task automatic run_snapread();
+        tap_step   = 8'd5;
+        tap_ref    = 3'd4;
+        run_length = 8'd0;
+        look_back  = 6'd0;
+        reads_on   = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+            tap_default[32*i +: 32] = $urandom;
+        end
+        idle(4);
+
+        $display("mem_tb: reads asked for in the cycle that writes the entry");
+        read_at_publish(19'h00400, 8);
+        read_at_publish(19'h00401, 3);
+        read_at_publish(19'h00402, 0);
+        read_at_publish(19'h00403, 7);
+        frame(19'h00404, "CC", 56);
+        settle();
+
+        $display("mem_tb: reads accepted in the cancel cycle of a restore");
+        look_back = 6'd1;
+        read_at_cancel(1'b0, 19'h0, 0, 2);
+        look_back = 6'd4;
+        read_at_cancel(1'b0, 19'h0, 2, 8);
+        run_length = 8'd1;
+        look_back  = 6'd0;
+        read_at_cancel(1'b1, 19'h00405, 1, 5);
+        look_back = 6'd10;
+        read_at_cancel(1'b1, 19'h00406, 3, 8);
+    endtask
+
     // Watchdog
     initial begin
         #200us;
@@ -829,11 +1207,13 @@ module mem_tb;
         idle(4);
 
         case (test_name)
-            "release": run_release();
-            "restore": run_restore();
-            "full":    run_full();
-            "overrun": run_overrun();
-            default:   fail($sformatf("unknown test %s", test_name));
+            "release":  run_release();
+            "restore":  run_restore();
+            "full":     run_full();
+            "overrun":  run_overrun();
+            "gates":    run_gates();
+            "snapread": run_snapread();
+            default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
         reads_on = 1'b0;

@@ -9,7 +9,7 @@ step=${1:-all}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(release restore full)
+    tests=(release restore full gates snapread)
 fi
 
 rtl=(
@@ -20,12 +20,14 @@ rtl=(
     "$root/rtl/sram_64x256.sv"
     "$root/rtl/sram_64x28.sv"
     "$root/rtl/clock_gate.sv"
+    "$root/rtl/memory_clock_gate.sv"
 )
 models=(
     "$root/tb/models/fakeram_256x128.sv"
     "$root/tb/models/fakeram7_64x256.sv"
     "$root/tb/models/fakeram7_64x28.sv"
     "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
+    "$root/tests/models/ICGx8DC_ASAP7_75t_L.sv"
 )
 
 die() {
