@@ -134,6 +134,8 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	@$(call layout,flow/cts.tcl,$(@D)/cts.log)
 	@grep -E '^(skew group S[0-9]: offset|hold repair|clock tree:)' $(@D)/cts.log | sed 's/^/cts: /'
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/cts: /'
+	@( SKEW_STAGE=cts $(call layout,flow/skew_table.tcl,$(@D)/skew_table.log) ) || { rm -f $@; exit 1; }
+	@grep -E '^(FAIL|skew table)' $(@D)/skew_table.log | sed 's/^/cts: /'
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	@echo "routing"

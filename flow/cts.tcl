@@ -89,6 +89,22 @@ proc net_driver {net} {
     error "clock net [$net getName] has no driver"
 }
 
+# Clock input of a tree cell: a gate's clock pin, else a buffer's one input
+proc clock_input {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return $iterm }
+        lappend inputs $iterm
+    }
+    if {[llength $inputs] != 1} { error "[$inst getName] has no single clock input" }
+    lindex $inputs 0
+}
+
+proc is_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
 # Buffer the ports
 # Sign-off wants a buffer between every switching port and its logic, and
 # the inputs that are registered at the pins have none.
@@ -97,25 +113,49 @@ detailed_placement
 estimate_parasitics -placement
 
 # Take the scheduled sinks off the wclk root
+# A memory's clock pin is found by query. Where a clock gate drives it, the
+# gate's clock pin leaves the root instead, and the memory pin stays the
+# sink that is measured and trimmed.
 set wclk_root [[[$block findInst [dict get $clock_roots wclk]] findITerm Y] getNet]
 set group_sinks {}
-foreach {group definition} $skew_groups { dict set group_sinks $group {} }
+set group_entries {}
+foreach {group definition} $skew_groups {
+    dict set group_sinks $group {}
+    dict set group_entries $group {}
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach {group definition} $skew_groups {
+        if {[dict get $definition kind] ne "macro" || ![$master isBlock] || ![matches [$master getName] [dict get $definition match]]} continue
+        set pins [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || ![get_property [iterm_pin $iterm] is_register_clock]} continue
+            set iterm
+        }]
+        if {[llength $pins] != 1} { error "[$inst getName] has [llength $pins] clock pins" }
+        set pin [lindex $pins 0]
+        set driver [net_driver [$pin getNet]]
+        set entry $pin
+        if {[is_gate [$driver getInst]]} { set entry [clock_input [$driver getInst]] }
+        if {[$entry getNet] ne $wclk_root} { error "[$inst getName] is not clocked from [$wclk_root getName]" }
+        dict lappend group_sinks $group $pin
+        dict lappend group_entries $group $entry
+        break
+    }
+}
 foreach iterm [$wclk_root getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
     foreach {group definition} $skew_groups {
-        if {[dict get $definition kind] eq "macro"} {
-            set hit [expr {[$master isBlock] && [matches [$master getName] [dict get $definition match]]}]
-        } else {
-            set hit [expr {[regexp {^(DFF|SDF)} [$master getName]] && [matches [string map {\\ {}} [$inst getName]] [dict get $definition match]]}]
-        }
-        if {$hit} {
+        if {[dict get $definition kind] eq "macro"} continue
+        if {[regexp {^(DFF|SDF)} [$master getName]] && [matches [string map {\\ {}} [$inst getName]] [dict get $definition match]]} {
             dict lappend group_sinks $group $iterm
+            dict lappend group_entries $group $iterm
             break
         }
     }
 }
+set memory_gates {}
 set scheduled {}
 dict for {group sinks} $group_sinks {
     if {![llength $sinks]} { error "skew group $group has no sink on [$wclk_root getName]" }
@@ -124,8 +164,9 @@ dict for {group sinks} $group_sinks {
         continue
     }
     lappend scheduled $group
-    puts "skew group $group: [llength $sinks] sinks taken off the tree"
-    foreach iterm $sinks { $iterm disconnect }
+    set gates [llength [lmap iterm [dict get $group_entries $group] { if {[is_gate [$iterm getInst]]} { set iterm } else continue }]]
+    puts "skew group $group: [llength $sinks] sinks taken off the tree, $gates behind clock gates"
+    foreach iterm [dict get $group_entries $group] { $iterm disconnect }
 }
 
 # Build the trees
@@ -174,7 +215,8 @@ set root_location [lmap value [iterm_xy [[$block findInst [dict get $clock_roots
 proc delay_tree_root {} {
     set loads {}
     foreach iterm [$::wclk_root getITerms] {
-        if {[$iterm isInputSignal] && ![string match clkgroup_* [[$iterm getInst] getName]]} { lappend loads [iterm_pin $iterm] }
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![string match clkgroup_* [$inst getName]] && $inst ni $::memory_gates} { lappend loads [iterm_pin $iterm] }
     }
     insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $loads -buffer_name clkroot_delay \
         -net_name clkroot_delay_net -location $::root_location
@@ -265,41 +307,55 @@ proc centre {points} {
 }
 
 # Build each group's own subtree
-# Each cluster gets a leaf buffer at its centre. A group with a trunk has
-# one more buffer at the centre of its leaves, which drives them all. The
-# head of each subtree, the trunk or else each leaf, hangs on the nearest
-# tree net for now, which only serves to time the subtree.
+# A memory behind a clock gate has the gate as its leaf, moved to the
+# memory's clock pin. Other sinks are split into clusters, each behind a
+# leaf buffer at its centre. A group with a trunk has one more buffer at
+# the centre of its leaves, which drives them all. The head of each
+# subtree, the trunk or else each leaf, hangs on the nearest tree net for
+# now, which only serves to time the subtree.
 set nodes [tree_nodes $wclk_root]
 set heads {}
 foreach group $scheduled {
     set definition [dict get $skew_groups $group]
     set points {}
-    foreach iterm [dict get $group_sinks $group] { lappend points [list {*}[iterm_xy $iterm] $iterm] }
     set leaves {}
+    foreach sink [dict get $group_sinks $group] entry [dict get $group_entries $group] {
+        if {[is_gate [$entry getInst]]} {
+            set gate [$entry getInst]
+            lassign [iterm_xy $sink] x y
+            $gate setLocation $x $y
+            lappend memory_gates $gate
+            lappend leaves [list $x $y $gate [list $sink]]
+        } else {
+            lappend points [list {*}[iterm_xy $sink] $sink]
+        }
+    }
     set index 0
-    foreach cluster [split_by_place $points [dict get $definition cluster]] {
-        set name clkgroup_${group}_$index
-        set leaf [new_buffer [dict get $definition leaf] $name {*}[centre $cluster]]
-        set net [new_net $name]
-        foreach point $cluster { [lindex $point 2] connect $net }
-        [$leaf findITerm Y] connect $net
-        lappend leaves [list {*}[centre $cluster] $leaf [lmap point $cluster { lindex $point 2 }]]
-        incr index
+    if {[llength $points]} {
+        foreach cluster [split_by_place $points [dict get $definition cluster]] {
+            set name clkgroup_${group}_$index
+            set leaf [new_buffer [dict get $definition leaf] $name {*}[centre $cluster]]
+            set net [new_net $name]
+            foreach point $cluster { [lindex $point 2] connect $net }
+            [$leaf findITerm Y] connect $net
+            lappend leaves [list {*}[centre $cluster] $leaf [lmap point $cluster { lindex $point 2 }]]
+            incr index
+        }
     }
     if {[dict exists $definition trunk]} {
         set name clkgroup_${group}_trunk
         set trunk [new_buffer [dict get $definition trunk] $name {*}[centre $leaves]]
         set net [new_net $name]
         [$trunk findITerm Y] connect $net
-        foreach leaf $leaves { [[lindex $leaf 2] findITerm A] connect $net }
+        foreach leaf $leaves { [clock_input [lindex $leaf 2]] connect $net }
         lappend heads [list $group $trunk [concat {*}[lmap leaf $leaves { lindex $leaf 3 }]]]
     } else {
         foreach leaf $leaves { lappend heads [list $group [lindex $leaf 2] [lindex $leaf 3]] }
     }
-    puts "skew group $group: [llength [dict get $group_sinks $group]] sinks in $index clusters"
+    puts "skew group $group: [llength [dict get $group_sinks $group]] sinks on [llength $leaves] leaves"
 }
 foreach head $heads {
-    set input [[lindex $head 1] findITerm A]
+    set input [clock_input [lindex $head 1]]
     $input connect [nearest_node $nodes {*}[iterm_xy $input]]
 }
 global_connect
@@ -312,11 +368,26 @@ proc sink_arrival {sinks} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# Name of a head for the buffers before it
+# A gate's own name holds the hierarchy's separators, so buffers before it
+# take a plain form of that name.
+proc head_name {head} {
+    if {[is_gate $head]} {
+        return clkgroup_[string trim [regsub -all {[^A-Za-z0-9]+} [$head getName] _] _]
+    }
+    $head getName
+}
+
+proc delay_name {head} {
+    return [head_name $head]_delay
+}
+
 # Delay buffers that stand before a head, nearest first
+
 proc delay_chain {head} {
     set chain {}
-    set driver [[net_driver [[$head findITerm A] getNet]] getInst]
-    while {[string match [$head getName]_delay* [$driver getName]]} {
+    set driver [[net_driver [[clock_input $head] getNet]] getInst]
+    while {[string match [delay_name $head]* [$driver getName]]} {
         lappend chain $driver
         set driver [[net_driver [[$driver findITerm A] getNet]] getInst]
     }
@@ -324,11 +395,11 @@ proc delay_chain {head} {
 }
 
 proc add_delay {head count} {
-    set input [$head findITerm A]
+    set input [clock_input $head]
     lassign [iterm_xy $input] x y
     for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list [iterm_pin $input]] \
-            -buffer_name [$head getName]_delay -net_name [$head getName]_delay_net -location [list [microns $x] [microns $y]]
+            -buffer_name [delay_name $head] -net_name [delay_name $head]_net -location [list [microns $x] [microns $y]]
     }
 }
 
@@ -348,7 +419,7 @@ foreach entry $heads {
     lassign $entry group head sinks
     set target [expr {$mean + [dict get $offsets $group]}]
     set reach [dict get $skew_groups $group reach]
-    set input [$head findITerm A]
+    set input [clock_input $head]
     set own [expr {[sink_arrival $sinks] - [arrival [iterm_pin $input] SS]}]
     set feed_delay [expr {[dict exists $skew_groups $group feed] ? $clock_delay_step * 1.5 : 0.0}]
     lassign [iterm_xy $input] x y
@@ -367,8 +438,8 @@ foreach entry $heads {
     lassign $best score net steps far miss
     $input disconnect
     if {[dict exists $skew_groups $group feed]} {
-        set feed [new_buffer [dict get $skew_groups $group feed] [$head getName]_feed {*}[iterm_xy [net_driver $net]]]
-        set feed_net [new_net [$head getName]_feed]
+        set feed [new_buffer [dict get $skew_groups $group feed] [head_name $head]_feed {*}[iterm_xy [net_driver $net]]]
+        set feed_net [new_net [head_name $head]_feed]
         [$feed findITerm A] connect $net
         [$feed findITerm Y] connect $feed_net
         $input connect $feed_net
@@ -384,11 +455,11 @@ estimate_parasitics -placement
 
 # Input pin by which a subtree hangs on the tree
 proc tree_input {head} {
-    set feed [$::block findInst [$head getName]_feed]
+    set feed [$::block findInst [head_name $head]_feed]
     if {$feed ne "NULL"} { return [$feed findITerm A] }
     set chain [delay_chain $head]
     if {[llength $chain]} { return [[lindex $chain end] findITerm A] }
-    $head findITerm A
+    clock_input $head
 }
 
 # Trim each subtree to its plan
@@ -428,6 +499,10 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
                 $input disconnect
                 $input connect [$block findNet $parent]
             }
+        } elseif {[is_gate $head]} {
+            # A gate keeps its size for its slew, so it stays within half a
+            # delay step of its plan.
+            continue
         } else {
             set current [[$head getMaster] getName]
             set best ""
@@ -489,11 +564,11 @@ foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     if {[sta::is_clock [iterm_pin [$inst findITerm Y]]]} { lappend tree_cells $inst }
 }
-lappend tree_cells {*}$sclk_cells
+lappend tree_cells {*}$sclk_cells {*}$memory_gates
 set_dont_touch [get_cells [lmap inst $tree_cells { $inst getName }]]
 set tree_area 0.0
 foreach inst $tree_cells { set tree_area [expr {$tree_area + [master_area [$inst getMaster]]}] }
-puts [format "clock tree: %d buffers, %.1f um2" [llength $tree_cells] $tree_area]
+puts [format "clock tree: %d buffers and memory clock gates, %.1f um2" [llength $tree_cells] $tree_area]
 
 # Constraints against the built tree
 # Port budgets now count from the registers' mean arrival, in both modes.
@@ -572,6 +647,13 @@ set lines [list "# Clock tree at estimated wires; setup at SS, hold at FF; tns o
     [format "tree_area_um2 %.1f" $tree_area] \
     [format "wclk_mean_ss_ps %.1f" $mean_ss] \
     [format "wclk_mean_ff_ps %.1f" $mean_ff]]
+# Offsets of the saved stage, which the offset table must repeat
+set mean_ss [unscheduled_mean SS]
+foreach {group definition} $skew_groups {
+    set sinks [dict get $group_sinks $group]
+    set ss [expr {[tcl::mathop::+ {*}[lmap iterm $sinks { arrival [iterm_pin $iterm] SS }]] / [llength $sinks]}]
+    lappend lines [format "offset_%s_ss_ps %.1f" $group [expr {$ss - $mean_ss}]]
+}
 set summary [open $build/cts/summary.txt w]
 puts $summary [join $lines \n]
 close $summary

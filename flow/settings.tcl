@@ -114,20 +114,21 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 24
 set clock_root_delay 1
-# Each scheduled group is taken off the wclk tree before it is built, split
-# by place into clusters of at most "cluster" sinks, each behind a leaf
-# buffer, and joined to a tree net within "reach" microns where the planned
-# arrival falls. The hold-buffer memories stand too far from the early part
-# of the tree, so their leaves share a trunk buffer, fed by a buffer that
-# stands at the tree net and keeps the long wire off it. Offsets are in ps
-# at SS against the mean arrival of the registers in no group. Groups
-# planned at 0 ps stay on the tree and are only measured. Memories are
-# matched by master, flip-flops by instance name.
+# Each scheduled group is taken off the wclk tree before it is built and
+# joined to a tree net within "reach" microns where the planned arrival
+# falls. A memory's leaf is its own clock gate, moved to its clock pin;
+# flip-flops are split by place into clusters of at most "cluster" sinks,
+# each behind a "leaf" buffer. The hold-buffer memories stand too far from
+# the early part of the tree, so their gates share a trunk buffer, fed by a
+# buffer that stands at the tree net and keeps the long wire off it.
+# Offsets are in ps at SS against the mean arrival of the registers in no
+# group. Groups planned at 0 ps stay on the tree and are only measured.
+# Memories are matched by master, flip-flops by instance name.
 set skew_groups {
-    S1 {kind macro match {fakeram_256x128} offset -75 cluster 2 leaf BUFx12_ASAP7_75t_L
+    S1 {kind macro match {fakeram_256x128} offset -75
         trunk BUFx12_ASAP7_75t_L feed BUFx12_ASAP7_75t_L reach 130
         path "Hold-buffer memories: read data to the tap engine, write data and address in"}
-    S2 {kind macro match {fakeram7_64x256 fakeram7_64x28} offset -75 cluster 1 leaf BUFx8_ASAP7_75t_L reach 90
+    S2 {kind macro match {fakeram7_64x256 fakeram7_64x28} offset -75 reach 90
         path "Snapshot memories: stored taps and tags out, new sets in"}
     S3 {kind flops match {u_synd.stage_block* u_synd.shift_sel_*} offset 0
         path "Syndrome checker staging and shift select, into the rotation and accumulation"}

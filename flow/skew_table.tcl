@@ -131,6 +131,28 @@ foreach {group definition} $skew_groups {
     lappend rows [list $group [dict get $definition path] [llength [dict get $members $group]] $planned \
         [format %.1f $offset_ss] [format %.1f $offset_ff] [format %.1f [dict get $spread SS $group]] $result]
 }
+# Hold the tree stage to its own log
+# The tree stage measures its groups on the same sinks as this table, so
+# on that stage both must agree.
+if {$stage eq "cts"} {
+    set logged {}
+    set file [open $build/cts/summary.txt]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^offset_(\S+)_ss_ps (\S+)$} $line -> group value]} { dict set logged $group $value }
+    }
+    close $file
+    foreach {group definition} $skew_groups {
+        if {![dict exists $logged $group]} {
+            lappend failures "FAIL $group: no offset in the tree stage's summary"
+            continue
+        }
+        set offset_ss [expr {[dict get $mid SS $group] - [dict get $mid SS unscheduled]}]
+        if {abs($offset_ss - [dict get $logged $group]) > 1.0} {
+            lappend failures [format "FAIL %s: offset %.1f ps at SS, but the tree stage logged %.1f ps" \
+                $group $offset_ss [dict get $logged $group]]
+        }
+    }
+}
 set skew_ss [dict get $spread SS unscheduled]
 set skew_ff [dict get $spread FF unscheduled]
 proc verdict {pass} { expr {$pass ? "PASS" : "FAIL"} }
