@@ -134,36 +134,66 @@ module mem_tb;
         assign bank_write[b] = |slice_write;
     end
 
-    // Macro clock pins and enables, the hold buffer slices first
-    localparam int MACROS = 11;
+    // Gated clocks and their enables: the macros, the hold buffer slices first, then
+    // four write data gates per bank and one read data gate per slice
+    localparam int MACROS     = 11;
+    localparam int WRITE_BASE = MACROS;
+    localparam int READ_BASE  = WRITE_BASE + 12;
+    localparam int GATES      = READ_BASE + 9;
 
-    logic [MACROS-1:0] macro_clk;
-    logic [MACROS-1:0] macro_ce;
-    int                clock_edges [MACROS];
+    logic [GATES-1:0] gated_clk;
+    logic [GATES-1:0] gate_enable;
+    int               clock_edges [GATES];
 
+    // Take the register gate enables from their sources, not from the gate pins,
+    // so a gate wired to the wrong enable is caught
     for (genvar b = 0; b < 3; b++) begin : g_clock_probe
         for (genvar s = 0; s < 3; s++) begin : g_slice
-            assign macro_clk[3*b+s] = u_hold.g_bank[b].g_slice[s].u_sram.u_macro.clk;
-            assign macro_ce[3*b+s]  = u_hold.g_bank[b].g_slice[s].u_sram.u_macro.ce_in;
+            assign gated_clk[3*b+s]             = u_hold.g_bank[b].g_slice[s].u_sram.u_macro.clk;
+            assign gate_enable[3*b+s]           = u_hold.g_bank[b].g_slice[s].u_sram.u_macro.ce_in;
+            assign gated_clk[READ_BASE+3*b+s]   = u_hold.g_bank[b].g_slice[s].rd_clk;
+            assign gate_enable[READ_BASE+3*b+s] = u_hold.g_bank[b].g_slice[s].read_q;
         end
+
+        assign gated_clk[WRITE_BASE+4*b]     = u_hold.g_bank[b].g_slice[0].g_low.even_clk;
+        assign gate_enable[WRITE_BASE+4*b]   = u_hold.g_bank[b].load_even;
+        assign gated_clk[WRITE_BASE+4*b+1]   = u_hold.g_bank[b].g_slice[1].g_middle.even_clk;
+        assign gate_enable[WRITE_BASE+4*b+1] = u_hold.g_bank[b].load_even;
+        assign gated_clk[WRITE_BASE+4*b+2]   = u_hold.g_bank[b].g_slice[1].g_middle.odd_clk;
+        assign gate_enable[WRITE_BASE+4*b+2] = u_hold.g_bank[b].load_odd;
+        assign gated_clk[WRITE_BASE+4*b+3]   = u_hold.g_bank[b].g_slice[2].g_high.odd_clk;
+        assign gate_enable[WRITE_BASE+4*b+3] = u_hold.g_bank[b].load_odd;
     end
 
-    assign macro_clk[9]  = u_snap.u_taps_ram.u_macro.clk;
-    assign macro_ce[9]   = u_snap.u_taps_ram.u_macro.ce_in;
-    assign macro_clk[10] = u_snap.u_tags_ram.u_macro.clk;
-    assign macro_ce[10]  = u_snap.u_tags_ram.u_macro.ce_in;
+    assign gated_clk[9]    = u_snap.u_taps_ram.u_macro.clk;
+    assign gate_enable[9]  = u_snap.u_taps_ram.u_macro.ce_in;
+    assign gated_clk[10]   = u_snap.u_tags_ram.u_macro.clk;
+    assign gate_enable[10] = u_snap.u_tags_ram.u_macro.ce_in;
 
-    for (genvar m = 0; m < MACROS; m++) begin : g_edge
-        always @(posedge macro_clk[m]) begin
+    for (genvar m = 0; m < GATES; m++) begin : g_edge
+        always @(posedge gated_clk[m]) begin
             clock_edges[m]++;
         end
     end
 
-    function automatic string macro_name(int m);
+    function automatic string gate_name(int m);
+        string bank;
         if (m < 9) begin
             return $sformatf("u_hold.g_bank[%0d].g_slice[%0d].u_sram", m / 3, m % 3);
         end
-        return (m == 9) ? "u_snap.u_taps_ram" : "u_snap.u_tags_ram";
+        if (m < MACROS) begin
+            return (m == 9) ? "u_snap.u_taps_ram" : "u_snap.u_tags_ram";
+        end
+        if (m >= READ_BASE) begin
+            return $sformatf("u_hold.g_bank[%0d].g_slice[%0d].u_read_gate", (m - READ_BASE) / 3, (m - READ_BASE) % 3);
+        end
+        bank = $sformatf("u_hold.g_bank[%0d]", (m - WRITE_BASE) / 4);
+        case ((m - WRITE_BASE) % 4)
+            0:       return {bank, ".g_slice[0].g_low.u_even_gate"};
+            1:       return {bank, ".g_slice[1].g_middle.u_even_gate"};
+            2:       return {bank, ".g_slice[1].g_middle.u_odd_gate"};
+            default: return {bank, ".g_slice[2].g_high.u_odd_gate"};
+        endcase
     endfunction
 
     // Failures
@@ -181,15 +211,15 @@ module mem_tb;
         end
     endtask
 
-    // Macro clock pulses against the enables
+    // Gated clock pulses against the enables
     bit gate_check_on = 1'b0;
     bit gate_sampled = 1'b0;
     bit test_due = 1'b0;
-    bit enable_due [MACROS];
-    int edges_before [MACROS];
+    bit enable_due [GATES];
+    int edges_before [GATES];
     int gate_cycles = 0;
-    int gate_edges [MACROS];
-    int gate_idle [MACROS];
+    int gate_edges [GATES];
+    int gate_idle [GATES];
 
     // Sample a quarter cycle before each edge, so the enables and test mode have settled
     always @(negedge clk) begin
@@ -197,11 +227,11 @@ module mem_tb;
         #0.25;
         if (gate_check_on) begin
             if (gate_sampled) begin
-                for (int m = 0; m < MACROS; m++) begin
+                for (int m = 0; m < GATES; m++) begin
                     edges = clock_edges[m] - edges_before[m];
                     if (edges != int'(enable_due[m] | test_due)) begin
                         fail($sformatf("%s clock edge count %0d at the end of cycle %0d, with enable %0b and test mode %0b",
-                                       macro_name(m), edges, cyc - 1, enable_due[m], test_due));
+                                       gate_name(m), edges, cyc - 1, enable_due[m], test_due));
                     end
                     gate_edges[m] += edges;
                     if (edges == 0) begin
@@ -210,8 +240,8 @@ module mem_tb;
                 end
                 gate_cycles++;
             end
-            for (int m = 0; m < MACROS; m++) begin
-                enable_due[m]   = macro_ce[m];
+            for (int m = 0; m < GATES; m++) begin
+                enable_due[m]   = gate_enable[m];
                 edges_before[m] = clock_edges[m];
             end
             test_due     = test_mode;
@@ -954,10 +984,12 @@ module mem_tb;
         idle(500);
     endtask
 
-    // Macro clocks follow the enables under release, restore and read traffic, and run freely in test mode
+    // Macro and data register clocks follow the enables under release, restore and read traffic, and run freely in test mode
     task automatic run_gates();
         localparam int TEST_CYCLES = 24;
-        int base [MACROS];
+        int base [GATES];
+        int write_gate;
+        int read_gate;
 
         tap_step   = 8'd1;
         tap_ref    = 3'd4;
@@ -968,7 +1000,7 @@ module mem_tb;
         end
         gate_check_on = 1'b1;
 
-        $display("mem_tb: macro clocks under releases, restores and snapshot reads");
+        $display("mem_tb: macro and data register clocks under releases, restores and snapshot reads");
         lose_lock(3);
         idle(20);
         frame(19'h00300, "CEC", 57);
@@ -990,12 +1022,19 @@ module mem_tb;
         end
         $display("mem_tb: snapshot taps and tags macros clocked %0d and %0d times in %0d cycles",
                  gate_edges[9], gate_edges[10], gate_cycles);
-        for (int m = 0; m < MACROS; m++) begin
+        for (int b = 0; b < 3; b++) begin
+            write_gate = WRITE_BASE + 4 * b;
+            read_gate  = READ_BASE + 3 * b;
+            $display("mem_tb: bank %0d write data clocked %0d and %0d times on even words, %0d and %0d on odd words, read data %0d, %0d and %0d times",
+                     b, gate_edges[write_gate], gate_edges[write_gate+1], gate_edges[write_gate+2], gate_edges[write_gate+3],
+                     gate_edges[read_gate], gate_edges[read_gate+1], gate_edges[read_gate+2]);
+        end
+        for (int m = 0; m < GATES; m++) begin
             if (gate_edges[m] == 0) begin
-                fail($sformatf("%s never clocked", macro_name(m)));
+                fail($sformatf("%s never clocked", gate_name(m)));
             end
             if (gate_idle[m] == 0) begin
-                fail($sformatf("%s clocked in every cycle", macro_name(m)));
+                fail($sformatf("%s clocked in every cycle", gate_name(m)));
             end
         end
 
@@ -1007,15 +1046,15 @@ module mem_tb;
         test_mode = 1'b1;
         idle(TEST_CYCLES);
         test_mode = 1'b0;
-        for (int m = 0; m < MACROS; m++) begin
+        for (int m = 0; m < GATES; m++) begin
             if (clock_edges[m] - base[m] != TEST_CYCLES) begin
-                fail($sformatf("%s clocked %0d times in %0d test mode cycles", macro_name(m),
+                fail($sformatf("%s clocked %0d times in %0d test mode cycles", gate_name(m),
                                clock_edges[m] - base[m], TEST_CYCLES));
             end
         end
         idle(10);
         gate_check_on = 1'b0;
-        $display("mem_tb: macro clocks checked against their enables in %0d cycles", gate_cycles);
+        $display("mem_tb: %0d macro and register clocks checked against their enables in %0d cycles", GATES, gate_cycles);
     endtask
 
     // Read the entry being published, asked for in the cycle of its write
