@@ -177,7 +177,11 @@ REHUNT while hunting or in presync                     The hunt restarts from gr
 Restore during a release                               The restore wins: the release, its remaining tap updates and its snapshot write are cancelled
 Release waiting when a restore comes                   Cancelled too; its bank is freed
 Two restore triggers                                   Two restores, in trigger order; triggers in the same cycle give one
-Snapshot read while a write or restore waits           The macro serves restore, then write, then the read, so the read returns the entry as written
+Snapshot read in the cycle of a write                  Accepted a cycle later, so it reaches the macro after the write and returns the entry as
+                                                       written
+Snapshot read while a restore waits                    Accepted after the restore's read, except in the cycle after the trigger, when the
+                                                       restore does not yet issue. That read reaches the macro one cycle before the restore's
+                                                       read. Both only read, so neither result depends on the order
 Snapshot read of an entry never written                Reads 0 (entries at or above the fill count)
 Counter write in the cycle of an increment             The write wins; the count is 0
 EVENTS write in the cycle an event sets a bit          The event wins; the bit stays 1

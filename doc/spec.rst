@@ -282,7 +282,9 @@ a restore and a loss of lock clear the run count. A restore:
    ``tap_restored`` both 1, within 8 cycles of the trigger.
 
 The restore has priority at the snapshot macros, then writes, then
-configuration reads. A restore does not change W or N. Two triggers give two
+configuration reads, among requests of the same cycle. A configuration read
+accepted in the cycle after a trigger, before the restore issues, reaches
+the macro a cycle ahead of the restore's read; both only read. A restore does not change W or N. Two triggers give two
 restores in trigger order, and triggers in the same cycle give one.
 
 Configuration
