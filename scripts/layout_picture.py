@@ -102,6 +102,17 @@ def main():
         box(x, y, x + w, y + h, colour(name))
         placed += 1
 
+    # Mark clock gates, enlarged: memory gates in cyan, the others in white
+    gates = {"memory": 0, "register": 0}
+    for name, master, x, y, orient in cells:
+        if not master.startswith("ICG"):
+            continue
+        kind = "memory" if master.startswith("ICGx8DC") else "register"
+        half = 2.5 if kind == "memory" else 1.2
+        box(x - half, y - half, x + half, y + half, (0, 230, 230) if kind == "memory" else (255, 255, 255))
+        gates[kind] += 1
+    print(f"layout picture: {gates['memory']} memory clock gates (cyan), {gates['register']} other clock gates (white)")
+
     # Mark congested gcells, enlarged so that one gcell shows
     marks = 0
     if args.congestion:
