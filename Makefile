@@ -399,13 +399,17 @@ handoff-cases:
 	@echo "handoff cases: every spoiled copy failed"
 
 # Sign-off
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# is then committed.
+SIGNOFF_FLAGS ?=
+
 # Rebuilds the layout to GDS and the hand-off views with the offset table,
 # runs the project's own checks on the final stage and the whole sign-off,
 # then reports the margins and reads the views back.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
 
