@@ -22,7 +22,7 @@ set out $build/timing_report
 set name ${mode}_$corner
 file mkdir $out
 foreach file [list $out/$name.txt $out/$name.rst $out/${name}_setup_paths.rst $out/${name}_hold_paths.rst \
-    $out/${name}_setup_classes.rst $out/${name}_hold_classes.rst] {
+    $out/${name}_setup_classes.rst $out/${name}_hold_classes.rst $out/${name}_memory_clocks.txt] {
     file delete $file
 }
 puts "timing report: $mode at $corner, $spef"
@@ -228,6 +228,35 @@ set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if {![llength $gates]} { error "no clock gate found" }
 set gate_names [lmap gate $gates { get_full_name $gate }]
 
+# Split off the gates that drive a memory's clock pin
+set memory_gates {}
+set memory_clock_pins {}
+foreach gate $gates {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]
+            && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend memory_gates $gate
+            lappend memory_clock_pins $pin
+        }
+    }
+}
+if {![llength $memory_gates]} { error "no clock gate drives a memory" }
+set memory_gate_names [lmap gate $memory_gates { get_full_name $gate }]
+set register_gates [lmap gate $gates { if {[get_full_name $gate] in $memory_gate_names} continue; set gate }]
+
+# Report the slew at each memory clock pin
+set slews {}
+foreach pin $memory_clock_pins {
+    sta::with_output_to_variable text { report_slews $pin }
+    if {![regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew]} { error "no rising slew at [get_full_name $pin]" }
+    lappend slews $slew
+    puts [format "memory clock pin %s: rising slew %.1f ps" [get_full_name $pin] $slew]
+}
+set slew_line [format "memory clock pins: %d behind their own gates, rising slew %.1f to %.1f ps" \
+    [llength $memory_clock_pins] [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
+puts $slew_line
+write_file $out/${name}_memory_clocks.txt "$mode $corner $slew_line"
+
 # Name the interfaces by the constraints' own port lists
 set interfaces {
     rx_inputs "equalizer input" dec_outputs "decoder output" tap_outputs "taps/verdict output"
@@ -260,6 +289,7 @@ proc path_class {path} {
         }
     }
     lassign [lmap pin $ends { get_full_name [$pin instance] }] launch capture
+    if {$capture in $::memory_gate_names} { return "memory clock gate enable" }
     if {$capture in $::gate_names} { return "clock gate enable" }
     foreach inst [list $launch $capture] {
         if {![dict exists $::domain $inst]} { error "$inst is no register of wclk or fclk" }
@@ -341,7 +371,8 @@ set fclk_registers [dict get $members fclk]
 dict set class_queries "configuration path" [list [list -from $fclk_registers -to $fclk_registers]]
 dict set class_queries crossing [list [list -from $wclk_registers -to $fclk_registers] \
     [list -from $fclk_registers -to $wclk_registers]]
-dict set class_queries "clock gate enable" [list [list -to $gates]]
+dict set class_queries "clock gate enable" [list [list -to $register_gates]]
+dict set class_queries "memory clock gate enable" [list [list -to $memory_gates]]
 set rows {}
 set least ""
 dict for {class queries} $class_queries {
