@@ -427,4 +427,5 @@ timing-report:
 	    TIMING_MODE=$$mode $(call layout_corner,flow/timing_report.tcl,$$corner,$$log); \
 	    grep -q '^timing report: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
 	done
-	@cat $(foreach run,$(TIMING_RUNS),$(BUILD)/timing_report/$(run).txt $(BUILD)/timing_report/$(run)_memory_clocks.txt)
+	@cat $(foreach run,$(TIMING_RUNS),$(BUILD)/timing_report/$(run).txt) \
+	    $(foreach run,func_SS func_FF,$(BUILD)/timing_report/$(run)_memory_clocks.txt)

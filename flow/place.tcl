@@ -21,6 +21,7 @@ repair_timing -setup
 # inputs have their own root buffers.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set pin_buffers 0
+set pin_buffer_cells {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {[$bterm getIoType] ne "INPUT" || $port in $clock_ports} continue
@@ -35,12 +36,18 @@ foreach bterm [$block getBTerms] {
     }
     if {$nearest eq "" || $nearest <= $pin_buffer_distance} continue
     set location [list [microns $pin_x] [expr {[microns $pin_y] + $die_margin + $row_height}]]
-    insert_buffer -net [$bterm getNet] -buffer_cell $pin_buffer_cell -location $location \
-        -buffer_name pin_buffer -net_name pin_net
+    set buffer [insert_buffer -net [$bterm getNet] -buffer_cell $pin_buffer_cell -location $location \
+        -buffer_name pin_buffer -net_name pin_net]
+    lappend pin_buffer_cells $buffer
     puts [format "pin buffer: %s, nearest load %.1f um from the pin" $port $nearest]
     incr pin_buffers
 }
 puts "pin buffers: $pin_buffers inputs buffered at their pins"
+
+# Keep the pin buffers through later repair
+# Rebuffering after the tree replaced a tenth of them by buffers up to
+# 65 um from the pin, which brought the model's hold error back.
+if {[llength $pin_buffer_cells]} { set_dont_touch $pin_buffer_cells }
 estimate_parasitics -placement
 repair_design
 

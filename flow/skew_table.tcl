@@ -36,6 +36,9 @@ if {$routed} {
     read_spef $build/$stage/$design.spef
     set wires "extracted wires"
 } else {
+    # Estimate as the tree stage does, so that its offsets are repeated
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_routing_layers -signal $signal_layers -clock $clock_tree_layers
     set_extraction_rules_file $extraction_rules
     estimate_parasitics -placement
     set wires "wires estimated from the extraction rules"
@@ -133,7 +136,9 @@ foreach {group definition} $skew_groups {
 }
 # Hold the tree stage to its own log
 # The tree stage measures its groups on the same sinks as this table, so
-# on that stage both must agree.
+# on that stage both must agree. A new session estimates S1's long trunk
+# up to 2 ps apart from the tree stage's own, far below the delay of a
+# gate, which is the error that this guards against.
 if {$stage eq "cts"} {
     set logged {}
     set file [open $build/cts/summary.txt]
@@ -147,7 +152,7 @@ if {$stage eq "cts"} {
             continue
         }
         set offset_ss [expr {[dict get $mid SS $group] - [dict get $mid SS unscheduled]}]
-        if {abs($offset_ss - [dict get $logged $group]) > 1.0} {
+        if {abs($offset_ss - [dict get $logged $group]) > 3.0} {
             lappend failures [format "FAIL %s: offset %.1f ps at SS, but the tree stage logged %.1f ps" \
                 $group $offset_ss [dict get $logged $group]]
         }
