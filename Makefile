@@ -242,8 +242,10 @@ gate-estimate:
 # Power by unit, memory accesses and register load rates of a sign-off run
 # with the power check (POWER_RUN=its output folder)
 POWER_RUN ?= $(BUILD)/signoff_full
+POWER_BEFORE ?=
 power-plan:
 	@$(PYTHON_EXE) scripts/power_plan.py $(POWER_RUN)
+	@test -z "$(POWER_BEFORE)" || $(PYTHON_EXE) scripts/power_plan.py $(POWER_RUN) --before $(POWER_BEFORE)
 
 # Picture of a stage's layout
 picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import math
 import os
 import re
@@ -74,11 +75,61 @@ def find(activity, pattern):
     return activity[hits[0]]
 
 
+FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+           "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
+
+
+def power_figures(folder):
+    """The power check's figures of a sign-off run, from its report."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        fail(f"no {path}")
+    with open(path) as file:
+        report = json.load(file)
+    figures = report.get("figures", {})
+    missing = [name for name in FIGURES if name not in figures]
+    if missing:
+        fail(f"{path} has no {', '.join(missing)}")
+    return {name: float(figures[name]) for name in FIGURES}
+
+
+def unit_power(folder):
+    units = collections.defaultdict(float)
+    for name, cell, internal, switching, leakage, power in read_instances(os.path.join(folder, "power", "instances.tsv")):
+        units[name.split(".")[0] if "." in name else "top"] += power
+    return units
+
+
+def compare(before, after, before_label, after_label):
+    """Print the power figures and unit power of two runs side by side."""
+    print(f"power_plan: comparing {before} ({before_label}) with {after} ({after_label})")
+    first = power_figures(before)
+    second = power_figures(after)
+    print(f"\nSign-off power figures, mW")
+    print(f"  {'figure':24s} {before_label:>9s} {after_label:>9s} {'change':>9s}")
+    for name in FIGURES:
+        print(f"  {name:24s} {first[name]:9.2f} {second[name]:9.2f} {second[name] - first[name]:+9.2f}")
+    units_before = unit_power(before)
+    units_after = unit_power(after)
+    print(f"\nPower by unit, mW (Liberty views only)")
+    print(f"  {'unit':24s} {before_label:>9s} {after_label:>9s} {'change':>9s}")
+    for unit in sorted(units_before, key=lambda name: -units_before[name])[:10]:
+        print(f"  {unit:24s} {1e3 * units_before[unit]:9.2f} {1e3 * units_after.get(unit, 0.0):9.2f} "
+              f"{1e3 * (units_after.get(unit, 0.0) - units_before[unit]):+9.2f}")
+    print("power_plan: done")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff", help="the sign-off's output folder of a run with the power check")
     parser.add_argument("--label", default="", help="name of the run, printed in the headings")
+    parser.add_argument("--before", help="the output folder of an earlier run, to compare with")
+    parser.add_argument("--before-label", default="before", help="name of the earlier run")
     args = parser.parse_args()
+
+    if args.before:
+        compare(args.before, args.signoff, args.before_label, args.label or "after")
+        return
 
     activity_file = os.path.join(args.signoff, "activity", "activity.tcl")
     instances_file = os.path.join(args.signoff, "power", "instances.tsv")
