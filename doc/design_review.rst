@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below comes with the case that showed
 it. No requirement was eased to fix one. Findings R15 to R18 come from a
-second reading of the plan.
+second reading of the plan, and P1 to P3 from the review of release 1.1's
+power recovery (clock gates on the memories).
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,43 @@ second reading of the plan.
        advance, the symbols go out as erasures, ``dec_valid`` is unaffected
        and the codeword is errored.
      - Testbench run ``lockloss``
+   * - P1
+     - The clock gate wrapper's ICGx1 drives a 25 fF memory clock pin with
+       about 150 ps of delay and 300 ps of slew at SS, past the memory
+       view's 227 ps table, and one gate for a bank (three pins, about
+       200 um of wire) exceeds its maximum load. Clock gates are barred
+       from repair, so nothing would size it up.
+     - Serious
+     - One ICGx8DC for each memory, behind its own wrapper
+       (``memory_clock_gate``), driving that memory's clock pin alone:
+       37 ps and 45 ps into 28 fF at SS.
+     - Run e1 (the cells' delay and slew); in release 1.1 the sign-off's
+       electrical, clocks and equivalence checks, and the timing report's
+       slew at each memory clock pin
+   * - P2
+     - The memory subtree is already the shortest path from the root. A
+       gate in series behind each leaf puts the memories near 370 ps at SS
+       (latest sink over 350 ps, hold into the memories about −40 ps at
+       FF); a strong gate in series still moves S1 to about −44 ps.
+     - Serious
+     - The gate takes the place of the memory's leaf buffer, one gate for
+       each memory. Run e1 put the farthest memory at 230.5 ps at SS, the
+       latest sink at 325.4 ps and hold into the memories at +8.9 ps at FF
+       before hold repair, ahead of the RTL change.
+     - Run e1; in release 1.1 the offset table at SS and FF and the
+       sign-off's hold at FF
+   * - P3
+     - ``flow/cts.tcl`` found the memory sinks on the wclk root net only
+       and drove every tree cell by its input A. With gates it would stop
+       on an empty group, or trim the gates' clock pins and leave the
+       memories later by the gate's delay, while the offset table measures
+       the memory pins.
+     - Serious
+     - The tree stage finds each memory's clock pin by query, steps back
+       to its gate, joins the gate's clock pin to the tree, trims and
+       tabulates the memory pins, drives tree cells by their clock pin and
+       keeps the gates with the protected clock cells. It writes its
+       offsets, and the offset table on the tree stage must repeat them
+       within 3 ps.
+     - The offset table run on the tree stage in every build, and the
+       offset table of release 1.1

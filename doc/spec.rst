@@ -685,8 +685,15 @@ utilization, the hold-buffer share of cell area, the SLVT share, and the
 verdict latency of the netlist on the workload case. Each fails on a
 spoiled input under tests/cases (``make own-check-cases``).
 
-Three mutants of the sign-off's draw survive, and no test at the ports can
-catch them. A stuck bank compare in the hold buffer's end-of-codeword logic
+Three mutants of release 1.0's draw survive, and no test at the ports can
+catch them. Release 1.1's draw, over the gated RTL, leaves the second and
+third of them (107 and 110); the first was not drawn. A clock gate's
+enable or test enable stuck at a constant changes only power or scan at
+the ports, so the top-level testbench cannot catch it; the memory unit
+testbench's ``gates`` run checks all 32 gated clocks of the hold buffer
+and snapshot store against their enables and ``test_mode``, and was seen
+to fail with an enable stuck at 1, a test enable stuck at 1 or at 0, and a
+gate on the wrong enable. A stuck bank compare in the hold buffer's end-of-codeword logic
 only changes lines that are overwritten before any release reads them; an
 inverted reset value of a hold-buffer macro's enable register only reads the
 macro during reset, and the next real read reloads its data register; and a
@@ -698,7 +705,12 @@ RTL freeze
 
 The RTL is frozen at commit 539b7df. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
-message, and the outline above stays as it is.
+message, and the outline above stays as it is. Release 1.1 changed the RTL
+twice, both for the power report of run e1 ("Power"): a clock gate for each
+macro (af409b3) and gates on the hold buffer's write and read data
+(5dfcd8f). Neither changes what is seen at the ports; the testbench is the
+one of release 1.0, and the memory unit testbench checks every gated clock
+against its enable.
 
 Open items
 ----------
