@@ -24,9 +24,20 @@ d1     88a66bc+  16              routed,       +28.7     0         +7.7 (FF)   0
                                  slack only                                                                    handoff_readback
 r3     d924abc   16              routed,       +28.7     0         +7.7 (FF)   0          0      10,456.9      release 1.0: make signoff passes with
                                  sign-off                                                                      the views read back; see signoff_r3
+e1     f9c94e4   16              routed,       not run   not run   not run     0          0      10,456.9      1.0 rebuilt: power check, memory gates
+                                 power only                                                                    put on its tree; see power_plan_e1
+g1     5dfcd8f+  16              routed,       +17.9     0         +7.5 (FF)   0          0      10,030.2      memory and data-register gates; slack,
+                                 slack only                                                                    clocks, power and IR pass; see signoff_r4
+r4     b8e31ef   16              routed,       +17.9     0         +7.5 (FF)   0          0      10,030.2      sign-off passes, readback fails on a
+                                 sign-off                                                                      lost pin buffer; see signoff_r4
+r5     9655e69   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      pin buffers kept; passes, figures
+                                 sign-off                                                                      recorded; see signoff_r6
+r6     2bf553e   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      release 1.1: make signoff passes, 49.1 mW
+                                 sign-off                                                                      against 78.3 mW; see signoff_r6
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-Areas are standard cells without taps or macros. d1 (marked +) ran on
+Areas are standard cells without taps or macros. g1 (marked +) ran on
+5dfcd8f's RTL with the tree stage that 1274f24 committed. d1 (marked +) ran on
 88a66bc with the pin buffers of dd9eae6, and only the sign-off's slack and
 electrical checks ran on it. p1 (marked \*) ran on the
 RTL that fce3617 committed, before the parameter went to 16 and before the
