@@ -196,7 +196,7 @@ early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def \
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
 	    --chains $(BUILD)/stitch/scan_chains.tsv --synchronizers $(BUILD)/synth/synchronizers.txt
 
 # Each edit in tests/cases/floorplan spoils a placed DEF, and the check must fail on it
@@ -206,7 +206,7 @@ check-floorplan-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	    case=$(BUILD)/floorplan_cases/$$(basename $$edit .sed).def; \
 	    sed -f $$edit $(BUILD)/$(CHECK_STAGE)/$(TOP).def > $$case; \
 	    if cmp -s $$case $(BUILD)/$(CHECK_STAGE)/$(TOP).def; then echo "$$edit: changes nothing"; exit 1; fi; \
-	    status=0; python3 scripts/check_floorplan.py --def $$case --chains $(BUILD)/stitch/scan_chains.tsv \
+	    status=0; python3 scripts/check_floorplan.py --def $$case --stage $(CHECK_STAGE) --chains $(BUILD)/stitch/scan_chains.tsv \
 	        --synchronizers $(BUILD)/synth/synchronizers.txt > $$case.log 2>&1 || status=$$?; \
 	    grep FAIL $$case.log; \
 	    if [ $$status -ne 1 ]; then echo "$$edit: the check gave $$status, not a failure"; exit 1; fi; \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check of a placed design"""
 import argparse
+import math
 import os
 import re
 import sys
@@ -30,7 +31,7 @@ def read_settings(path):
         if found:
             settings[found.group(1)] = found.group(2).strip("{}")
     for key in ("utilization", "aspect_ratio", "frozen_core_width", "frozen_core_height", "die_margin", "macro_halo", "macro_channel", "pin_layers", "signal_layers",
-                "clock_layers", "scan_chains", "pin_order_file"):
+                "clock_layers", "scan_chains", "pin_order_file", "repair_allowance", "hold_allowance", "tree_sinks_per_buffer"):
         if key not in settings:
             raise CheckError(f"{path}: no setting {key}")
     return settings
@@ -210,7 +211,12 @@ def check_outline(design, settings, limits, report):
     report.item("die area", area <= goals[0]["max"], f"{area:.1f} um2 (goal at most {goals[0]['max']:g})")
 
 
-def check_utilization(design, masters, sites, report):
+# Stages in flow order; the floorplan's allowances count what the stages
+# after a DEF's own still add
+STAGES = ["floorplan", "scan", "power", "global", "stitch", "place", "cts", "route", "final"]
+
+
+def check_utilization(design, masters, sites, settings, stage, report):
     rows = design["rows"]
     if not rows:
         raise CheckError("the DEF has no rows")
@@ -218,17 +224,41 @@ def check_utilization(design, masters, sites, report):
             max(r[2] + sites[r[0]] for r in rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
+    cells = 0.0
+    sinks = 0
     for component in design["components"].values():
         master = masters.get(component["master"])
         if master is None or master["size"] is None:
             raise CheckError(f"no LEF size for {component['master']}")
         if master["class"] == "CORE SPACER" or component["master"].startswith(("FILLER", "DECAP")):
             continue
-        used += master["size"][0] * master["size"][1]
+        area = master["size"][0] * master["size"][1]
+        used += area
+        if master["class"].startswith("BLOCK"):
+            sinks += 1
+        elif not component["master"].startswith("TAPCELL"):
+            cells += area
+            if re.match(r"(DFF|SDF)", component["master"]):
+                sinks += 1
+
+    # Add what the later stages are planned to add, as the floorplan does:
+    # placement repair and hold repair as shares of the cell area, and one
+    # BUFx4 for every so many clock sinks for the tree
+    if stage not in STAGES:
+        raise CheckError(f"unknown stage {stage}")
+    position = STAGES.index(stage)
+    growth = 0.0
+    if position < STAGES.index("place"):
+        growth += cells * float(settings["repair_allowance"])
+    if position < STAGES.index("cts"):
+        buffer = masters["BUFx4_ASAP7_75t_L"]["size"]
+        growth += cells * float(settings["hold_allowance"])
+        growth += math.ceil(sinks / float(settings["tree_sinks_per_buffer"])) * buffer[0] * buffer[1]
     utilization = 100 * used / core_area
-    report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
-                f"(target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE:g})")
+    planned = 100 * (used + growth) / core_area
+    report.item("utilization", abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                f"{utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core at {stage}, "
+                f"{planned:.2f}% with the allowances of the later stages (target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE:g})")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     report.item("aspect ratio", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
                 f"{aspect:.3f} (target {ASPECT_RATIO:g})")
@@ -447,6 +477,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--synchronizers", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--stage", required=True, help="the flow stage that wrote the DEF")
     parser.add_argument("--limits", default="signoff/fsync.limits.toml")
     arguments = parser.parse_args()
 
@@ -464,7 +495,7 @@ def main():
         print(f"{len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
         chains = check_settings(settings, limits, layers, report)
         check_outline(design, settings, limits, report)
-        core = check_utilization(design, masters, sites, report)
+        core = check_utilization(design, masters, sites, settings, arguments.stage, report)
         check_macros(design, masters, settings, core, report)
         check_pins(design, settings, report)
         check_layers(design, layers, limits, report)
