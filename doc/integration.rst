@@ -11,7 +11,7 @@ reached by packets on a 32-bit valid/ready stream in the fabric clock
 all 757 signal pins on its south edge and its supply pins on M7. The ports
 and registers are described in "Tropea-FSYNC interface", and the function
 in "Tropea-FSYNC specification". Every measured figure below names its
-run. Run r6 is the sign-off of release 1.1 (commit 2bf553e), which gave
+run. Run r7 is the sign-off of release 1.1 (commit 5cf2b2d), which gave
 SIGNOFF PASS. Release 1.1 clocks each memory and the hold buffer's data
 registers only on access, and keeps release 1.0's pins, outline and supply
 pins.
@@ -61,7 +61,7 @@ at a die of 276.264 x 173.340 um (47,888 um2) with the core 1.08 um inside
 it on every side. The pins follow ``flow/pin_order.txt`` in seven groups,
 given here from west to east for the block in R0 (MY reverses them). Each
 lane i takes ``rx_soft[4i]`` to ``rx_soft[4i+3]`` and then ``dec_soft[4i]``
-to ``dec_soft[4i+3]``. Positions are pin centres in r6's DEF, the same as release 1.0's:
+to ``dec_soft[4i+3]``. Positions are pin centres in r7's DEF, the same as release 1.0's:
 
 =====================  ==============================================  =====  ==========  ==========
 Group                  Pins                                            Count  From x, um  To x, um
@@ -81,7 +81,7 @@ Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     26
 The pins are spread evenly from 2.0 um inside each corner, a step of
 (276.264 − 2 x 2.0) / 756 = 0.360 um, and alternate between M5 and M7,
 starting with ``tap_coef[0]`` on M5. Each is then moved to the nearest track
-of its layer (M5 every 48 nm, M7 every 64 nm), so in r6's DEF neighbours
+of its layer (M5 every 48 nm, M7 every 64 nm), so in r7's DEF neighbours
 stand 0.308 to 0.412 um apart and pins on one layer 0.704 to 0.768 um apart.
 The shapes sit on the die edge and measure 0.024 x 0.084 um on M5 and
 0.032 x 0.070 um on M7. If the DSP block's pins repeat these positions and
@@ -99,7 +99,7 @@ Supplies
 The supply pins are vertical M7 straps across the core, 26 for ``VSS`` and
 26 for ``VDD``, 0.544 um wide, each net at a 10.8 um pitch. The first
 ``VSS`` strap is centred 2.0 um from the core's west edge, and each ``VDD``
-strap follows its ``VSS`` strap 0.544 um clear of it. In r6's DEF the ``VSS``
+strap follows its ``VSS`` strap 0.544 um clear of it. In r7's DEF the ``VSS``
 centres lie at x = 3.080 + 10.8 k um and the ``VDD`` centres at
 x = 4.168 + 10.8 k um (k = 0 to 25), from y = 1.071 to 172.269 um.
 
@@ -118,7 +118,7 @@ limit is shared between them, and what the block uses is not available to
 the chip's grid. Sign-off counts each memory at its typical view's own power
 plus the specification's assumption of 2.0 mW for each 256x128 macro and
 1.0 mW for each snapshot macro, so the memory power and the drop that
-follows from it are estimates. Supply figures of run r6, on the workload at
+follows from it are estimates. Supply figures of run r7, on the workload at
 the typical corner and 0.70 V:
 
 =============================================  ================  ================  =====
@@ -163,7 +163,7 @@ table. This must hold at SS and at FF, where the block's insertion differs,
 and any mismatch comes out of the budgets above. ``fclk`` needs no relation
 to ``wclk``, because the only paths between them are inside the
 configuration path, through two-stage synchronizers on Gray pointers.
-``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r6:
+``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r7:
 
 ===================================================  ========  ============  =======
 Figure                                               SS        FF            Limit
@@ -191,7 +191,7 @@ accesses, and
 two register groups are planned on the mean and measured (S3, S4). No group
 is on a port path, so the offsets ask nothing of the chip, and the shortest
 clock-tree path in the models (the early memory clocks) is no reference for
-the budgets. Offsets of run r6, in ps:
+the budgets. Offsets of run r7, in ps:
 
 =====  =====================================  =====  ========  ==========  ==========
 Group  Sinks                                  Count  Plan, SS  Routed, SS  Routed, FF
@@ -244,7 +244,7 @@ flip-flop (SDFH) on one of 16 chains, each within one clock domain. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``wclk``
 flip-flops and chain 15 the ``fclk`` side of the configuration FIFOs. SDFH
 has only an inverted output, so the data invert at every stage, and a chain
-inverts end to end when its length is odd. Chains of run r6:
+inverts end to end when its length is odd. Chains of run r7:
 
 ================================  ======  ==========  ============
 Chains                            Domain  Flip-flops  End to end
@@ -301,7 +301,7 @@ unconstrained. In the functional mode these are the SI pins of the 16
 chains' first flip-flops, whose check ``scan_en`` at 0 turns off, and the
 first stages of the four reset synchronizers, which only ``set_max_delay``
 bounds (20). In shift they are the D pins fed by the functional inputs and
-the resets, whose check ``scan_en`` at 1 turns off (247). Run r6's readback
+the resets, whose check ``scan_en`` at 1 turns off (247). Run r7's readback
 found exactly these, and the same under the committed constraints.
 
 To time shift mode flat in OpenSTA you must read the kit's clock gate
@@ -313,7 +313,7 @@ taken out (``flow/liberty_copies.tcl``).
 
 The memories have typical-only black-box views, so their timing at SS and
 FF is the typical view with a 10% derate, and their paths, power and IR
-drop are estimates. In run r6 the DRC deck ran on 101 of the die's 504
+drop are estimates. In run r7 the DRC deck ran on 101 of the die's 504
 windows, as sign-off does at this size. The kit has no LVS deck, so
 sign-off traced the metal and vias to the pins.
 

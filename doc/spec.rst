@@ -385,7 +385,7 @@ mainly in the syndrome checker: its four 256-bit rotators and the count of
 other values of the range are simulated by the hunter's unit testbench
 only, at 16, 32 and 48 offsets. Release 1.1's clock gates replace the
 enable multiplexers of the hold buffer's data registers, so synthesis gives
-64,871 cells and the routed block 71,839 (run r6), 3,266 fewer than
+64,871 cells and the routed block 71,839 (run r7), 3,266 fewer than
 release 1.0's 75,105.
 
 Timing plan
@@ -465,7 +465,7 @@ release run r3 reached 302.4 ps with the latest sink at 318.6 ps, and
 offsets of S1 −82.1 ps, S2 −78.2 ps, S3 −6.5 ps and S4 +7.3 ps. In
 release 1.1 each memory's clock gate stands in place of its leaf buffer
 ("Power"), and the data-register gates add 21 gated branches to the
-register tree. Its release run r6 reached 304.6 ps with the latest sink at
+register tree. Its release run r7 reached 304.6 ps with the latest sink at
 334.6 ps and 49.1 ps of unscheduled skew, and offsets of S1 −79.1 ps, S2
 −80.3 ps, S3 −0.3 ps and S4 +1.0 ps.
 
@@ -497,7 +497,7 @@ repair and hold (542 um2), tree (106 um2) and taps (165 um2) that is
 outline. The floorplan stage prints the utilization that the current
 netlist is planned to reach inside it (53.0% for the frozen netlist), and
 the floorplan check fails a die that is not the frozen outline. The routed
-block of run r1 fills 53.1% of its core, and that of release 1.1 (run r6),
+block of run r1 fills 53.1% of its core, and that of release 1.1 (run r7),
 whose gates replace 2,304 enable multiplexers, 52.2%.
 
 The nine hold-buffer macros stand in one row along the north edge, ordered
@@ -621,7 +621,7 @@ about 50.5 mW.
 Result
 ~~~~~~
 
-Release 1.1's run r6 drew 49.1 mW on the workload, 29.2 mW less than
+Release 1.1's run r7 drew 49.1 mW on the workload, 29.2 mW less than
 release 1.0, against the plan's 28 mW: 25.4 mW from the memories (plan
 25.5 mW), 2.2 mW from the data registers (plan at most 2.5 mW), and about
 1.6 mW that the plan did not count, from the clock buffers behind the data

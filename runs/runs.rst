@@ -32,8 +32,10 @@ r4     b8e31ef   16              routed,       +17.9     0         +7.5 (FF)   0
                                  sign-off                                                                      lost pin buffer; see signoff_r4
 r5     9655e69   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      pin buffers kept; passes, figures
                                  sign-off                                                                      recorded; see signoff_r6
-r6     2bf553e   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      release 1.1: make signoff passes, 49.1 mW
-                                 sign-off                                                                      against 78.3 mW; see signoff_r6
+r6     2bf553e   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      make signoff passes, 49.1 mW against
+                                 sign-off                                                                      78.3 mW; CI fails; see signoff_r6
+r7     5cf2b2d   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      release 1.1: floorplan check fixed,
+                                 sign-off                                                                      same layout as r6; see signoff_r6
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 Areas are standard cells without taps or macros. g1 (marked +) ran on

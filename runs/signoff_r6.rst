@@ -1,9 +1,9 @@
-r5 and r6: release 1.1, the memories and data registers clocked on access
-=========================================================================
+r5 to r7: release 1.1, the memories and data registers clocked on access
+========================================================================
 
 r5 ran ``make signoff SIGNOFF_FLAGS=--record`` on 9655e69 in the working
 build, and its figures went into runs/signoff.csv with the release commit
-2bf553e. r6 is the release run: ``make signoff`` as one command on a fresh
+2bf553e. r6 ran ``make signoff`` as one command on a fresh
 clone of 2bf553e with an empty build folder and the thread counts that the
 Makefile pins (8 for the layout, 12 cores for the sign-off). It rebuilt the
 layout from synthesis to GDS at the frozen outline, wrote the hand-off set
@@ -18,6 +18,17 @@ below is the same in both. The sign-off's verdict::
 ``lock`` was not applicable because the clone stood in a folder with no
 locked limits beside it; the commit's limits file and testbench are the
 locked ones, and r5, in the working tree beside them, passed ``lock``.
+
+r7: the release commit
+----------------------
+
+CI failed on 2bf553e, in the floorplan check of the stitched placement
+(utilization 51.49% against 53 +/- 1, with the later stages' growth left
+out). Commit 5cf2b2d changed that check alone, and CI then passed on a
+clean clone in 6.5 min. r7 ran ``make signoff`` on a fresh clone of
+5cf2b2d in the same way as r6, in 23 min 45 s, with the same verdict,
+record check (17 of 17), own checks and readback; its routed DEF and offset
+table equal r6's. 5cf2b2d is release 1.1.
 
 Report lines
 ------------
