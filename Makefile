@@ -18,9 +18,9 @@ RTL_FILES := $(call design_list,files)
 RTL_INCLUDES := $(call design_list,inc)
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
-STAGES := synth floorplan scan power global stitch place
+STAGES := synth floorplan scan power global stitch spares place
 
-.PHONY: all synth floorplan scan power global stitch place early equivalence check-floorplan check-floorplan-cases check-layout ci-flow clean
+.PHONY: all synth floorplan scan power global stitch spares place early equivalence check-floorplan check-floorplan-cases check-layout ci-flow clean
 .PHONY: ci function model-test skew-analysis picture
 .PHONY: FORCE
 
@@ -57,8 +57,11 @@ $(BUILD)/global/inputs.sha: $(BUILD)/power/$(TOP).odb FORCE
 $(BUILD)/stitch/inputs.sha: $(BUILD)/global/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/global/$(TOP).odb flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
-$(BUILD)/place/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/stitch/$(TOP).odb flow/place.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+$(BUILD)/spares/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/stitch/$(TOP).odb flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/place/inputs.sha: $(BUILD)/spares/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/spares/$(TOP).odb flow/place.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 # Stages
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
@@ -91,6 +94,11 @@ $(BUILD)/stitch/$(TOP).odb: $(BUILD)/stitch/inputs.sha
 	@$(call layout,flow/scan_stitch.tcl,$(@D)/stitch.log)
 	@grep -E '^(chain 0|scan_en|worst slack|tns)' $(@D)/stitch.log | sed 's/^/stitch: /'
 
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha
+	@echo "spare cells"
+	@$(call layout,flow/spares.tcl,$(@D)/spares.log)
+	@grep -E '^spares: [0-9]+ clusters' $(@D)/spares.log
+
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	@echo "placement"
 	@$(call layout,flow/place.tcl,$(@D)/place.log)
@@ -102,6 +110,7 @@ scan: $(BUILD)/scan/$(TOP).odb
 power: $(BUILD)/power/$(TOP).odb
 global: $(BUILD)/global/$(TOP).odb
 stitch: $(BUILD)/stitch/$(TOP).odb
+spares: $(BUILD)/spares/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 
 # Clock tree, routing and GDS

@@ -35,8 +35,14 @@ foreach inst [$block getInsts] {
 }
 set tree_area [expr {ceil($sinks / double($tree_sinks_per_buffer)) * [master_area [$db findMaster BUFx4_ASAP7_75t_L]]}]
 set repair_area [expr {$cell_area * ($repair_allowance + $hold_allowance)}]
+set cluster_area [expr {2 * [master_area [$db findMaster $spare_tie_low]] + [master_area [$db findMaster $spare_tie_high]]}]
+foreach {master count} $spare_cells {
+    set cluster_area [expr {$cluster_area + $count * [master_area [$db findMaster $master]]}]
+}
+set spare_area [expr {$spare_clusters * $cluster_area}]
 puts [format "synthesized cells %.1f um2, macros %.1f um2, %d clock sinks" $cell_area $macro_area $sinks]
-puts [format "allowances: scan %.1f, repair and hold %.1f, tree %.1f um2" $scan_growth $repair_area $tree_area]
+puts [format "allowances: scan %.1f, repair and hold %.1f, tree %.1f, spares %.1f um2 (%d clusters)" \
+    $scan_growth $repair_area $tree_area $spare_area $spare_clusters]
 
 # The frozen outline
 # The outline was derived once, from the frozen RTL's netlist (the
@@ -178,7 +184,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} { set tap_total [expr {$tap_total + [master_area [$inst getMaster]]}] }
 }
 set core_total [expr {$core_width * $core_height}]
-set planned [expr {($macro_area + $cell_area + $scan_growth + $repair_area + $tree_area + $tap_total) / $core_total}]
+set planned [expr {($macro_area + $cell_area + $scan_growth + $repair_area + $tree_area + $spare_area + $tap_total) / $core_total}]
 puts [format "taps %.1f um2; planned utilization %.1f%%, now %.1f%%" $tap_total [expr {100 * $planned}] \
     [expr {100 * ($macro_area + $cell_area + $tap_total) / $core_total}]]
 puts [format "utilization of this netlist in the frozen outline: %.1f%% planned (target %.0f%%)" \

@@ -1,7 +1,7 @@
 # Placement with timing repair
 
 source flow/common.tcl
-open_stage stitch
+open_stage spares
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

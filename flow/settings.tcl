@@ -162,3 +162,30 @@ set route_hold_floor -5
 # Gaps take fillers of their neighbours' threshold flavour.
 set filler_cells {}
 foreach vt {L R SL} { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# Spares
+# Each cluster holds these cells, two tie-low cells (one for the gates'
+# inputs, one for the flip-flop's) and a tie-high cell. Clusters stand on a
+# grid over the rows, and more are added until every register is within
+# reach (um, Manhattan). The floorplan's allowance counts at most
+# spare_clusters of them.
+set spare_cells {
+    INVx2_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 2
+    BUFx4_ASAP7_75t_R 2
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    XNOR2x2_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_pitch 27.0
+set spare_reach 30.0
+set spare_clusters 48
+# A change takes the nearest free spare of its type within this distance
+# (um, Manhattan) of its loads' centre.
+set spare_eco_reach 60.0

@@ -6,6 +6,7 @@ import os
 import re
 import sys
 import tomllib
+from collections import Counter
 
 # Targets of the specification
 UTILIZATION_PCT = 53.0
@@ -26,12 +27,24 @@ class CheckError(Exception):
 
 def read_settings(path):
     settings = {}
+    name, value = None, ""
     for line in open(path):
-        found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2).strip("{}")
+        if name is None:
+            found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if not found:
+                continue
+            name, value = found.groups()
+        else:
+            value += " " + line.strip()
+
+        # Read a braced value over as many lines as it takes to close
+        if value.count("{") > value.count("}"):
+            continue
+        settings[name] = value.strip("{}").strip()
+        name = None
     for key in ("utilization", "aspect_ratio", "frozen_core_width", "frozen_core_height", "die_margin", "macro_halo", "macro_channel", "pin_layers", "signal_layers",
-                "clock_layers", "scan_chains", "pin_order_file", "repair_allowance", "hold_allowance", "tree_sinks_per_buffer"):
+                "clock_layers", "scan_chains", "pin_order_file", "repair_allowance", "hold_allowance", "tree_sinks_per_buffer",
+                "spare_cells", "spare_tie_low", "spare_tie_high", "spare_clusters"):
         if key not in settings:
             raise CheckError(f"{path}: no setting {key}")
     return settings
@@ -213,7 +226,16 @@ def check_outline(design, settings, limits, report):
 
 # Stages in flow order; the floorplan's allowances count what the stages
 # after a DEF's own still add
-STAGES = ["floorplan", "scan", "power", "global", "stitch", "place", "cts", "route", "final"]
+STAGES = ["floorplan", "scan", "power", "global", "stitch", "spares", "place", "cts", "route", "base", "eco", "final"]
+
+
+def spare_cluster(settings):
+    """Masters of one spare cluster, each with its count."""
+    words = settings["spare_cells"].split()
+    cluster = dict(zip(words[0::2], map(int, words[1::2])))
+    cluster[settings["spare_tie_low"]] = cluster.get(settings["spare_tie_low"], 0) + 2
+    cluster[settings["spare_tie_high"]] = cluster.get(settings["spare_tie_high"], 0) + 1
+    return cluster
 
 
 def check_utilization(design, masters, sites, settings, stage, report):
@@ -226,7 +248,8 @@ def check_utilization(design, masters, sites, settings, stage, report):
     used = 0.0
     cells = 0.0
     sinks = 0
-    for component in design["components"].values():
+    placed_spares = 0.0
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None or master["size"] is None:
             raise CheckError(f"no LEF size for {component['master']}")
@@ -234,6 +257,9 @@ def check_utilization(design, masters, sites, settings, stage, report):
             continue
         area = master["size"][0] * master["size"][1]
         used += area
+        if name.startswith("spare_"):
+            placed_spares += area
+            continue
         if master["class"].startswith("BLOCK"):
             sinks += 1
         elif not component["master"].startswith("TAPCELL"):
@@ -242,12 +268,23 @@ def check_utilization(design, masters, sites, settings, stage, report):
                 sinks += 1
 
     # Add what the later stages are planned to add, as the floorplan does:
-    # placement repair and hold repair as shares of the cell area, and one
-    # BUFx4 for every so many clock sinks for the tree
+    # the planned spare clusters, placement repair and hold repair as shares
+    # of the cell area, and one BUFx4 for every so many clock sinks for the
+    # tree. Spare cells count as used area only, since the shares and the
+    # tree were planned on the synthesized netlist.
     if stage not in STAGES:
         raise CheckError(f"unknown stage {stage}")
     position = STAGES.index(stage)
     growth = 0.0
+    if position < STAGES.index("spares"):
+        spares = 0.0
+        for cell, count in spare_cluster(settings).items():
+            width, height = masters[cell]["size"]
+            spares += int(settings["spare_clusters"]) * count * width * height
+        growth += spares
+        spare_text = f"spare allowance {spares:.1f} um2 for {settings['spare_clusters']} clusters"
+    else:
+        spare_text = f"spares placed {placed_spares:.1f} um2"
     if position < STAGES.index("place"):
         growth += cells * float(settings["repair_allowance"])
     if position < STAGES.index("cts"):
@@ -258,7 +295,7 @@ def check_utilization(design, masters, sites, settings, stage, report):
     planned = 100 * (used + growth) / core_area
     report.item("utilization", abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
                 f"{utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core at {stage}, "
-                f"{planned:.2f}% with the allowances of the later stages (target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE:g})")
+                f"{planned:.2f}% with the allowances of the later stages, {spare_text} (target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE:g})")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     report.item("aspect ratio", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
                 f"{aspect:.3f} (target {ASPECT_RATIO:g})")
@@ -431,8 +468,9 @@ def check_chains(design, masters, chains_file, synchronizers_file, chains_per_cl
 
     expected = [clock for clock, count in chains_per_clock.items() for _ in range(count)]
     report.item("chain count", len(written) == SCAN_CHAINS == len(expected), f"{len(written)} (target {SCAN_CHAINS})")
-    scan_cells = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    scan_cells = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_")}
     traced_total = 0
+    on_chains = {instance for chain in written.values() for instance in chain}
     for index in range(SCAN_CHAINS):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         traced, problem = [], None
@@ -455,6 +493,7 @@ def check_chains(design, masters, chains_file, synchronizers_file, chains_per_cl
             report.item(f"chain {index}", False, problem)
             continue
         traced_total += len(traced)
+        on_chains.update(traced)
         domains = set()
         for inst in traced:
             clock_net = net_of.get((inst, "CLK"))
@@ -468,7 +507,86 @@ def check_chains(design, masters, chains_file, synchronizers_file, chains_per_cl
         if domains != {expected[index]}:
             detail += f", expected {expected[index]} alone"
         report.item(f"chain {index}", traced == written.get(index) and domains == {expected[index]} and not in_sync, detail)
-    report.item("every scan flip-flop in a chain", traced_total == len(scan_cells), f"{traced_total} of {len(scan_cells)}")
+    report.item("every scan flip-flop in a chain", traced_total == len(scan_cells),
+                f"{traced_total} of {len(scan_cells)}, spare flip-flops left out")
+
+    # Trace the scan enable tree
+    enable_nets = set()
+    pending = [net_of.get(("PIN", "scan_en"))]
+    while pending:
+        net = pending.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and PASS_THROUGH.match(components[inst]["master"]) and pin in pins_of(inst, "INPUT"):
+                pending += [net_of.get((inst, out)) for out in pins_of(inst, "OUTPUT")]
+
+    def kind_of(net):
+        if net in enable_nets:
+            return "scan enable"
+        return "clock" if clocks_of(net) & set(CLOCK_PORTS) else ""
+
+    return on_chains, kind_of
+
+
+def check_spares(design, masters, settings, stage, on_chains, kind_of, report):
+    components = design["components"]
+    net_of = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins if inst.startswith("spare_")}
+
+    # Count the clusters and their cells
+    clusters = {}
+    for name, component in components.items():
+        found = re.match(r"spare_(c\d+)_", name)
+        if found:
+            clusters.setdefault(found.group(1), []).append(component["master"])
+    if STAGES.index(stage) < STAGES.index("spares"):
+        report.item("spare clusters", not clusters, f"{len(clusters)} before the spares stage")
+        return
+    limit = int(settings["spare_clusters"])
+    wanted = spare_cluster(settings)
+    uneven = [cluster for cluster, cells in sorted(clusters.items()) if Counter(cells) != wanted]
+    detail = f"{len(clusters)} clusters of {sum(wanted.values())} cells (at most {limit})"
+    if uneven:
+        detail += f", other cells in {', '.join(uneven[:5])}"
+    report.item("spare clusters", 0 < len(clusters) <= limit and not uneven, detail)
+
+    # Keep spare flip-flops off the chains
+    flops = sorted(name for name, c in components.items() if name.startswith("spare_") and c["master"].startswith("SDF"))
+    chained = [name for name in flops if name in on_chains]
+    report.item("spare flip-flops on no chain", not chained,
+                f"{len(flops)} spare flip-flops" if not chained else f"{len(chained)} on a chain, such as {chained[0]}")
+
+    # Check the spare inputs against their cluster's tie net
+    # An input off it marks a used spare. Only the ECO stage uses spares, so
+    # before it every such input fails, and one on a clock or the scan
+    # enable is named as such. A floating input fails at every stage.
+    after_eco = STAGES.index(stage) >= STAGES.index("eco")
+    spares, used, wrong = 0, 0, []
+    for name, component in sorted(components.items()):
+        found = re.match(r"spare_(c\d+)_", name)
+        if not found:
+            continue
+        inputs = [pin for pin, way in masters[component["master"]]["pins"].items() if way == "INPUT"]
+        if not inputs:
+            continue
+        tie = f"spare_{found.group(1)}_tie_{'flops' if component['master'].startswith('SDF') else 'gates'}"
+        off = [(pin, net_of.get((name, pin))) for pin in inputs if net_of.get((name, pin)) != tie]
+        spares += 1
+        used += bool(off)
+        for pin, net in off:
+            if net is None:
+                wrong.append(f"{name} {pin} on no net")
+            elif not after_eco:
+                kind = kind_of(net)
+                wrong.append(f"{name} {pin} on {net}" + (f" ({kind})" if kind else ""))
+    if wrong:
+        detail = f"inputs off their tie nets at {stage} ({len(wrong)}): {', '.join(wrong[:4])}"
+    elif after_eco:
+        detail = f"{used} of {spares} spares used, the others on their cluster's tie nets"
+    else:
+        detail = f"every input of {spares} spares on its cluster's tie net, {used} used"
+    report.item("spare inputs tied", not wrong, detail)
 
 
 def main():
@@ -499,7 +617,8 @@ def main():
         check_macros(design, masters, settings, core, report)
         check_pins(design, settings, report)
         check_layers(design, layers, limits, report)
-        check_chains(design, masters, arguments.chains, arguments.synchronizers, chains, report)
+        on_chains, kind_of = check_chains(design, masters, arguments.chains, arguments.synchronizers, chains, report)
+        check_spares(design, masters, settings, arguments.stage, on_chains, kind_of, report)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"floorplan check: cannot run: {error}")
         return 2
