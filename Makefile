@@ -116,8 +116,8 @@ place: $(BUILD)/place/$(TOP).odb
 # Clock tree, routing and GDS
 # The routed stages follow placement in the same way. The final stage is
 # written to build/final, where sign-off reads its DEF and GDS.
-STAGES += cts route final
-.PHONY: cts route finish gds skew-table skew-table-cases
+STAGES += cts route base eco final
+.PHONY: cts route base eco finish gds skew-table skew-table-cases
 PYTHON_EXE ?= python3
 KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -132,8 +132,14 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+$(BUILD)/base/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/base/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/base/$(TOP).odb flow/eco.tcl $(wildcard eco/*.eco) $(FLOW_COMMON),$(LAYOUT_VERSION) changes $(notdir $(wildcard eco/*.eco)))
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
 
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
@@ -151,9 +157,19 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	@$(call layout,flow/route.tcl,$(@D)/route.log)
 	@grep -E '^(global route|antenna|router violations)' $(@D)/route.log | sed 's/^/route: /'
 
+$(BUILD)/base/$(TOP).odb: $(BUILD)/base/inputs.sha
+	@echo "fill and base views"
+	@FINISH_STAGE=base $(call layout,flow/finish.tcl,$(@D)/finish.log)
+	@grep -v '^#' $(@D)/summary.txt | sed 's/^/base: /'
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	@echo "metal-only change"
+	@$(call layout,flow/eco.tcl,$(@D)/eco.log)
+	@grep -E '^(eco|router violations)' $(@D)/eco.log | sed 's/^eco: //; s/^/eco: /'
+
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
-	@echo "fill and final views"
-	@$(call layout,flow/finish.tcl,$(@D)/finish.log)
+	@echo "final views"
+	@FINISH_STAGE=final $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/final: /'
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
@@ -165,8 +181,26 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+base: $(BUILD)/base/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
+
+# Each change list in tests/cases/eco cannot be made as a metal-only change,
+# and the ECO stage must stop on it, with the message that its "# expect:"
+# line gives, before it changes anything
+.PHONY: eco-cases
+eco-cases: $(BUILD)/base/$(TOP).odb
+	@for list in tests/cases/eco/*.eco; do \
+	    case=$$(basename $$list .eco); dir=$(BUILD)/eco_cases/$$case; rm -rf $$dir; mkdir -p $$dir; cp $$list $$dir/; \
+	    status=0; ( ECO_DIR=$$dir $(call layout,flow/eco.tcl,$$dir/eco.log) ) > /dev/null || status=$$?; \
+	    expect=$$(sed -n 's/^# expect: //p' $$list); \
+	    grep -h -o "$$case.eco:[0-9]*: .*no change made" $$dir/eco.log | head -n 1; \
+	    if [ $$status -eq 0 ]; then echo "$$list: the ECO stage did not stop"; exit 1; fi; \
+	    grep -q -F "$$expect" $$dir/eco.log && grep -q 'no change made' $$dir/eco.log \
+	        || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }; \
+	done
+	@echo "eco cases: the stage stopped on every spoiled change list"
 
 # Skew schedule table of a stage with a tree
 # SKEW_PLAN names a Tcl file that changes the planned groups; each case in
@@ -261,7 +295,8 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/layout_picture.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def \
 	    --lef $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
-	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png
+	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png \
+	    $(if $(filter eco final,$(CHECK_STAGE)),--used $(BUILD)/eco/spares_used.tsv)
 
 # Continuous integration: the test command
 ci: model-test function ci-flow

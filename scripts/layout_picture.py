@@ -24,6 +24,8 @@ UNITS = [
 OTHER = (110, 110, 110)
 MACRO = (60, 60, 70)
 EDGE = (200, 200, 200)
+SPARE = (255, 0, 255)
+USED_SPARE = (160, 255, 0)
 
 
 def macro_sizes(lef_files):
@@ -46,6 +48,19 @@ def read_def(path):
     if not cells:
         sys.exit(f"FAIL no placed components in {path}")
     return die, cells
+
+
+def used_spares(path, cells):
+    names = {name for name, *_ in cells}
+    with open(path) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header != ["spare", "change_list", "line"]:
+            sys.exit(f"FAIL {path}: unexpected header {header}")
+        used = {line.split("\t")[0] for line in file if line.strip()}
+    unknown = sorted(used - names)
+    if unknown:
+        sys.exit(f"FAIL {path}: spares not in the DEF: {', '.join(unknown[:5])}")
+    return used
 
 
 def colour(name):
@@ -72,10 +87,12 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--congestion", help="the global router's congestion report, drawn as white squares")
+    parser.add_argument("--used", help="the spares that the ECO used, one a row after a header; without it no spare is used")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
     die, cells = read_def(args.def_file)
+    used = used_spares(args.used, cells) if args.used else set()
     scale = args.width / (die[2] - die[0])
     width, height = args.width, int((die[3] - die[1]) * scale) + 1
     pixels = bytearray(width * height * 3)
@@ -112,6 +129,17 @@ def main():
         box(x - half, y - half, x + half, y + half, (0, 230, 230) if kind == "memory" else (255, 255, 255))
         gates[kind] += 1
     print(f"layout picture: {gates['memory']} memory clock gates (cyan), {gates['register']} other clock gates (white)")
+
+    # Mark spare cells, enlarged: unused ones in magenta, used ones in lime on top
+    spares = {"unused": 0, "used": 0}
+    for kind, half, rgb in (("unused", 0.4, SPARE), ("used", 1.0, USED_SPARE)):
+        for name, master, x, y, orient in cells:
+            if not name.startswith("spare_") or (name in used) != (kind == "used"):
+                continue
+            w, h = sizes.get(master, (0.2, 0.27))
+            box(x - half, y - half, x + w + half, y + h + half, rgb)
+            spares[kind] += 1
+    print(f"layout picture: {spares['unused']} unused spare cells (magenta), {spares['used']} used (lime)")
 
     # Mark congested gcells, enlarged so that one gcell shows
     marks = 0
