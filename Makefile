@@ -403,7 +403,8 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
 	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log; exit 1; })
 	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
 	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
-	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF)
+	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF) \
+	    --spares-used $(BUILD)/eco/spares_used.tsv
 	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(HANDOFF_WORK)/sdc_*.log
 
 # Readback of the views, as an integrator reads them
@@ -427,7 +428,8 @@ handoff-readback:
 	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=model \
 	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${mode}_$${corner}.log 2>&1) || true
 	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --top $(TOP) --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
+	    --top $(TOP) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
+	    --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
 # Each sed script in tests/cases/handoff spoils a copy of the plain
 # constraints, and the readback must fail on it, with the message that its
