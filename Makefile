@@ -186,6 +186,16 @@ eco: $(BUILD)/eco/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
+# Slews at the pins of the change lists, base against final, in the timer
+.PHONY: eco-report
+eco-report: $(BUILD)/final/$(TOP).odb
+	@for stage in base final; do \
+	    BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) ECO_REPORT_STAGE=$$stage nice $(STA) -no_splash -exit flow/eco_report.tcl \
+	        > $(BUILD)/eco/report_$$stage.log 2>&1 || { tail -n 20 $(BUILD)/eco/report_$$stage.log; exit 1; }; \
+	    grep '^eco report' $(BUILD)/eco/report_$$stage.log; \
+	done
+	@cat $(BUILD)/eco/slews.rst
+
 # Each change list in tests/cases/eco cannot be made as a metal-only change,
 # and the ECO stage must stop on it, with the message that its "# expect:"
 # line gives, before it changes anything
@@ -452,11 +462,13 @@ handoff-cases:
 SIGNOFF_FLAGS ?=
 
 # Rebuilds the layout to GDS and the hand-off views with the offset table,
-# runs the project's own checks on the final stage and the whole sign-off,
+# runs the project's own checks on the final stage, the spoiled change
+# lists and the change report, and the whole sign-off,
 # then reports the margins and reads the views back.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	@$(MAKE) --no-print-directory eco-cases eco-report
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback

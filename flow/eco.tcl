@@ -192,22 +192,17 @@ set used [open $build/eco/spares_used.tsv w]
 puts $used "spare\tchange_list\tline"
 if {![llength $changes]} {
     close $used
+    set pins [open $build/eco/pins.tsv w]
+    puts $pins "pin\trole\tchange"
+    close $pins
     puts "eco: no change lists in $change_dir, the base passes through unchanged"
     file copy -force $build/base/$design.odb $build/eco/$design.odb
     exit
 }
 
-# Slew at the loads before the change
-read_spef $build/base/$design.spef
-set slews_before {}
-foreach change $changes {
-    foreach iterm [dict get $change loads] {
-        set name [plain [$iterm getName /]]
-        dict set slews_before $name [get_property [get_pins [$iterm getName /]] slew_max]
-    }
-}
-set driver_pins {}
-
+# Pins whose slew the change report compares
+set pins [open $build/eco/pins.tsv w]
+puts $pins "pin\trole\tchange"
 # Rewire
 # OpenDB refuses to connect or disconnect a pin of a dont-touch instance,
 # so each cell whose pins change is released and made dont-touch again.
@@ -240,7 +235,8 @@ foreach change $changes {
     foreach iterm [$spare getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} { $iterm connect $output_net }
     }
-    foreach {pin net} [dict get $change inputs] { lappend driver_pins [$spare getName]/$pin }
+    foreach iterm $loads { puts $pins "[plain [$iterm getName /]]\tmoved\t[dict get $change where]" }
+    foreach {pin net} [dict get $change inputs] { puts $pins "[$spare getName]/$pin\tspare input\t[dict get $change where]" }
     foreach iterm $loads {
         dict set touched [[$iterm getNet] getName] 1
         $iterm disconnect
@@ -248,10 +244,14 @@ foreach change $changes {
     }
     dict set touched [$output_net getName] 1
     foreach inst $held { $inst setDoNotTouch 1 }
+    if {[llength $held]} {
+        puts "eco: [dict get $change where]: dont-touch cleared and set again on [join [lmap inst $held { plain [$inst getName] }] {, }]"
+    }
     $spare setDoNotTouch 1
     puts $used "[$spare getName]\t[dict get $change list]\t[dict get $change line]"
 }
 close $used
+close $pins
 
 # Route the touched nets again
 foreach name [dict keys $touched] {
@@ -292,28 +292,6 @@ set violations [drt::detailed_route_num_drvs]
 puts "router violations: $violations"
 if {$violations} { error "the change left $violations router violations" }
 
-# Save before extraction, which drops the router's patches
-save_stage eco
-
-# Slew at the loads after the change
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/eco/$design.spef
-read_spef $build/eco/$design.spef
-set report [open $build/eco/slews.tsv w]
-puts $report "pin\tbefore_ps\tafter_ps"
-foreach change $changes {
-    foreach iterm [dict get $change loads] {
-        set name [plain [$iterm getName /]]
-        set after [get_property [get_pins [$iterm getName /]] slew_max]
-        puts $report [format "%s\t%.1f\t%.1f" $name [dict get $slews_before $name] $after]
-        puts [format "eco: slew at %s %.1f ps before, %.1f ps after (SS, this stage's extraction)" \
-            $name [dict get $slews_before $name] $after]
-    }
-}
-foreach pin $driver_pins {
-    set after [get_property [get_pins $pin] slew_max]
-    puts $report [format "%s\t\t%.1f" $pin $after]
-    puts [format "eco: slew at %s %.1f ps (SS, this stage's extraction)" $pin $after]
-}
-close $report
 puts "eco: [llength $changes] changes, [dict size $touched] nets touched, [llength $rerouted] more rerouted after DRT-1231"
+
+save_stage eco
