@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below comes with the case that showed
 it. No requirement was eased to fix one. Findings R15 to R18 come from a
-second reading of the plan, and P1 to P3 from the review of release 1.1's
-power recovery (clock gates on the memories).
+second reading of the plan, P1 to P3 from the review of release 1.1's
+power recovery (clock gates on the memories), and E1 to E3 from the review
+of release 1.2's ECO path (spare cells and a metal-only change).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,41 @@ power recovery (clock gates on the memories).
        within 3 ps.
      - The offset table run on the tree stage in every build, and the
        offset table of release 1.1
+   * - E1
+     - The ECO stage cannot rewire a dont-touch cell: OpenDB refuses to
+       connect or disconnect a pin of a dont-touch instance, and the plan
+       made every spare dont-touch, as the memory clock gates and pin
+       buffers already are. ``global_connect`` skips dont-touch cells, so
+       spares made dont-touch before their supplies are joined stay off
+       the rails, and a dont-touch spare flip-flop stops the tree stage.
+     - Serious
+     - The spare stage joins the supplies first and then sets dont-touch on
+       spare gates and tie cells only, leaving spare flip-flops free. The
+       ECO stage clears dont-touch on each cell whose pins it changes and
+       sets it again afterwards.
+     - The first change list's run, which rewires two dont-touch memory
+       clock gates; the sign-off's grid and LVS checks of release 1.2
+   * - E2
+     - The router does not keep the wiring around an ECO. Detailed routing
+       also moves neighbouring nets and clock trunks, and on a routed block
+       it can stop on untouched nets with DRT-1231; slack then moved by up
+       to 7 ps, the whole hold margin at FF. ``[frozen]`` compares clock
+       tree cells, places and sinks, not wires, so it cannot show that
+       other wiring was kept.
+     - Serious
+     - Spares are placed after the stitched global placement and the flow
+       re-closes the layout. The ECO stage claims nothing of other wiring,
+       retries once after DRT-1231 with the named nets' wires destroyed and
+       lists them, and the sign-off of the final layout judges timing, skew
+       and offsets again.
+     - The release run's sign-off, offset table and frozen figures (nets
+       rerouted)
+   * - E3
+     - Extraction before writing loses the router's patches, so a base
+       database and DEF written after extraction would lose them, and the
+       routing and DRC checks would fail.
+     - Serious
+     - The base and final stages write database, DEF and netlist first,
+       then extract and write the SPEF. The ECO stage saves its database
+       before it extracts for its slew report.
+     - The sign-off's routing and DRC checks of release 1.2

@@ -11,10 +11,11 @@ reached by packets on a 32-bit valid/ready stream in the fabric clock
 all 757 signal pins on its south edge and its supply pins on M7. The ports
 and registers are described in "Tropea-FSYNC interface", and the function
 in "Tropea-FSYNC specification". Every measured figure below names its
-run. Run r7 is the sign-off of release 1.1 (commit 5cf2b2d), which gave
-SIGNOFF PASS. Release 1.1 clocks each memory and the hold buffer's data
-registers only on access, and keeps release 1.0's pins, outline and supply
-pins.
+run. Run r8 is the sign-off of release 1.2's content, which gave SIGNOFF
+PASS. Release 1.1 clocks each memory and the hold buffer's data registers
+only on access, and release 1.2 adds spare cells and a first metal-only
+change ("Metal-only changes"). Both keep release 1.0's pins, outline and
+supply pins.
 
 ``make handoff`` writes the views of the routed block into
 ``build/handoff/``:
@@ -42,6 +43,9 @@ Pin table        ``fsync_pins.csv``          Index from west to east, pin, inter
 Offset table     ``fsync_offsets.csv``       Planned and routed offset of each scheduled group at
                                              SS and FF, the unscheduled mean, the latest sink and
                                              the unscheduled skew
+Spare map        ``fsync_spares.csv``        Every spare and tie cell with its cell, place,
+                                             orientation and cluster, and the change list line
+                                             that uses it
 File list        ``MANIFEST.rst``            Every file of the set with its checksum
 ===============  ==========================  ======================================================
 
@@ -61,7 +65,7 @@ at a die of 276.264 x 173.340 um (47,888 um2) with the core 1.08 um inside
 it on every side. The pins follow ``flow/pin_order.txt`` in seven groups,
 given here from west to east for the block in R0 (MY reverses them). Each
 lane i takes ``rx_soft[4i]`` to ``rx_soft[4i+3]`` and then ``dec_soft[4i]``
-to ``dec_soft[4i+3]``. Positions are pin centres in r7's DEF, the same as release 1.0's:
+to ``dec_soft[4i+3]``. Positions are pin centres in r8's DEF, the same as release 1.0's:
 
 =====================  ==============================================  =====  ==========  ==========
 Group                  Pins                                            Count  From x, um  To x, um
@@ -81,7 +85,7 @@ Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     26
 The pins are spread evenly from 2.0 um inside each corner, a step of
 (276.264 − 2 x 2.0) / 756 = 0.360 um, and alternate between M5 and M7,
 starting with ``tap_coef[0]`` on M5. Each is then moved to the nearest track
-of its layer (M5 every 48 nm, M7 every 64 nm), so in r7's DEF neighbours
+of its layer (M5 every 48 nm, M7 every 64 nm), so in r8's DEF neighbours
 stand 0.308 to 0.412 um apart and pins on one layer 0.704 to 0.768 um apart.
 The shapes sit on the die edge and measure 0.024 x 0.084 um on M5 and
 0.032 x 0.070 um on M7. If the DSP block's pins repeat these positions and
@@ -99,7 +103,7 @@ Supplies
 The supply pins are vertical M7 straps across the core, 26 for ``VSS`` and
 26 for ``VDD``, 0.544 um wide, each net at a 10.8 um pitch. The first
 ``VSS`` strap is centred 2.0 um from the core's west edge, and each ``VDD``
-strap follows its ``VSS`` strap 0.544 um clear of it. In r7's DEF the ``VSS``
+strap follows its ``VSS`` strap 0.544 um clear of it. In r8's DEF the ``VSS``
 centres lie at x = 3.080 + 10.8 k um and the ``VDD`` centres at
 x = 4.168 + 10.8 k um (k = 0 to 25), from y = 1.071 to 172.269 um.
 
@@ -118,15 +122,15 @@ limit is shared between them, and what the block uses is not available to
 the chip's grid. Sign-off counts each memory at its typical view's own power
 plus the specification's assumption of 2.0 mW for each 256x128 macro and
 1.0 mW for each snapshot macro, so the memory power and the drop that
-follows from it are estimates. Supply figures of run r7, on the workload at
+follows from it are estimates. Supply figures of run r8, on the workload at
 the typical corner and 0.70 V:
 
 =============================================  ================  ================  =====
 Figure                                         VDD               VSS               Limit
 =============================================  ================  ================  =====
-Static drop inside the block                   0.64% (4.5 mV)    0.54% (3.8 mV)    3%
-Left for the chip's grid up to the M7 pins     2.36% (16.5 mV)   2.46% (17.2 mV)
-Block power, of which memories (estimate)      49.1 mW, 26.9 mW
+Static drop inside the block                   0.59% (4.1 mV)    0.54% (3.8 mV)    3%
+Left for the chip's grid up to the M7 pins     2.41% (16.9 mV)   2.46% (17.2 mV)
+Block power, of which memories (estimate)      49.3 mW, 26.9 mW
 =============================================  ================  ================  =====
 
 Clocks
@@ -163,26 +167,26 @@ table. This must hold at SS and at FF, where the block's insertion differs,
 and any mismatch comes out of the budgets above. ``fclk`` needs no relation
 to ``wclk``, because the only paths between them are inside the
 configuration path, through two-stage synchronizers on Gray pointers.
-``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r7:
+``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r8:
 
 ===================================================  ========  ============  =======
 Figure                                               SS        FF            Limit
 ===================================================  ========  ============  =======
-``wclk`` insertion at the latest sink                334.6 ps  204.1 ps      350 ps
-``wclk`` mean arrival, unscheduled registers         304.6 ps  182.7 ps
-``wclk`` mean register arrival, the port reference   307.6 ps  184.8 ps
-``fclk`` mean register arrival, the port reference   345.5 ps  201.8 ps
-``sclk`` mean register arrival, shift mode           356.7 ps  217.3 ps
-Unscheduled ``wclk`` skew                            49.1 ps   33.8 ps       80 ps
-``wclk`` port registers, farthest from the mean      25.0 ps                 48.2 ps
-Worst setup and hold slack, every mode               +19.5 ps  +7.3 ps       0
+``wclk`` insertion at the latest sink                334.8 ps  202.3 ps      350 ps
+``wclk`` mean arrival, unscheduled registers         309.4 ps  183.8 ps
+``wclk`` mean register arrival, the port reference   312.8 ps  186.1 ps
+``fclk`` mean register arrival, the port reference   342.7 ps  199.5 ps
+``sclk`` mean register arrival, shift mode           368.4 ps  223.6 ps
+Unscheduled ``wclk`` skew                            39.7 ps   31.7 ps       80 ps
+``wclk`` port registers, farthest from the mean      14.0 ps                 48.2 ps
+Worst setup and hold slack, every mode               +21.8 ps  +8.7 ps       0
 ===================================================  ========  ============  =======
 
 The port references above are the sign-off's, on its own extraction. The
 plain SDC files take theirs from the hand-off SPEF, and their headers give
-the mean and the register that stands for it (for ``wclk`` at SS 305.0 ps,
-with ``u_hold.g_bank[0].g_slice[1].rd_q[100]`` arriving 280.3 ps early and
-329.7 ps late).
+the mean and the register that stands for it (for ``wclk`` at SS 309.5 ps,
+with ``u_hold.g_bank[0].g_slice[2].wd_q[63]`` arriving 285.0 ps early and
+333.9 ps late).
 
 Four groups of sinks are clocked off the unscheduled mean on purpose, to
 move slack inside the block. The memories are clocked early (S1, S2), each
@@ -191,15 +195,15 @@ accesses, and
 two register groups are planned on the mean and measured (S3, S4). No group
 is on a port path, so the offsets ask nothing of the chip, and the shortest
 clock-tree path in the models (the early memory clocks) is no reference for
-the budgets. Offsets of run r7, in ps:
+the budgets. Offsets of run r8, in ps:
 
 =====  =====================================  =====  ========  ==========  ==========
 Group  Sinks                                  Count  Plan, SS  Routed, SS  Routed, FF
 =====  =====================================  =====  ========  ==========  ==========
-S1     Hold-buffer memories                   9      −75       −79.1       −46.8
-S2     Snapshot memories                      2      −75       −80.3       −42.9
-S3     Syndrome checker staging and select    298    0         −0.3        −3.2
-S4     Hunter state and offset                8      0         +1.0        −2.9
+S1     Hold-buffer memories                   9      −75       −79.5       −43.5
+S2     Snapshot memories                      2      −75       −68.7       −40.3
+S3     Syndrome checker staging and select    298    0         −8.6        −6.3
+S4     Hunter state and offset                8      0         −8.2        −7.7
 =====  =====================================  =====  ========  ==========  ==========
 
 Resets
@@ -244,7 +248,7 @@ flip-flop (SDFH) on one of 16 chains, each within one clock domain. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``wclk``
 flip-flops and chain 15 the ``fclk`` side of the configuration FIFOs. SDFH
 has only an inverted output, so the data invert at every stage, and a chain
-inverts end to end when its length is odd. Chains of run r7:
+inverts end to end when its length is odd. Chains of run r8:
 
 ================================  ======  ==========  ============
 Chains                            Domain  Flip-flops  End to end
@@ -253,6 +257,7 @@ Chains                            Domain  Flip-flops  End to end
 1, 2, 4, 5, 7, 8, 10, 11, 13, 14  wclk    671         Inverted
 15                                fclk    274         Not inverted
 Synchronizers, on no chain                32
+Spare flip-flops, on no chain             48
 ================================  ======  ==========  ============
 
 The chip's test controller must do the following:
@@ -301,8 +306,10 @@ unconstrained. In the functional mode these are the SI pins of the 16
 chains' first flip-flops, whose check ``scan_en`` at 0 turns off, and the
 first stages of the four reset synchronizers, which only ``set_max_delay``
 bounds (20). In shift they are the D pins fed by the functional inputs and
-the resets, whose check ``scan_en`` at 1 turns off (247). Run r7's readback
-found exactly these, and the same under the committed constraints.
+the resets, whose check ``scan_en`` at 1 turns off (247). In both modes the
+48 spare flip-flops are reported as unclocked registers, because their
+clocks are tied low. Run r8's readback found exactly these, and the same
+under the committed constraints.
 
 To time shift mode flat in OpenSTA you must read the kit's clock gate
 (``ICGx*``) without the ``when`` condition on its clock arc. With ``test_mode``
@@ -313,9 +320,42 @@ taken out (``flow/liberty_copies.tcl``).
 
 The memories have typical-only black-box views, so their timing at SS and
 FF is the typical view with a 10% derate, and their paths, power and IR
-drop are estimates. In run r7 the DRC deck ran on 101 of the die's 504
+drop are estimates. In run r8 the DRC deck ran on 101 of the die's 504
 windows, as sign-off does at this size. The kit has no LVS deck, so
 sign-off traced the metal and vias to the pins.
+
+Metal-only changes
+------------------
+
+From release 1.2 the block carries 48 clusters of spare cells, placed and
+routed with the rest, so that a late fix can be made on the same base
+layers (the specification, "ECO"). A change reconnects spares and reroutes
+the nets that it touches, and it can move any wire near them. It keeps
+the cells and their places, fill included, the pins and the outline, which
+the sign-off's ``[frozen]`` check confirms against the base of the same
+run. The views change as follows:
+
+===================================  ===================================================
+View                                 After a metal-only change
+===================================  ===================================================
+GDS                                  New: wiring and vias change, the base layers do not
+Netlist, SPEF                        New: reconnected spares and rerouted nets
+Timing models, plain SDC             New: written again from the new netlist and SPEF,
+                                     since rerouting moves clock and data timing
+Spare map                            New: the used spares are marked
+Offset table                         New: the tree's wires can move
+LEF (outline, pins, blockages)       Unchanged
+Pin table and pin order              Unchanged
+Supply pins                          Unchanged
+===================================  ===================================================
+
+Take the whole set of a release together, because the GDS, netlist, SPEF
+and models of one release belong to one layout. The flow rebuilds the base
+layers from the committed files, and rebuilds of one commit have given the
+same DEF, so a later release that changes only the change lists under
+``eco/`` keeps release 1.2's base layers; its ``[frozen]`` judgement
+compares against the base built in the same run, so compare the base DEF
+with the one that you taped out before you take such a release.
 
 Open items
 ----------

@@ -667,6 +667,111 @@ snapshot store, the hold buffer's data registers and the register file.
 Each macro's gate (``memory_clock_gate``) has its test enable on
 ``test_mode`` too, so that every macro is clocked in shift.
 
+ECO
+---
+
+From release 1.2 the layout carries spare cells, so that a late fix can be
+made as a metal-only change: the routed and filled layout is a set of base
+layers, and a change reconnects spares that are already placed and routes
+the nets that it touches. A metal-only change can repair electrical
+figures (slew, load, a weak or far driver), add or remove buffering on a
+net, invert or gate a signal with a few gates, and mend a small logic
+fault whose fix fits the spares within reach. It cannot add a memory,
+widen a bus or add more state than the spare flip-flops hold, and it
+cannot move a pin or a macro.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Each cluster holds the cells that small fixes in this block need, in the
+RVT flavour that most of the netlist uses (43,635 of 71,839 cells in
+release 1.1):
+
+==========  =====  ==============================================================
+Cell        Count  Use in a fix
+==========  =====  ==============================================================
+INVx2       2      Inversion, or an inverter pair as a buffer
+BUFx2       2      Splitting a load off a net, a delay on a short hold path
+BUFx4       2      Driving a long or heavily loaded branch
+NAND2x1     2      Gating and decoding (with the inverters, any two-input function)
+NOR2x1      2      Gating and decoding
+AOI21x1     1      A select or a qualified set, in one stage
+OAI21x1     1      A select or a qualified clear, in one stage
+XOR2x2      1      A parity, compare or polarity fix
+XNOR2x2     1      A compare bit
+SDFHx1      1      One bit of state (the netlist's own scan flip-flop)
+TIELOx1     2      Ties of the cluster's gates and of its flip-flop
+TIEHIx1     1      A constant 1 for a change
+==========  =====  ==============================================================
+
+A cluster holds 18 cells in 1.87 um2. Clusters stand on a 27 um grid over
+the standard-cell rows, which places 37 of them; the spare stage then adds
+a cluster at the register farthest from any cluster, by query of the
+placement, until every register is within 30 um (Manhattan) of one. That
+adds 11 clusters in the channels of the hold-buffer memories, 48 in all:
+864 cells and 89.6 um2, which add 0.19 points of utilization. The floorplan
+counts this area as an allowance before the spare stage, and the own
+utilization check (52 to 54%) counts the placed spares. Because every
+cluster holds every cell, the distance from a register to the nearest
+spare of any one kind is its distance to the nearest cluster:
+
+==============  =========  =====================================
+Unit            Registers  Farthest register to a cluster (um)
+==============  =========  =====================================
+u_synd          3,601      27.7
+u_hold          2,837      28.9
+u_hunt          1,115      26.6
+u_rx            629        26.4
+u_tap           597        24.8
+u_cfgr          546        26.0
+u_snap          358        26.7
+u_align         229        20.5
+u_rsp_fifo      214        23.2
+u_req_fifo      202        24.4
+u_cfgp          84         25.2
+others          9          22.2
+==============  =========  =====================================
+
+The distances are taken at the spare stage, on the global placement. Legal
+placement then moves no spare more than 4.3 um from its cluster's place
+(run r8). The ECO stage takes a spare within 60 um of the place that a
+change names, so each register has at least four clusters in reach.
+
+Tie-off
+~~~~~~~
+
+Every input of a spare gate is on the cluster's first tie-low cell, and
+the clock, data, scan input and scan enable of its flip-flop are on the
+second, and every output is open. Spare flip-flops are on no scan chain.
+Spares are named ``spare_`` with the cluster and the cell
+(``spare_c29_BUFx4_0``), and their tie nets ``spare_c29_tie_gates`` and
+``spare_c29_tie_flops``. Spare gates and tie cells are made dont-touch
+only after their supplies are joined, because ``global_connect`` skips
+dont-touch cells. Spare flip-flops stay free, because the tree builder
+stops at a dont-touch flip-flop. A spare is free while all its inputs
+are on its cluster's tie nets.
+
+Using a spare flip-flop adds a sink on the nearest wclk leaf net, so the
+tree's balance and the latest sink (334.6 of 350 ps in release 1.1) must
+be judged again. It also needs a place in a scan chain, with the chain
+file and the scan shift test updated, or it is listed as a scan exception
+with its reason.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off needs no entry for the spares, and its report of run r8
+names none of them. An entry that matches nothing would fail, so none is
+written. A flat timing session reports the 48 spare flip-flops as
+unclocked registers, since their clocks are tied low. The floorplan check exempts spare flip-flops from its rule
+that every scan flip-flop is in a chain, checks that they are on none,
+that the clusters are as planned, and that every spare input is on its
+tie net before the ECO stage, and it fails on a spoiled DEF with a spare's
+scan enable on ``scan_en``. The release is judged with the sign-off's
+``[frozen]`` check against the base layout of the same run: logic changed
+only by buffers, the same cells in the same places (fill included), pins,
+pin order and outline.
+
 Verification
 ------------
 

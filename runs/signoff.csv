@@ -1,16 +1,16 @@
 name,figure,value
 fsync,bench_bits_per_cycle,48
 fsync,bench_verdict_latency_cycles,8
-fsync,cell_area_um2,10031.7
+fsync,cell_area_um2,10212.4
 fsync,core_area_um2,46921.1
 fsync,die_area_um2,47887.6
 fsync,excepted_endpoints,10130
 fsync,exceptions,18
-fsync,hold_slack_ns,0.007319
+fsync,hold_slack_ns,0.008669
 fsync,max_delays_ns,0.9645
 fsync,period_ns,0.9645
-fsync,power_mw,49.1225
-fsync,setup_slack_ns,0.019454
+fsync,power_mw,49.2969
+fsync,setup_slack_ns,0.021785
 fsync,synth_cells,64871
 fsync,timed_endpoints,45456
-fsync,wire_length_um,577178
+fsync,wire_length_um,585440
