@@ -12,7 +12,8 @@ all 757 signal pins on its south edge and its supply pins on M7. The ports
 and registers are described in "Tropea-FSYNC interface", and the function
 in "Tropea-FSYNC specification". Every measured figure below names its
 run. Run r8 is the sign-off of release 1.2's content, which gave SIGNOFF
-PASS. Release 1.1 clocks each memory and the hold buffer's data registers
+PASS, and run r9 repeated it on a clean checkout of the release commit
+299a970 with the same layout. Release 1.1 clocks each memory and the hold buffer's data registers
 only on access, and release 1.2 adds spare cells and a first metal-only
 change ("Metal-only changes"). Both keep release 1.0's pins, outline and
 supply pins.

@@ -36,12 +36,15 @@ r6     2bf553e   16              routed,       +19.5     0         +7.3 (FF)   0
                                  sign-off                                                                      78.3 mW; CI fails; see signoff_r6
 r7     5cf2b2d   16              routed,       +19.5     0         +7.3 (FF)   0          0      10,031.7      release 1.1: floorplan check fixed,
                                  sign-off                                                                      same layout as r6; see signoff_r6
-r8     (1.2)     16              routed,       +21.8     0         +8.7 (FF)   0          0      10,212.4      release 1.2 content: spares, base and
+r8     299a970+  16              routed,       +21.8     0         +8.7 (FF)   0          0      10,212.4      release 1.2 content: spares, base and
                                  sign-off                                                                      ECO stages, frozen passes; signoff_r8
+r9     299a970   16              routed,       +21.8     0         +8.7 (FF)   0          0      10,212.4      release 1.2: clean checkout, same DEF
+                                 sign-off                                                                      as r8, record 17 of 17; signoff_r8
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-Areas are standard cells without taps or macros. r8 ran on the release
-1.2 commit's content before it was committed, in the working build. g1 (marked +) ran on
+Areas are standard cells without taps or macros. r8 (marked +) ran on
+the release 1.2 commit's content before it was committed, in the working
+build. g1 (marked +) ran on
 5dfcd8f's RTL with the tree stage that 1274f24 committed. d1 (marked +) ran on
 88a66bc with the pin buffers of dd9eae6, and only the sign-off's slack and
 electrical checks ran on it. p1 (marked \*) ran on the

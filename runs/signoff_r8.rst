@@ -1,5 +1,5 @@
-r8: release 1.2, spare cells and the first metal-only change
-=============================================================
+r8 and r9: release 1.2, spare cells and the first metal-only change
+===================================================================
 
 r8 ran ``make signoff SIGNOFF_FLAGS=--record`` in the working build on the
 content of release 1.2, with the thread counts that the Makefile pins (8
@@ -13,6 +13,26 @@ runs/signoff.csv with the release commit, so the sign-off's ``record``
 check was not applicable in r8 itself. The verdict::
 
     SIGNOFF PASS fsync: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+r9: the release commit
+----------------------
+
+r9 ran ``make signoff`` as one command on a fresh clone of 299a970, the
+release commit, with an empty build folder under /var/cache. It took
+31 min 50 s of wall time, peaked at 12.9 GB, and ended without error::
+
+    SIGNOFF PASS fsync: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    PASS  frozen       5 of 5 items passed
+    own checks on final: PASS
+    eco cases: the stage stopped on every spoiled change list
+    handoff readback: PASS (112 comparisons within 5 ps, 64 bound ports listed)
+
+``lock`` was not applicable because the clone stood in a folder with no
+locked limits beside it; r8, in the working tree beside them, passed
+``lock``. r9's base and final DEFs equal r8's, so every figure below holds
+for both. CI (``.ci/run`` with an empty HOME) passed on a clean clone of
+299a970 in 8 min 35 s.
 
 Spares
 ------
@@ -152,7 +172,10 @@ What was not checked
 --------------------
 
 The slew report's failure on a pin that a stage lacks was seen once by
-hand, on a pins list with an unknown pin added. The DRT-1231 retry of the
+hand, on a pins list with an unknown pin added. The readback's failure on
+a spare map that disagrees with the DEF (a spare moved in a copy of the
+map) was also seen by hand; the committed readback cases spoil only the
+plain SDC. The DRT-1231 retry of the
 ECO stage did not run, because the router never stopped. The spare reach
 table of the specification is measured at the spare stage, before legal
 placement.
