@@ -456,6 +456,30 @@ handoff-cases:
 	done
 	@echo "handoff cases: every spoiled copy failed"
 
+# Spoiled spare maps
+# Each sed script in tests/cases/spares spoils a copy
+# of the spare map in $(BUILD)/handoff_cases/spares, and the comparison with
+# the final DEF must fail with the message that its "# expect:" line gives.
+# The hand-off folder is only read.
+.PHONY: handoff-spare-cases
+handoff-cases: handoff-spare-cases
+
+handoff-spare-cases:
+	@test -f $(HANDOFF)/$(TOP)_spares.csv || { echo "handoff-spare-cases: no spare map in $(HANDOFF), run make handoff"; exit 1; }
+	@python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
+	    --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS)
+	@for edit in tests/cases/spares/*.sed; do \
+	    case=$$(basename $$edit .sed); dir=$(BUILD)/handoff_cases/spares/$$case; rm -rf $$dir; mkdir -p $$dir; \
+	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
+	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) --edit $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
+	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    grep '^FAIL' $$dir/spares.log | grep -e "$$expect" | head -n 2; \
+	    if [ $$status -ne 1 ] || ! grep -q '^handoff spares: FAIL' $$dir/spares.log; then \
+	        echo "$$edit: the comparison did not fail on it"; tail -n 3 $$dir/spares.log; exit 1; fi; \
+	    grep -q "^FAIL.*$$expect" $$dir/spares.log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
+	done
+	@echo "handoff spare cases: every spoiled copy failed"
+
 # Sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # is then committed.
@@ -472,6 +496,7 @@ signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
+	@$(MAKE) --no-print-directory handoff-spare-cases
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's

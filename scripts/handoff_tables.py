@@ -6,6 +6,7 @@ import csv
 import hashlib
 import math
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -381,7 +382,12 @@ def compare_spares(table_path, def_path, lef_paths, problem):
         if reader.fieldnames != SPARE_COLUMNS:
             problem(f"spare table: columns {reader.fieldnames}, not {SPARE_COLUMNS}")
             return
-        table = {row["spare"]: row for row in reader}
+        rows = list(reader)
+    table = {row["spare"]: row for row in rows}
+    if len(table) != len(rows):
+        names = [row["spare"] for row in rows]
+        twice = sorted({name for name in names if names.count(name) > 1})
+        problem(f"spare table: {len(twice)} spares listed more than once, such as {', '.join(twice[:3])}")
     for names, where in ((sorted(set(spares) - set(table)), "the DEF, not in the spare table"),
                          (sorted(set(table) - set(spares)), "the spare table, not in the DEF")):
         if names:
@@ -405,6 +411,39 @@ def compare_spares(table_path, def_path, lef_paths, problem):
     if wrong_use:
         problem(f"spare table: {len(wrong_use)} spares listed against their use, such as {', '.join(wrong_use[:3])}")
     say(f"{len(table)} spares in the spare table against {len(spares)} in the DEF, {used} used in the DEF")
+
+
+def check_spares(args):
+    table = Path(args.table)
+
+    # Spoil a copy of the table
+    # The copy must stand apart from the table, which writing it would
+    # otherwise empty before sed reads it.
+    if args.edit:
+        out = Path(args.out)
+        out.mkdir(parents=True, exist_ok=True)
+        edited = out / table.name
+        if edited.resolve() == table.resolve():
+            raise SystemExit(f"handoff tables: --out {out} holds the table itself")
+        with open(edited, "w") as copy:
+            if subprocess.run(["sed", "-f", args.edit, str(table)], stdout=copy).returncode:
+                raise SystemExit(f"handoff tables: sed stopped on {args.edit}")
+        if edited.read_bytes() == table.read_bytes():
+            raise SystemExit(f"handoff tables: {args.edit} changes nothing in {table}")
+        say(f"{table} copied through {args.edit} to {edited}")
+        table = edited
+    failures = 0
+
+    def problem(text):
+        nonlocal failures
+        failures += 1
+        fail(text)
+
+    compare_spares(table, args.def_file, args.lef, problem)
+    if failures:
+        print(f"handoff spares: FAIL ({failures} problems in {table})")
+        sys.exit(1)
+    print(f"handoff spares: PASS ({table} agrees with {args.def_file})")
 
 
 def readback(args):
@@ -596,8 +635,16 @@ def main():
     check.add_argument("--lef", nargs="+", required=True, help="the cells' LEF views, for the spares' input pins")
     check.add_argument("--modes", default="func shift")
     check.add_argument("--corners", default="SS FF")
+    spare_check = commands.add_parser("spares")
+    spare_check.add_argument("--table", required=True, help="the hand-off's spare table")
+    spare_check.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the table was written from")
+    spare_check.add_argument("--lef", nargs="+", required=True, help="the cells' LEF views, for the spares' input pins")
+    spare_check.add_argument("--edit", help="sed script applied to a copy of the table first")
+    spare_check.add_argument("--out", help="folder for the edited copy")
     args = parser.parse_args()
-    {"views": views, "readback": readback}[args.command](args)
+    if args.command == "spares" and args.edit and not args.out:
+        parser.error("--edit needs --out")
+    {"views": views, "readback": readback, "spares": check_spares}[args.command](args)
 
 
 if __name__ == "__main__":
