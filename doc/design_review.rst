@@ -238,3 +238,52 @@ of release 1.2's ECO path (spare cells and a metal-only change).
        then extract and write the SPEF. The ECO stage saves its database
        before it extracts for its slew report.
      - The sign-off's routing and DRC checks of release 1.2
+   * - F1
+     - A bit LOSS_RESTORE with reset 1 would be cleared by every
+       RESTORE_CFG write of release 1.2's software and of the existing
+       cases, which write reserved bits as 0, so loss restores would vanish
+       from the regenerated expectations.
+     - Serious
+     - The bit is LOSS_HOLD with reset 0: at 0 a loss restores as in
+       release 1.2.
+     - The regenerated cases of release 1.3, which differ from release
+       1.2's only in the ID read and the RESTORE_CFG read-back
+       (``make loss-hold-case-diff``)
+   * - F2
+     - At LOSS_HOLD 1 the release under way is not cancelled, so the plan's
+       "no tap_valid after a loss" is wrong.
+     - Serious
+     - The release in progress and the waiting releases complete, publish
+       with ``tap_restored`` 0 and write their snapshots. The specification
+       gives how far such a release can reach into the next lock.
+     - The bench run ``losshold``, each part with a release under way at
+       the loss
+   * - F3
+     - Gating the whole restore trigger also drops the run count's clear,
+       so RUN_LENGTH - 1 errored codewords and the cut codeword's errored
+       verdict would restore right after a loss at 1.
+     - Serious
+     - Only the trigger's cancel and restore loads take the gated loss; the
+       run count's clear keeps the loss. In the layout the gate that makes
+       the inverted trigger for cancel and pending alone takes LOSS_HOLD.
+     - The run-count part of the bench run ``losshold``, at 1 and at 0
+   * - F4
+     - A copy whose design file keeps root paths, or a bench that reads the
+       root's cases, judges release 1.2 and passes, and a sign-off run
+       inside the copy skips the lock.
+     - Serious
+     - The copy's design file is written with the copy's path as prefix and
+       checked, the patched bench reads the copy's cases, and the sign-off
+       runs from the project's root.
+     - ``make loss-hold-design-cases`` (two spoiled design files) and the
+       regs run, which reads ID 0x46530002
+   * - F5
+     - Growing ``flow/eco.tcl`` or reusing release 1.2's ``eco`` and
+       ``final`` stages would change release 1.2's rebuild and make
+       ``[frozen]`` compare release 1.3 with itself.
+     - Serious
+     - The change has its own script, stage folders and targets, starts
+       from a copy of release 1.2's final DEF, and only from the recorded
+       checksum.
+     - Release 1.2's DEF checksums in the release run, and
+       ``make loss-hold-start-cases``
