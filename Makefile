@@ -581,7 +581,7 @@ $(LOSS_HOLD)/start/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(LOSS_HOLD_SHA)
 	@echo "loss-hold: start from release 1.2's final layout"
 	@python3 scripts/copy_design.py checksum --file $(BUILD)/final/$(TOP).def --expect $(LOSS_HOLD_SHA)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).odb $(@D)/
+	@cp $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(@D)/
 
 loss-hold-start: $(LOSS_HOLD)/start/$(TOP).odb
 
@@ -662,7 +662,11 @@ loss-hold-paths:
 	    TIMING_MODE=$$mode $(call layout_corner_in,$(LOSS_HOLD),flow/function_eco_paths.tcl,$$corner,$$log); \
 	    grep -q '^change paths: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
 	done
-	@cat $(foreach run,func_SS func_FF shift_SS shift_FF,$(LOSS_HOLD)/paths/$(run).rst)
+	@for stage in start final; do \
+	    SKEW_STAGE=$$stage $(call layout_in,$(LOSS_HOLD),flow/function_eco_branch.tcl,$(LOSS_HOLD)/paths/branch_$$stage.log); \
+	done
+	@cat $(foreach run,func_SS func_FF shift_SS shift_FF,$(LOSS_HOLD)/paths/$(run).rst) \
+	    $(LOSS_HOLD)/paths/branch_start.rst $(LOSS_HOLD)/paths/branch_final.rst
 
 # The function sign-off items of the patched copy, as CI runs them
 loss-hold-function: $(LOSS_HOLD)/design.json
@@ -671,3 +675,12 @@ loss-hold-function: $(LOSS_HOLD)/design.json
 # Release 1.3's layout and its whole sign-off
 loss-hold-signoff: $(LOSS_HOLD)/design.json loss-hold-synth $(LOSS_HOLD)/final/$(TOP).gds
 	signoff run $(LOSS_HOLD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(LOSS_HOLD)/signoff_full $(SIGNOFF_FLAGS)
+
+# The patched model's cases: equal to the copy's, and apart from the
+# release's only where the change says
+loss-hold-case-diff: $(LOSS_HOLD)/design.json
+	@rm -rf $(LOSS_HOLD)/cases && mkdir -p $(LOSS_HOLD)/cases
+	@python3 $(LOSS_HOLD_COPY)/model/gen_cases.py --out $(LOSS_HOLD)/cases > $(LOSS_HOLD)/cases.log 2>&1 \
+	    || { tail -n 20 $(LOSS_HOLD)/cases.log; exit 1; }
+	@python3 scripts/case_diff.py --regenerated $(LOSS_HOLD)/cases --copy $(LOSS_HOLD_COPY)/tests/cases \
+	    --release tests/cases --out $(LOSS_HOLD)/case_diff.txt

@@ -839,6 +839,19 @@ macro (af409b3) and gates on the hold buffer's write and read data
 one of release 1.0, and the memory unit testbench checks every gated clock
 against its enable.
 
+Release 1.3 changes the specification: RESTORE_CFG gains LOSS_HOLD (bit 14),
+which keeps the working taps and the releases under way at a loss of lock,
+and ID reads 0x46530002 ("Snapshot store and restores"). Release 1.2 has
+been taped out, so the change is an ECO on its layout and release 1.2's
+RTL, testbench and scripts stay as they are, and ``make signoff`` still
+rebuilds and signs off release 1.2 first. The RTL, model, testbench and
+case changes are one patch (``eco/loss_hold/function.patch``) that make
+applies to a copy, and the layout change is the change list
+``eco/loss_hold/function.eco``, made with spare cells in metal only on
+release 1.2's final layout (the layout guide, "Change of function"). The
+copy is signed off with ``signoff/fsync_eco.toml``, which has the same
+limits.
+
 Open items
 ----------
 
