@@ -124,13 +124,13 @@ A read of an address not listed returns 0 with status BAD_ADDRESS.
 =======  =============  ====  ==========  =============================================================================================================================
 Address  Name           Type  Reset       Fields
 =======  =============  ====  ==========  =============================================================================================================================
-0x000    ID             RO    0x46530001  Block identifier and version
+0x000    ID             RO    0x46530002  Block identifier and version
 0x001    CTRL           WO    0           [0] REHUNT: writing 1 returns the hunter to hunting at once. Reads 0
 0x002    FRAME_LEN      RW    129600      [16:0] frame length L in words; takes effect at the next frame start (see below)
 0x003    SYNC_CFG       RW    see below   [9:0] SYNC_THRESHOLD (32), [13:12] LOCK_COUNT (1), [18:16] LOSS_COUNT (2)
 0x004    CHECK_CFG      RW    64          [11:0] CHECK_LIMIT, failing checks allowed in a clean codeword
 0x005    WEAK_CFG       RW    see below   [8:0] WEAK_LEVEL (48), [24:16] WEAK_LIMIT (8)
-0x006    RESTORE_CFG    RW    see below   [7:0] RUN_LENGTH (4, 0 turns run restores off), [13:8] LOOK_BACK (0)
+0x006    RESTORE_CFG    RW    see below   [7:0] RUN_LENGTH (4, 0 turns run restores off), [13:8] LOOK_BACK (0), [14] LOSS_HOLD (0, see below)
 0x007    TAP_CFG        RW    see below   [7:0] TAP_STEP (1), [10:8] TAP_REF (4)
 0x010+j  TAP_DEFAULT    RW    0           j = 0..7: [15:0] tap 2j, [31:16] tap 2j+1 of the default set
 0x018+j  TAP_CURRENT    RO                j = 0..7: the working taps, packed as TAP_DEFAULT
@@ -162,6 +162,15 @@ Register rules:
   count reads 0 with status OK. Words j = 9 to 15 are BAD_ADDRESS.
 - TAP_CURRENT during a release shows the taps after the words updated so
   far.
+- RESTORE_CFG.LOSS_HOLD decides what a loss of lock does to the releases and
+  the working taps. At 0 a loss of lock restores. At 1 a loss of lock, a
+  REHUNT while locked included, neither cancels releases nor restores: the
+  release in progress and the waiting releases complete, publish their sets
+  with ``tap_valid`` (``tap_restored`` 0) and write their snapshots, and the
+  working taps are kept. The loss still sets EVENTS.LOCK_LOST, counts in
+  CNT_LOCK_LOSS and clears the run of errored verdicts, and run restores go
+  on as RUN_LENGTH sets them. Software that writes the reserved bits as 0
+  keeps the restore at every loss of lock.
 
 Where requests meet
 -------------------
@@ -172,11 +181,20 @@ Case                                                    Outcome
 Register write during a frame                          Thresholds, limits and tap settings apply from the next cycle; FRAME_LEN applies at the next frame start
 FRAME_LEN write while locked                           The current frame keeps its length; the next frame has the new one. A refused write changes nothing
 Two FRAME_LEN writes before a frame start              The last one accepted applies
-REHUNT while locked                                    Loss of lock at once: the codeword in progress gets an errored verdict and a restore follows
+REHUNT while locked                                    Loss of lock at once: the codeword in progress gets an errored verdict. With LOSS_HOLD 0 a
+                                                       restore follows; with LOSS_HOLD 1 none does, and the releases complete
 REHUNT while hunting or in presync                     The hunt restarts from group 0; no restore
 Restore during a release                               The restore wins: the release, its remaining tap updates and its snapshot write are cancelled
 Release waiting when a restore comes                   Cancelled too; its bank is freed
 Two restore triggers                                   Two restores, in trigger order; triggers in the same cycle give one
+Release under way at a loss of lock                    LOSS_HOLD 0: cancelled by the restore. LOSS_HOLD 1: completes, publishes and writes its
+                                                       snapshot, and so do the waiting releases, in order
+Restore under way at a loss of lock                    The restore completes. LOSS_HOLD 0: the loss is a second trigger and restores again.
+                                                       LOSS_HOLD 1: the loss adds nothing
+Run trigger in the cycle of a loss of lock             One restore, counted in CNT_RESTORE and published with ``tap_restored`` 1, at either
+                                                       value of LOSS_HOLD. A loss one cycle earlier ends the run first, so that verdict does not
+                                                       complete it
+LOSS_HOLD write in the cycle of a loss of lock         The loss sees the old value; a loss in the next cycle sees the new one
 Snapshot read in the cycle of a write                  Accepted a cycle later, so it reaches the macro after the write and returns the entry as
                                                        written
 Snapshot read while a restore waits                    Accepted after the restore's read, except in the cycle after the trigger, when the
@@ -198,7 +216,7 @@ mid-cycle.
 =================  ==========================================================================================================
 Reset              Effect
 =================  ==========================================================================================================
-``wrst_n`` alone   The datapath, registers, counters, snapshot fill count and working taps return to their reset values, and the hunter to hunting. The configuration path (both FIFOs, the request decoder and the response encoder) is cleared in both domains. The fabric side keeps its packet framing and its count of outstanding requests, and answers each request that was lost with an ABORTED response once the path is out of reset. A packet half received on ``cfg_in`` or half sent on ``cfg_out`` is completed normally after the reset.
+``wrst_n`` alone   The datapath, registers, counters, snapshot fill count and working taps return to their reset values (LOSS_HOLD to 0), and the hunter to hunting. The configuration path (both FIFOs, the request decoder and the response encoder) is cleared in both domains. The fabric side keeps its packet framing and its count of outstanding requests, and answers each request that was lost with an ABORTED response once the path is out of reset. A packet half received on ``cfg_in`` or half sent on ``cfg_out`` is completed normally after the reset.
 ``frst_n`` alone   The fabric side and the configuration path in both domains are cleared. Registers and the datapath keep running. Requests in flight are dropped without a response, because the fabric is reset with ``frst_n``. A register write that the decoder is executing is either done whole or not at all.
 Both               Everything above.
 =================  ==========================================================================================================
@@ -211,3 +229,17 @@ cycles after ``wrst_n`` falls until it rises, ``dec_valid``, ``vrd_valid``,
 ``tap_valid`` and ``vrd_locked`` are 0, ``dec_soft`` and ``tap_coef`` are 0
 and ``vrd_ffe_hold`` is 1. Words on ``rx_soft`` are ignored until the wclk
 datapath leaves reset, at most 5 wclk cycles after ``wrst_n`` rises.
+
+Release 1.2
+-----------
+
+This document describes release 1.3. Release 1.2 differs only in these
+registers:
+
+=============  ==============================================  ============================================
+Register       Release 1.2                                     Release 1.3
+=============  ==============================================  ============================================
+ID             0x46530001                                      0x46530002
+RESTORE_CFG    Bit 14 reserved and read as 0; every loss of    Bit 14 is LOSS_HOLD (RW, reset 0)
+               lock restores
+=============  ==============================================  ============================================

@@ -9,9 +9,9 @@ decoder. It judges every LDPC(17280,14592) codeword by its syndrome, keeps
 each codeword's soft data in a hold buffer until its verdict, and lets only
 clean codewords adapt the equalizer's 16 decision-feedback taps by sign-sign
 LMS. A snapshot store keeps the last 64 clean tap sets and restores one after
-a run of errored codewords or a loss of lock. Configuration and status travel
-as two-word packets on a 32-bit valid/ready stream in the fabric clock
-``fclk``.
+a run of errored codewords or, unless LOSS_HOLD is set, a loss of lock.
+Configuration and status travel as two-word packets on a 32-bit valid/ready
+stream in the fabric clock ``fclk``.
 
 The ports, packets and registers are given in doc/interface.rst. This
 document says what happens behind them. A Python reference model
@@ -268,8 +268,8 @@ stored sets. Both are cleared by the wclk reset.
 
 A restore is triggered when the count of consecutive errored verdicts
 reaches RUN_LENGTH (RUN_LENGTH of 0 turns this off; the count stops at 255)
-and by every loss of lock. A clean verdict,
-a restore and a loss of lock clear the run count. A restore:
+and by a loss of lock while LOSS_HOLD is 0. A clean verdict, a restore and
+every loss of lock clear the run count. A restore:
 
 1. cancels the release in progress and every waiting release whose verdict
    came before or in the trigger's cycle, with their remaining tap updates
@@ -286,6 +286,72 @@ configuration reads, among requests of the same cycle. A configuration read
 accepted in the cycle after a trigger, before the restore issues, reaches
 the macro a cycle ahead of the restore's read; both only read. A restore does not change W or N. Two triggers give two
 restores in trigger order, and triggers in the same cycle give one.
+
+Losses of lock with LOSS_HOLD
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With LOSS_HOLD 1 a loss of lock, by missed patterns or by a REHUNT while
+locked, triggers no restore. The release in progress and the waiting
+releases complete, publish with ``tap_restored`` 0 and write their
+snapshots, and the working taps are kept. The loss still clears the run
+count, sets EVENTS.LOCK_LOST and counts in CNT_LOCK_LOSS. Only the cancel
+and the restore take LOSS_HOLD into account, so RUN_LENGTH − 1 errored
+verdicts, a loss and one more errored verdict give no restore at either
+value. A write of LOSS_HOLD takes effect in the cycle after the decoder
+executes it, so a loss in the write's own cycle sees the old value. Release
+1.2 has no LOSS_HOLD, and every loss of lock restores there.
+
+A run trigger in the cycle of a loss sees the count as it was before the
+loss clears it. The verdict that completes the run in that cycle therefore
+restores at either value of LOSS_HOLD: one restore, counted in CNT_RESTORE
+and published with ``tap_restored`` 1, which cancels the releases like any
+other. At LOSS_HOLD 0 the loss and the run trigger are two triggers in one
+cycle and give one restore. A loss one cycle before that verdict ends the
+run first, so the verdict does not complete it.
+
+With LOSS_HOLD 1 a release can complete after the loss, but it cannot meet
+the first release of the next lock. In the table, t is the cycle in which
+the loss takes effect, t = m + 6 for the window m at which the hunter enters
+HUNT (section "States"), and L is the frame length. The late release is that
+of a codeword whose last word came before the loss. After missed patterns
+it is the codeword that ends at window m − 1. Its first word reaches the tap
+engine 6 cycles after its verdict, because the release before it has ended
+by then, and its set is published 368 cycles after the verdict. The hunt
+searches from window m + 3, so with LOCK_COUNT 1 the next lock is declared
+at the frame start m + 3 + L at the earliest.
+
+===========================================  ===============  ======================
+Event                                        After a REHUNT   After missed patterns
+===========================================  ===============  ======================
+Verdict of the late release, at most         t + 5            t + 2
+Late release published, at most              t + 373          t + 370
+Next lock declared, at the earliest          t + L + 3        t + L + 3
+Its first verdict                            t + 2L + 5       t + 2L + 5
+Its first word at the tap engine             t + 2L + 11      t + 2L + 11
+Its set published                            t + 2L + 373     t + 2L + 373
+===========================================  ===============  ======================
+
+L = 364 and LOCK_COUNT 1 give the closest approach. The next lock's first
+release then starts at least 2L − 362 = 366 cycles after the late release is
+published, and the two snapshot writes are at least 2L = 728 cycles apart
+(731 after missed patterns). They share no cycle at the hold buffer, the
+tap engine or the store, whose macros take one access per cycle. Because
+the loss makes no restore, the store meanwhile sees only these writes and
+configuration reads, and a read asked for in the cycle of a write is
+accepted a cycle later and returns the entry as written.
+
+If a release were ready before the late release ended, the hold buffer
+would start it in the cycle after the late release's last word. The two
+sets would be published one release length apart and written to
+consecutive entries in release order. The memory unit testbench shows this
+with a 56-word release behind a late one, published 56 cycles after it.
+
+The testbench run ``losshold`` places the next lock as early as this allows,
+with missed patterns at L = 364 and the next frames starting at window
+m + 3. Its late release has its verdict in t + 2 and is published in
+t + 370. The next lock is declared in t + 367, and its first release has its
+verdict in t + 733, reaches the tap engine in t + 739 and is published in
+t + 1101. Both sets are read back from the store with their tags.
 
 Configuration
 -------------
@@ -779,7 +845,8 @@ The reference model (model/fsync_model.py) runs the block word by word and
 gives the expected aligned words, verdicts, tap sets and responses of each
 case; model/gen_cases.py writes the cases into tests/cases/ and checks each
 one for every landing of its configuration writes from 3 to 20 words after
-they are sent. The self-checking testbench (tb/fsync_tb.sv) has ten runs:
+they are sent. The self-checking testbench (tb/fsync_tb.sv) has eleven runs in
+release 1.3, whose patch adds ``losshold``, and ten in release 1.2:
 
 ===============  ==================================================================
 Run              What it covers
@@ -793,6 +860,9 @@ lockloss         Loss by missed patterns, REHUNT in mid-codeword, a silent line,
                  single invalid words in a codeword and in the PSBd
 restore          Restores from an empty, a part-filled and a full store, during a
                  release, run lengths 0 and 1
+losshold         LOSS_HOLD 1 and 0 at a REHUNT and at missed patterns with releases
+                 under way, the run count ended by a loss, and the late release
+                 against the earliest next lock at L = 364
 regs             Every register, refused values, snapshot readback, backpressure
 reset_wclk       ``wrst_n`` alone swept over the cycles of transfers, at minimum length
 reset_fclk       ``frst_n`` alone, likewise
@@ -802,7 +872,11 @@ reset_traffic    ``wrst_n`` in mid-traffic, then relock and the first access aft
 
 Unit testbenches under tests/unit cover the hunter at 16, 32 and 48
 offsets, the checker against the main and the second LDPC table, the
-memory units and the configuration path.
+memory units and the configuration path. The configuration testbench
+drives a snapshot store from the registers and places a loss of lock in
+the execute cycle of a LOSS_HOLD write and in the cycle after it. The
+memory testbench places a loss a cycle before, in and a cycle after the
+cycle of a run trigger.
 
 The project's own checks cover what sign-off does not measure, each on a
 stage's netlist or DEF (``make own-checks CHECK_STAGE=...``): a scan shift
