@@ -358,6 +358,27 @@ same DEF, so a later release that changes only the change lists under
 compares against the base built in the same run, so compare the base DEF
 with the one that you taped out before you take such a release.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of function on release 1.2's layout.
+Software sees two differences: ID reads 0x46530002, and RESTORE_CFG bit 14
+is LOSS_HOLD (RW, reset 0), which keeps the working taps and the releases
+under way at a loss of lock ("Tropea-FSYNC interface", "Release 1.2").
+Software that writes the reserved bits as 0 sees release 1.2's behaviour
+apart from the ID. Pins, pin order, LEF, outline and supply pins are those
+of release 1.2, and so are the cells and their places: the change uses
+eight more spare cells and one spare tie-low output (cluster c02's, which
+also ties that cluster's unused spare gates) and routes 27 nets again.
+LOSS_HOLD's flip-flop joins RESTORE_CFG's gated clock branch and scan
+chain 2 after ``u_cfgr.look_back[5]``, so chain 2 holds 672 flip-flops and
+47 spare flip-flops stay off the chains. The hand-off of release 1.3 comes
+from ``build/loss_hold`` (``make loss-hold-handoff``): the spare map marks
+release 1.2's four spares and the eight new ones as used, and the timing
+models, plain constraints, netlist, SPEF, GDS and offset table are written
+again from the changed layout. The LEF and pin table are equal to release
+1.2's.
+
 Open items
 ----------
 

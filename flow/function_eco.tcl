@@ -420,7 +420,7 @@ foreach entry $lines {
     [$spare findITerm [dict get $entry output]] connect $output_net
     dict set touched [$output_net getName] 1
     foreach iterm [dict get $entry loads] { move_pin $iterm $output_net }
-    puts $used_file "[$spare getName]\t[file tail $list_file]\t[lindex [split $where :] end]"
+    puts $used_file "[$spare getName]\t$list_file\t[lindex [split $where :] end]"
 }
 close $used_file
 foreach object $held { $object setDoNotTouch 1 }

@@ -40,9 +40,16 @@ r8     299a970+  16              routed,       +21.8     0         +8.7 (FF)   0
                                  sign-off                                                                      ECO stages, frozen passes; signoff_r8
 r9     299a970   16              routed,       +21.8     0         +8.7 (FF)   0          0      10,212.4      release 1.2: clean checkout, same DEF
                                  sign-off                                                                      as r8, record 17 of 17; signoff_r8
+r10    70c2122   16              routed,       +21.8     0         +8.7 (FF)   0          0      10,212.4      release 1.2 on a new machine: DEFs
+                                 sign-off                                                                      equal the recorded sums; signoff_r11
+r11    860817b+  16              change of     +21.7     0         +8.3 (FF)   0          0      10,212.4      release 1.3 content: LOSS_HOLD on
+                                 function,                                                                     spares, fsync_eco passes, figures
+                                 sign-off                                                                      recorded; signoff_r11
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-Areas are standard cells without taps or macros. r8 (marked +) ran on
+Areas are standard cells without taps or macros. r11 (marked +) ran on
+the layout of 860817b with the documents and spare-map format of release
+1.3, in the working build. r8 (marked +) ran on
 the release 1.2 commit's content before it was committed, in the working
 build. g1 (marked +) ran on
 5dfcd8f's RTL with the tree stage that 1274f24 committed. d1 (marked +) ran on

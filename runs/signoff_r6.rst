@@ -177,7 +177,9 @@ of the own check but near its floor. Setup is limited, as in r3, by the
 equalizer's input into ``u_rx.part_q`` inside the 390 ps budget (+21.4 ps
 in the timing report, +19.5 ps in the sign-off) and then by the syndrome
 checker's count; the new layout put two hold buffers on that input's wire.
-Synthesis of the smaller netlist chose more SLVT cells.
+Synthesis of the smaller netlist chose more SLVT cells. (Corrected in
+runs/signoff_r11.rst: synthesis gives 3.98% SLVT in 1.1 and 1.2 alike, and
+the share is set by placement and the tree stage's repair.)
 
 Worst slack of the sign-off in ps:
 
