@@ -45,6 +45,9 @@ r10    70c2122   16              routed,       +21.8     0         +8.7 (FF)   0
 r11    860817b+  16              change of     +21.7     0         +8.3 (FF)   0          0      10,212.4      release 1.3 content: LOSS_HOLD on
                                  function,                                                                     spares, fsync_eco passes, figures
                                  sign-off                                                                      recorded; signoff_r11
+r12    b876cde   16              change of     +21.7     0         +8.3 (FF)   0          0      10,212.4      release 1.3: clean checkout, both
+                                 function,                                                                     configurations pass, same DEFs as
+                                 sign-off                                                                      r10 and r11; signoff_r11
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 Areas are standard cells without taps or macros. r11 (marked +) ran on

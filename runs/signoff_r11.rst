@@ -244,12 +244,34 @@ was found by rebuilding 5cf2b2d to its final stage (which repeated r7's
 71,839 cells and 11.50%) and running both tree stages' repair step. The
 note in runs/signoff_r6.rst that synthesis chose more SLVT cells is wrong.
 
+r12: the release commit
+-----------------------
+
+r12 ran ``make signoff`` as one command on a fresh clone of b876cde, the
+release 1.3 commit, with an empty build folder under /var/cache. It took
+1 h 43 min of wall time (CI ran beside it for the first 20 min), peaked at
+13.2 GB and ended without error::
+
+    SIGNOFF PASS fsync: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fsync_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed   (each configuration)
+    own checks on final: PASS                  (both layouts)
+    handoff readback: PASS (112 comparisons within 5 ps, 64 bound ports listed)   (both)
+    handoff spare cases: every spoiled copy failed
+    copy design cases: every spoiled design file failed
+    start cases: the checksum failed on a changed DEF
+    function eco cases: the stage stopped on every spoiled change list
+
+Release 1.2's base and final DEFs have r10's checksums, and release 1.3's
+final DEF and GDS have r11's (cb16b1da..., cf492b8c...), so every figure
+above holds for r12; its changed paths and clock branch repeat the tables
+above. ``lock`` was not applicable in the clone's folder; r10 and r11, in
+the working tree, passed it. CI (``.ci/run`` with an empty HOME) passed on a
+clean clone of b876cde in 19 min 33 s, beside r12.
+
 Not run or left open
 --------------------
 
-- The clean-checkout ``make signoff`` of the release commit is the release
-  run and is recorded separately; r11 ran the targets one by one in the
-  working build.
 - The gate that ID bit 0 now shares with FRAME_LEN bit 0 reads frame_len[0]
   through a spare NOR2 in place of the old OR term; the check of it is the
   equivalence proof and the regs run, not a separate test.
