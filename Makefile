@@ -309,7 +309,7 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	    $(if $(filter eco final,$(CHECK_STAGE)),--used $(BUILD)/eco/spares_used.tsv)
 
 # Continuous integration: the test command
-ci: model-test function ci-flow loss-hold-function
+ci: model-test function ci-flow
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) equivalence signoff_early floorplan_cases)

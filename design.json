@@ -74,6 +74,7 @@
       "+test=hunt",
       "+test=lockloss",
       "+test=restore",
+      "+test=losshold",
       "+test=regs",
       "+test=reset_wclk",
       "+test=reset_fclk",

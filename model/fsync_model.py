@@ -54,7 +54,7 @@ CNT_LOCK_LOSS = 0x025
 SUPERFRAME = 0x026
 SNAPSHOT = 0x400
 
-ID_VALUE = 0x46530001
+ID_VALUE = 0x46530002
 EVENT_LEN_REFUSED = 1
 EVENT_LOCK_LOST = 2
 EVENT_RESTORED = 4
@@ -118,6 +118,7 @@ class Registers:
         self.weak_limit = 8
         self.run_length = 4
         self.look_back = 0
+        self.loss_hold = 0
         self.tap_step = 1
         self.tap_ref = 4
         self.tap_default = [0] * TAPS
@@ -135,7 +136,7 @@ class Registers:
         return self.weak_level | (self.weak_limit << 16)
 
     def restore_cfg(self):
-        return self.run_length | (self.look_back << 8)
+        return self.run_length | (self.look_back << 8) | (self.loss_hold << 14)
 
     def tap_cfg(self):
         return self.tap_step | (self.tap_ref << 8)
@@ -266,6 +267,7 @@ class FsyncModel:
         self.regs = Registers()
         self.result = Result()
         self.schedule = {}
+        self.losses = set()
         self.hunter = Hunter(self.timing.hunt_start)
         self.drops = {}
         self.rehunt_cycle = None
@@ -292,6 +294,8 @@ class FsyncModel:
         for cycle in range(first, last):
             for action in self.schedule.pop(cycle, []):
                 action(cycle)
+            if cycle in self.losses:
+                self._lock_lost(cycle)
             while self.pending_requests and self.pending_requests[0][1][0] <= cycle:
                 number, request = self.pending_requests.pop(0)
                 self._execute(cycle, number, request)
@@ -315,11 +319,18 @@ class FsyncModel:
         self.result.locked.append((self.locked_since, cycle))
         self.locked_since = None
         self.result.event(cycle + 1, "loss", window=window, cause=cause)
-        self._at(cycle + 1, self._lock_lost)
+        self.losses.add(cycle + 1)
 
+    # A loss of lock acts after the verdicts of its cycle, whose run trigger sees the count before the
+    # loss clears it. The requests of the cycle come after it, so a LOSS_HOLD write there is not yet seen.
     def _lock_lost(self, cycle):
-        self.regs.count(CNT_LOCK_LOSS)
-        self.regs.events |= EVENT_LOCK_LOST
+        regs = self.regs
+        regs.count(CNT_LOCK_LOSS)
+        regs.events |= EVENT_LOCK_LOST
+        if regs.loss_hold:
+            self.run_count = 0
+            self.result.event(cycle, "hold", run=self.last_trigger == cycle)
+            return
         self._trigger_restore(cycle, "loss of lock")
 
     def _decide(self, cycle):
@@ -672,6 +683,7 @@ class FsyncModel:
             return OK
         if address == RESTORE_CFG:
             regs.run_length, regs.look_back = data & 0xFF, (data >> 8) & 0x3F
+            regs.loss_hold = (data >> 14) & 1
             return OK
         if address == TAP_CFG:
             regs.tap_step, regs.tap_ref = data & 0xFF, (data >> 8) & 7

@@ -792,7 +792,7 @@ def case_regs():
     word = case.requests_from(word, [
         ("w", fm.CHECK_CFG, all_ones, "mask"), ("r", fm.CHECK_CFG, "0xfff"),
         ("w", fm.WEAK_CFG, all_ones, "mask"), ("r", fm.WEAK_CFG, "0x01ff01ff"),
-        ("w", fm.RESTORE_CFG, all_ones, "mask"), ("r", fm.RESTORE_CFG, "0x3fff"),
+        ("w", fm.RESTORE_CFG, all_ones, "mask"), ("r", fm.RESTORE_CFG, "0x7fff"),
         ("w", fm.TAP_CFG, all_ones, "mask"), ("r", fm.TAP_CFG, "0x7ff"),
         ("w", fm.SYNC_CFG, 0xFFFFFC20, "mask, threshold kept at 32"), ("r", fm.SYNC_CFG, "0x00073020"),
         ("w", fm.SYNC_CFG, 0x00020020, "LOCK_COUNT 0 refused"),
@@ -873,7 +873,7 @@ def case_regs():
     case.end(last_request + LAND_MAX + 60)
 
     case.check("locks once at offset 3, frame 1", lambda r: locks(r) == [(frames[1].window, 3)])
-    case.check("ID reads 0x46530001", lambda r: status_of(0)(r) == (fm.OK, fm.ID_VALUE))
+    case.check("ID reads 0x%08x" % fm.ID_VALUE, lambda r: status_of(0)(r) == (fm.OK, fm.ID_VALUE))
     case.check("SYNC_CFG takes LOCK_COUNT 2 and LOSS_COUNT 4",
                lambda r: any(f["address"] == fm.SYNC_CFG and f["write"] and f["data"] == 0x00042020
                              and f["status"] == fm.OK for _, f in r.find("request"))
@@ -892,6 +892,157 @@ def case_regs():
     return case
 
 
+def case_losshold():
+    case = Case("losshold", 18, "LOSS_HOLD: losses of lock that keep the releases, and the closest next lock at L = 364")
+    length = 420
+    offset = 7
+    hold = 1 << 14
+    settings = 2 | (1 << 8)
+    corrupt = pattern_errors(60)
+    case.requests_from(0, [
+        ("w", fm.FRAME_LEN, length, "L = 420 (R = 56)"),
+        ("w", fm.SYNC_CFG, 0x00011020, "LOSS_COUNT = 1"),
+        ("w", fm.RESTORE_CFG, hold | settings, "LOSS_HOLD = 1, RUN_LENGTH = 2, LOOK_BACK = 1"),
+        ("r", fm.RESTORE_CFG, "LOSS_HOLD reads back"),
+    ])
+
+    # Offset 7 is in group 0, so each hunt matches the next frame start and locks one frame later.
+    # Every lock frame holds a full and a 56-word codeword. A REHUNT lands about 140 cycles into
+    # the release of the full codeword, and a missed pattern about 50 cycles into it. The errored
+    # 56-word codeword before a REHUNT leaves the run count one below RUN_LENGTH, and the cut
+    # codeword after it is the next errored verdict.
+    specs = {
+        1: {"codewords": ["clean", "clean"]},
+        4: {"codewords": ["clean", ("bits", 40)]},
+        7: {"codewords": ["clean", "clean"]},
+        8: {"errors": corrupt},
+        10: {"codewords": ["clean", ("bits", 40)]},
+        13: {"codewords": ["clean", ("bits", 40)]},
+        14: {"errors": corrupt},
+    }
+    frames = case.frames_from(100, offset, [length] * 15, specs)
+
+    def tag(frame, index):
+        return (frame.superframe << 9) | index
+
+    def verdict_cycle(frame):
+        return frame.window + 364 + 8
+
+    # reads after each loss, once its releases have ended and before the next lock
+    def counts(word, events, restores, losses):
+        return case.requests_from(word, [
+            ("r", fm.EVENTS, events),
+            ("r", fm.CNT_RESTORE, restores),
+            ("r", fm.CNT_LOCK_LOSS, losses),
+            ("w", fm.EVENTS, 7, "clear"),
+        ])
+
+    # LOSS_HOLD 1: REHUNT with a release in progress and one waiting
+    case.rehunt_while_locked(verdict_cycle(frames[1]) + 130)
+    counts(frames[3].window + 100, "LOCK_LOST alone", "0", "1")
+
+    # LOSS_HOLD 1: REHUNT after one errored codeword, then the cut codeword
+    case.rehunt_while_locked(verdict_cycle(frames[4]) + 130)
+    counts(frames[6].window + 100, "LOCK_LOST alone", "0", "2")
+
+    # LOSS_HOLD 1: missed pattern, the 56-word codeword's verdict two cycles after the loss
+    word = counts(frames[9].window + 100, "LOCK_LOST alone", "0", "3")
+    case.requests_from(word, [
+        ("w", fm.RESTORE_CFG, settings, "LOSS_HOLD = 0"),
+        ("r", fm.RESTORE_CFG, ""),
+    ])
+
+    # LOSS_HOLD 0: the same REHUNT and missed pattern restore and cancel the release, as in 1.2
+    case.rehunt_while_locked(verdict_cycle(frames[10]) + 130)
+    counts(frames[12].window + 100, "LOCK_LOST and RESTORED", "1", "4")
+    word = counts(frames[14].window + 100, "LOCK_LOST and RESTORED", "2", "5")
+
+    # L = 364 from a restarted hunt, and LOSS_HOLD 1 again
+    word = case.requests_from(word, [
+        ("w", fm.FRAME_LEN, 364, "L = 364"),
+        ("w", fm.RESTORE_CFG, hold | settings, "LOSS_HOLD = 1"),
+        ("r", fm.RESTORE_CFG, ""),
+    ])
+    case.write(word, fm.CTRL, 1, "REHUNT while hunting")
+
+    # The codeword of frame 3 ends at the missed pattern, so its release is as late as a release
+    # after a loss can be. The next frames start at the first window that the hunt searches, so the
+    # next lock and its first release are as early as they can be.
+    short = case.frames_from(word + 120, offset, [364] * 4)
+    loss = short[-1].end
+    relock = case.frames_from(loss + 3, 12, [364] * 4, {3: {"codewords": [("bits", 40)]}})
+    case.requests_from(relock[2].window + 420, [
+        ("r", fm.SNAPSHOT + (6 << 4) + 0, "release in progress at the loss"),
+        ("r", fm.SNAPSHOT + (6 << 4) + 8, ""),
+        ("r", fm.SNAPSHOT + (7 << 4) + 0, "late release"),
+        ("r", fm.SNAPSHOT + (7 << 4) + 7, ""),
+        ("r", fm.SNAPSHOT + (7 << 4) + 8, ""),
+        ("r", fm.SNAPSHOT + (8 << 4) + 0, "first release of the next lock"),
+        ("r", fm.SNAPSHOT + (8 << 4) + 7, ""),
+        ("r", fm.SNAPSHOT + (8 << 4) + 8, ""),
+        ("r", fm.STATUS, "locked at offset 12, 9 sets stored"),
+        ("r", fm.EVENTS, "LOCK_LOST alone"),
+        ("r", fm.CNT_RESTORE, "2"),
+    ])
+    case.end(relock[-1].end + 60, invalid_from=relock[-1].end + 1)
+
+    def publishes(result, frame, index):
+        return [(cycle, fields["entry"]) for cycle, fields in result.find("publish", tag=tag(frame, index))]
+
+    def loss_cycle(result, number):
+        return [cycle for cycle, _ in result.find("loss")][number]
+
+    def after_loss(result, number, frame, index):
+        cycles = publishes(result, frame, index)
+        return len(cycles) == 1 and cycles[0][0] > loss_cycle(result, number)
+
+    def held(result, number):
+        return any(cycle == loss_cycle(result, number) for cycle, _ in result.find("hold"))
+
+    def reads(result, address):
+        return [f["value"] for _, f in result.find("request", address=address, write=0)]
+
+    case.check("locks at offset 7 at frames 1, 4, 7, 10 and 13, then at L = 364 and at offset 12",
+               lambda r: locks(r) == [(frames[i].window, offset) for i in (1, 4, 7, 10, 13)]
+               + [(short[1].window, offset), (relock[1].window, 12)])
+    case.check("LOSS_HOLD reads back in RESTORE_CFG",
+               lambda r: reads(r, fm.RESTORE_CFG) == [hold | settings, settings, hold | settings])
+    case.check("REHUNT at LOSS_HOLD 1: the release in progress and the waiting one publish after the loss",
+               lambda r: held(r, 0) and after_loss(r, 0, frames[1], 0) and after_loss(r, 0, frames[1], 1)
+               and r.find("loss", cause="rehunt"))
+    case.check("REHUNT at LOSS_HOLD 1 after RUN_LENGTH - 1 errored codewords: the cut codeword restores nothing",
+               lambda r: held(r, 1) and after_loss(r, 1, frames[4], 0)
+               and not any(frames[4].window < c < frames[6].window for c, _ in r.find("restore")))
+    case.check("missed pattern at LOSS_HOLD 1: the release in progress and the late one publish",
+               lambda r: held(r, 2) and r.find("loss", window=frames[8].window, cause="misses")
+               and after_loss(r, 2, frames[7], 0) and after_loss(r, 2, frames[7], 1))
+    case.check("no restore, EVENTS.RESTORED or CNT_RESTORE count while LOSS_HOLD is 1",
+               lambda r: [x["cause"] for x in restores(r)] == ["loss of lock", "loss of lock"]
+               and reads(r, fm.CNT_RESTORE)[:3] == [0, 0, 0] and reads(r, fm.EVENTS)[:3] == [2, 2, 2])
+    case.check("LOSS_HOLD 0: each loss restores once and cancels the release in progress",
+               lambda r: not publishes(r, frames[10], 0) and not publishes(r, frames[13], 0)
+               and reads(r, fm.CNT_RESTORE)[3:5] == [1, 2] and reads(r, fm.EVENTS)[3:5] == [6, 6]
+               and all(v["cause"] == "loss of lock" for v in restores(r)))
+    case.check("every loss counts in CNT_LOCK_LOSS", lambda r: reads(r, fm.CNT_LOCK_LOSS) == [1, 2, 3, 4, 5])
+    case.check("the 56-word and cut codewords are errored",
+               lambda r: sum(1 for v in verdicts(r) if not v["clean"]) >= 6
+               and len(r.find("verdict", aborted=True)) == 3)
+    case.check("L = 364: the late release publishes to entry 7 and the next lock's first to entry 8",
+               lambda r: held(r, 5) and r.find("loss", window=loss, cause="misses")
+               and [e for _, e in publishes(r, short[1], 0)] == [5]
+               and [e for _, e in publishes(r, short[2], 0)] == [6]
+               and [e for _, e in publishes(r, short[3], 0)] == [7]
+               and [e for _, e in publishes(r, relock[1], 0)] == [8])
+    case.check("the late release's verdict comes 2 cycles after the loss, and the next lock's 733 cycles after it",
+               lambda r: [c for c, f in r.find("verdict") if f["tag"] == tag(short[3], 0)] == [loss_cycle(r, 5) + 2]
+               and [c for c, f in r.find("verdict") if f["tag"] == tag(relock[1], 0)] == [loss_cycle(r, 5) + 733])
+    case.check("the snapshot reads return the tags of the release in progress, the late release and the next lock",
+               lambda r: reads(r, fm.SNAPSHOT + (6 << 4) + 8) == [tag(short[2], 0)]
+               and reads(r, fm.SNAPSHOT + (7 << 4) + 8) == [tag(short[3], 0)]
+               and reads(r, fm.SNAPSHOT + (8 << 4) + 8) == [tag(relock[1], 0)])
+    return case
+
+
 RUNS = {
     "traffic": case_traffic,
     "workload": case_workload,
@@ -900,6 +1051,7 @@ RUNS = {
     "lockloss": case_lockloss,
     "restore": case_restore,
     "regs": case_regs,
+    "losshold": case_losshold,
 }
 
 
@@ -951,6 +1103,8 @@ def event_comment(cycle, kind, fields):
         return "# %d dec stream cut after input word %d" % (cycle, fields["last_word"])
     if kind == "abort":
         return "# %d codeword %d aborted after %d words" % (cycle, fields["number"], fields["words"])
+    if kind == "hold":
+        return "# %d loss of lock held by LOSS_HOLD%s" % (cycle, ", with a run restore in its cycle" if fields["run"] else "")
     if kind == "trigger":
         return "# %d restore trigger: %s" % (cycle, fields["cause"])
     if kind == "restore":

@@ -100,6 +100,64 @@ def test_lock_and_first_codeword():
     assert result.rsp == [(land, 0, 0x00001002), (8 + land, fm.ID_VALUE, 0x00000000)]
 
 
+def test_restore_cfg_reads_loss_hold():
+    case, _ = small_case()
+    valid, soft = case.line()
+    write = (1 << 31) | fm.RESTORE_CFG
+    requests = [(20, fm.RESTORE_CFG, 0), (28, write, 0xFFFFFFFF), (36, fm.RESTORE_CFG, 0), (44, fm.ID, 0)]
+    result = fm.FsyncModel(valid, soft, requests, scored_offsets=SCORED_OFFSETS).run()
+    assert [value for _, value, _ in result.rsp] == [0x00000004, 0, 0x00007FFF, 0x46530002]
+
+
+def loss_hold_run(requests):
+    case, frames = small_case()
+    valid, soft = case.line()
+    requests = [(gen_cases.CFG_LAND, (1 << 31) | fm.FRAME_LEN, 364)] + requests
+    return fm.FsyncModel(valid, soft, requests, scored_offsets=SCORED_OFFSETS).run(), frames
+
+
+def test_loss_hold_keeps_release():
+    _, frames = small_case()
+    rehunt = frames[2].window + 80
+    tag = frames[1].superframe << 9
+    for hold in (0, 1):
+        result, _ = loss_hold_run([(20, (1 << 31) | fm.RESTORE_CFG, 4 | (hold << 14)),
+                                   (rehunt, (1 << 31) | fm.CTRL, 1),
+                                   (rehunt + 600, fm.EVENTS, 0), (rehunt + 608, fm.CNT_RESTORE, 0),
+                                   (rehunt + 616, fm.CNT_LOCK_LOSS, 0)])
+        published = [fields["tag"] for _, fields in result.find("publish")]
+        assert (tag in published) == bool(hold), "LOSS_HOLD %d: published %s" % (hold, published)
+        assert [cause for _, cause in result.find("loss")] and len(result.find("hold")) == hold
+        assert [value for _, value, _ in result.rsp[-3:]] == ([2, 0, 1] if hold else [6, 1, 1]), result.rsp[-3:]
+
+
+def test_loss_hold_write_in_loss_cycle():
+    result, _ = loss_hold_run([])
+    loss = [cycle for cycle, _ in result.find("loss")][0]
+    write = (1 << 31) | fm.RESTORE_CFG
+    for land, restores in ((loss - 1, 0), (loss, 1), (loss + 1, 1)):
+        result, _ = loss_hold_run([(land, write, 0x4004), (land + 8, fm.RESTORE_CFG, 0)])
+        assert [cycle for cycle, _ in result.find("loss")] == [loss]
+        assert len(result.find("restore")) == restores, "write landing %d cycles from the loss" % (land - loss)
+        assert result.rsp[-1][1] == 0x4004
+
+
+def test_loss_clears_run_at_loss_hold():
+    # an errored codeword, then a REHUNT that cuts the next one, the next errored verdict
+    case = gen_cases.Case("run", 4, "An errored codeword before a REHUNT")
+    frames = case.frames_from(100, 7, [364] * 5, {2: {"codewords": [("bits", 40)]}})
+    case.end(frames[-1].end + 2 * 364 + 60, invalid_from=frames[-1].end + 1)
+    valid, soft = case.line()
+    rehunt = frames[3].window + 80
+    for settings, restores in ((2, 1), (2 | (1 << 14), 0), (1 | (1 << 14), 2)):
+        requests = [(gen_cases.CFG_LAND, (1 << 31) | fm.FRAME_LEN, 364), (20, (1 << 31) | fm.RESTORE_CFG, settings),
+                    (rehunt, (1 << 31) | fm.CTRL, 1)]
+        result = fm.FsyncModel(valid, soft, requests, scored_offsets=SCORED_OFFSETS).run()
+        assert [fields["clean"] for _, fields in result.find("verdict")][-2:] == [False, False]
+        assert len(result.find("verdict", aborted=True)) == 1
+        assert len(result.find("restore")) == restores, "RESTORE_CFG 0x%04x" % settings
+
+
 def test_tap_update_matches_rule():
     result, _ = run_small()
     model = result.model

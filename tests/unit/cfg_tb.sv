@@ -88,6 +88,16 @@ module cfg_tb;
     assign vrd_clean_in = stub_vrd_clean || (collide_vrd && u_cfgr.exec);
     assign restored_in  = stub_restored || (collide_restored && u_cfgr.exec);
 
+    // Losses of lock in the execute cycle of a request, or in the cycle after it
+    bit   collide_loss      = 1'b0;
+    bit   collide_loss_next = 1'b0;
+    logic exec_before       = 1'b0;
+    logic lock_lost_in;
+
+    always @(posedge wclk_root) exec_before <= u_cfgr.exec;
+
+    assign lock_lost_in = stub_lock_lost || (collide_loss && u_cfgr.exec) || (collide_loss_next && exec_before);
+
     // Configuration path under test
     logic        req_wr_valid;
     logic        req_wr_ready;
@@ -165,6 +175,7 @@ module cfg_tb;
     logic [8:0]   weak_limit;
     logic [7:0]   run_length;
     logic [5:0]   look_back;
+    logic         loss_hold;
     logic [7:0]   tap_step;
     logic [2:0]   tap_ref;
     logic [255:0] tap_default;
@@ -197,6 +208,7 @@ module cfg_tb;
         .weak_limit     (weak_limit),
         .run_length     (run_length),
         .look_back      (look_back),
+        .loss_hold      (loss_hold),
         .tap_step       (tap_step),
         .tap_ref        (tap_ref),
         .tap_default    (tap_default),
@@ -204,7 +216,7 @@ module cfg_tb;
         .hunt_state     (stub_hunt_state),
         .hunt_offset    (stub_hunt_offset),
         .hunt_locked    (stub_hunt_locked),
-        .lock_lost      (stub_lock_lost),
+        .lock_lost      (lock_lost_in),
         .vrd_valid      (vrd_valid_in),
         .vrd_clean      (vrd_clean_in),
         .restored       (restored_in),
@@ -219,6 +231,48 @@ module cfg_tb;
         .snap_rd_ack    (snap_rd_ack),
         .snap_rd_data   (snap_rd_data)
     );
+
+    // Snapshot store on the register outputs, so a loss of lock restores or not as LOSS_HOLD says
+    logic         store_cancel;
+    logic         store_load;
+    logic [255:0] store_taps;
+    logic         store_restored;
+    logic         store_rd_ack;
+    logic [31:0]  store_rd_data;
+    logic [6:0]   store_fill;
+    logic [5:0]   store_wptr;
+    int           store_restores = 0;
+
+    snapshot_store u_store (
+        .clk          (wclk_root),
+        .rst          (wrst_in_w),
+        .test_mode    (test_mode),
+        .vrd_valid    (1'b0),
+        .vrd_clean    (1'b0),
+        .lock_lost    (lock_lost_in),
+        .run_length   (run_length),
+        .look_back    (look_back),
+        .loss_hold    (loss_hold),
+        .tap_default  (tap_default),
+        .publish      (1'b0),
+        .publish_taps ('0),
+        .publish_tag  ('0),
+        .cancel       (store_cancel),
+        .restore_load (store_load),
+        .restore_taps (store_taps),
+        .restored     (store_restored),
+        .rd_req       (1'b0),
+        .rd_entry     ('0),
+        .rd_word      ('0),
+        .rd_ack       (store_rd_ack),
+        .rd_data      (store_rd_data),
+        .fill         (store_fill),
+        .wptr         (store_wptr)
+    );
+
+    always @(posedge wclk_root) begin
+        if (!wrst_in_w && store_restored) store_restores++;
+    end
 
     // Status codes and register addresses
     localparam logic [3:0] OK          = 4'd0;
@@ -268,7 +322,7 @@ module cfg_tb;
             A_SYNC_CFG:    return 32'h0007_33FF;
             A_CHECK_CFG:   return 32'h0000_0FFF;
             A_WEAK_CFG:    return 32'h01FF_01FF;
-            A_RESTORE_CFG: return 32'h0000_3FFF;
+            A_RESTORE_CFG: return 32'h0000_7FFF;
             A_TAP_CFG:     return 32'h0000_07FF;
             default:       return 32'hFFFF_FFFF;
         endcase
@@ -340,7 +394,7 @@ module cfg_tb;
             else data = snapshot_value(address[9:4], address[3:0]);
         end else if (address == A_ID) begin
             if (request.write) status = BAD_ADDRESS;
-            else data = 32'h4653_0001;
+            else data = 32'h4653_0002;
         end else if (address == A_CTRL) begin
             if (request.write && request.data[0]) expected_rehunts++;
         end else if (is_config(address)) begin
@@ -574,9 +628,9 @@ module cfg_tb;
             if (vrd_valid_in && vrd_clean_in)  model_counter[0]++;
             if (vrd_valid_in && !vrd_clean_in) model_counter[1]++;
             if (restored_in)    model_counter[2]++;
-            if (stub_lock_lost) model_counter[3]++;
+            if (lock_lost_in)   model_counter[3]++;
             if (restored_in)    model_events[2] = 1'b1;
-            if (stub_lock_lost) model_events[1] = 1'b1;
+            if (lock_lost_in)   model_events[1] = 1'b1;
             if (stub_sfc_valid) model_superframe = stub_sfc;
             if (rehunt) rehunts++;
         end
@@ -814,6 +868,25 @@ module cfg_tb;
         repeat (4) @(posedge wclk_root);
     endtask
 
+    // Write RESTORE_CFG with a loss of lock in the write's execute cycle or in the cycle after it
+    task automatic loss_at_write(input logic [31:0] value, input bit next_cycle, input int restores,
+                                 input string label);
+        int restores_before;
+        drain({label, ", before the write"});
+        restores_before   = store_restores;
+        collide_loss      = !next_cycle;
+        collide_loss_next = next_cycle;
+        send(1'b1, A_RESTORE_CFG, value);
+        drain(label);
+        collide_loss      = 1'b0;
+        collide_loss_next = 1'b0;
+        repeat (12) @(posedge wclk_root);
+        $display("cfg_tb: %s: %0d restores", label, store_restores - restores_before);
+        if (store_restores - restores_before != restores) begin
+            fail($sformatf("%s: %0d restores, expected %0d", label, store_restores - restores_before, restores));
+        end
+    endtask
+
     task automatic check_fields(input string label);
         logic [31:0] word;
         word = model_word[A_FRAME_LEN];
@@ -825,7 +898,7 @@ module cfg_tb;
         word = model_word[A_WEAK_CFG];
         if ({weak_limit, weak_level} != {word[24:16], word[8:0]}) fail({label, ": WEAK_CFG fields"});
         word = model_word[A_RESTORE_CFG];
-        if ({look_back, run_length} != word[13:0]) fail({label, ": RESTORE_CFG fields"});
+        if ({loss_hold, look_back, run_length} != word[14:0]) fail({label, ": RESTORE_CFG fields"});
         word = model_word[A_TAP_CFG];
         if ({tap_ref, tap_step} != word[10:0]) fail({label, ": TAP_CFG fields"});
         for (int index = 0; index < 8; index++) begin
@@ -969,7 +1042,7 @@ module cfg_tb;
         drain("power-on");
         if (frame_len != 17'd129600 || sync_threshold != 10'd32 || lock_count != 2'd1 || loss_count != 3'd2
             || check_limit != 12'd64 || weak_level != 9'd48 || weak_limit != 9'd8 || run_length != 8'd4
-            || look_back != 6'd0 || tap_step != 8'd1 || tap_ref != 3'd4 || tap_default != '0 || rehunt) begin
+            || look_back != 6'd0 || loss_hold || tap_step != 8'd1 || tap_ref != 3'd4 || tap_default != '0 || rehunt) begin
             fail("register fields are not at their reset values");
         end
         $display("cfg_tb: first request accepted %0d fclk cycles after the resets rose", first_access_cycles);
@@ -1165,6 +1238,21 @@ module cfg_tb;
         model_events[2] = 1'b1;
         send(1'b0, A_EVENTS, '0);
         drain("event collision read");
+
+        // A loss of lock in the execute cycle of a LOSS_HOLD write sees the old value
+        $display("cfg_tb: losses in the cycle of a LOSS_HOLD write");
+        send(1'b1, A_RESTORE_CFG, 32'h0000_0000);
+        loss_at_write(32'h0000_4000, 1'b0, 1, "LOSS_HOLD set, loss in the write's cycle");
+        send(1'b1, A_RESTORE_CFG, 32'h0000_0000);
+        loss_at_write(32'h0000_4000, 1'b1, 0, "LOSS_HOLD set, loss in the next cycle");
+        loss_at_write(32'h0000_0000, 1'b0, 0, "LOSS_HOLD cleared, loss in the write's cycle");
+        send(1'b1, A_RESTORE_CFG, 32'h0000_4000);
+        loss_at_write(32'h0000_0000, 1'b1, 1, "LOSS_HOLD cleared, loss in the next cycle");
+        send(1'b0, A_RESTORE_CFG, '0);
+        send(1'b0, A_CNT_CLEAN + 12'd3, '0);
+        send(1'b0, A_EVENTS, '0);
+        drain("LOSS_HOLD writes");
+        check_fields("LOSS_HOLD writes");
 
         // Backpressure on both streams
         $display("cfg_tb: backpressure");

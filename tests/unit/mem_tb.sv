@@ -24,6 +24,7 @@ module mem_tb;
     logic         lock_lost = 1'b0;
     logic [7:0]   run_length = '0;
     logic [5:0]   look_back = '0;
+    logic         loss_hold = 1'b0;
     logic [255:0] tap_default = '0;
     logic [7:0]   tap_step = 8'd1;
     logic [2:0]   tap_ref = 3'd4;
@@ -103,6 +104,7 @@ module mem_tb;
         .lock_lost    (lock_lost),
         .run_length   (run_length),
         .look_back    (look_back),
+        .loss_hold    (loss_hold),
         .tap_default  (tap_default),
         .publish      (publish),
         .publish_taps (tap_coef),
@@ -692,7 +694,7 @@ module mem_tb;
     // Verdicts, run count and triggers
     task automatic check_verdict();
         bit trigger;
-        trigger = lock_lost;
+        trigger = lock_lost & !loss_hold;
         if (vrd_valid) begin
             if (next_verdict >= codewords.size()) begin
                 fail("verdict with no codeword");
@@ -1224,6 +1226,145 @@ module mem_tb;
         read_at_cancel(1'b1, 19'h00406, 3, 8);
     endtask
 
+    // Restore, publish and cancel pulses at the outputs, counted apart from the reference
+    int restore_pulses = 0;
+    int publish_pulses = 0;
+    int cancel_pulses  = 0;
+    int publish_cycles [$];
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            restore_pulses += int'(tap_valid & tap_restored);
+            publish_pulses += int'(tap_valid & !tap_restored);
+            cancel_pulses  += int'(cancel);
+            if (tap_valid & !tap_restored) begin
+                publish_cycles.push_back(cyc);
+            end
+        end
+    end
+
+    typedef struct {
+        int restores;
+        int publishes;
+        int cancels;
+    } pulses_t;
+
+    function automatic pulses_t pulses_now();
+        return '{restores: restore_pulses, publishes: publish_pulses, cancels: cancel_pulses};
+    endfunction
+
+    // Compare the pulses since a start with the numbers expected
+    task automatic expect_pulses(string label, pulses_t start, int restores, int publishes, int cancels);
+        pulses_t seen;
+        idle(8);
+        seen = '{restores: restore_pulses - start.restores, publishes: publish_pulses - start.publishes,
+                 cancels: cancel_pulses - start.cancels};
+        $display("mem_tb: %s: %0d restores, %0d publishes, %0d cancels", label, seen.restores, seen.publishes,
+                 seen.cancels);
+        if (seen.restores != restores || seen.publishes != publishes || seen.cancels != cancels) begin
+            fail($sformatf("%s: expected %0d restores, %0d publishes and %0d cancels", label, restores, publishes,
+                           cancels));
+        end
+    endtask
+
+    // Send a clean and two errored codewords, with a loss of lock placed against the second errored
+    // verdict: -1 a cycle before it, 0 in its cycle, 1 a cycle after it
+    task automatic loss_at_verdict(logic [18:0] count, int placement);
+        psbd(count);
+        send_codeword(56, 1'b1);
+        send_codeword(360, 1'b0);
+        send_codeword(56, 1'b0);
+        lose_lock(5 + placement);
+        settle();
+    endtask
+
+    // LOSS_HOLD: losses that keep the releases and the working taps but end the run
+    task automatic run_hold();
+        pulses_t start;
+        int      first_entry;
+
+        tap_step   = 8'd3;
+        tap_ref    = 3'd4;
+        run_length = 8'd2;
+        look_back  = 6'd0;
+        for (int i = 0; i < 8; i++) begin
+            tap_default[32*i +: 32] = $urandom;
+        end
+        frame(19'h00500, "CC", 56);
+        settle();
+
+        $display("mem_tb: LOSS_HOLD 1, loss with a release in progress and one waiting");
+        loss_hold = 1'b1;
+        start     = pulses_now();
+        frame(19'h00501, "CC", 56);
+        lose_lock(20);
+        settle();
+        expect_pulses("held loss", start, 0, 2, 0);
+
+        $display("mem_tb: LOSS_HOLD 1, RUN_LENGTH - 1 errored codewords, a loss, one more errored codeword");
+        start = pulses_now();
+        frame(19'h00502, "E", 56);
+        lose_lock(10);
+        idle(20);
+        frame(19'h00503, "E", 56);
+        settle();
+        expect_pulses("run ended by a held loss", start, 0, 0, 0);
+
+        $display("mem_tb: LOSS_HOLD 1, loss a cycle before, in and a cycle after the cycle of a run trigger");
+        for (int placement = -1; placement <= 1; placement++) begin
+            start = pulses_now();
+            loss_at_verdict(19'h00504 + 19'(placement + 1), placement);
+            expect_pulses($sformatf("loss at %0d against the run trigger", placement), start,
+                          (placement < 0) ? 0 : 1, 1, (placement < 0) ? 0 : 1);
+        end
+
+        $display("mem_tb: LOSS_HOLD 1, run trigger in the cycle of a loss cancels a release in progress");
+        start = pulses_now();
+        psbd(19'h00507);
+        send_codeword(360, 1'b1);
+        send_codeword(56, 1'b0);
+        send_codeword(56, 1'b0);
+        lose_lock(5);
+        settle();
+        expect_pulses("run restore at a held loss", start, 1, 0, 1);
+
+        $display("mem_tb: LOSS_HOLD 0, run trigger in the cycle of a loss");
+        loss_hold = 1'b0;
+        start     = pulses_now();
+        loss_at_verdict(19'h00508, 0);
+        expect_pulses("loss and run trigger in one cycle", start, 1, 1, 1);
+
+        // The next release here starts right after the late release's last word, closer than a
+        // next lock allows, and both sets are written in release order
+        $display("mem_tb: LOSS_HOLD 1, a late release met by the next release");
+        loss_hold   = 1'b1;
+        run_length  = 8'd0;
+        reads_on    = 1'b0;
+        start       = pulses_now();
+        first_entry = ref_wptr;
+        psbd(19'h00509);
+        send_codeword(360, 1'b1);
+        lose_lock(3);
+        psbd(19'h0050a);
+        send_codeword(56, 1'b1);
+        settle();
+        expect_pulses("late and next release", start, 0, 2, 0);
+        $display("mem_tb: late release published in cycle %0d, the next one in cycle %0d",
+                 publish_cycles[publish_cycles.size() - 2], publish_cycles[publish_cycles.size() - 1]);
+        if (publish_cycles[publish_cycles.size() - 1] - publish_cycles[publish_cycles.size() - 2] != 56) begin
+            fail("the next release did not follow the late one's last word at once");
+        end
+        for (int entry = first_entry; entry < first_entry + 2; entry++) begin
+            for (int word_number = 0; word_number <= 8; word_number += 8) begin
+                start_read(entry % 64, word_number);
+                finish_read();
+                $display("mem_tb: entry %0d word %0d reads %h", entry % 64, word_number, rd_data);
+            end
+        end
+        reads_on  = 1'b1;
+        loss_hold = 1'b0;
+    endtask
+
     // Watchdog
     initial begin
         #200us;
@@ -1252,6 +1393,7 @@ module mem_tb;
             "overrun":  run_overrun();
             "gates":    run_gates();
             "snapread": run_snapread();
+            "hold":     run_hold();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

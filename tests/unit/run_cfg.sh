@@ -9,7 +9,7 @@ seed=${SEED:-1}
 jobs=4
 
 rtl=(sync_cell reset_sync clock_gate clock_mux cfg_path_reset cfg_fifo cfg_port cfg_regs)
-models=(ICGx1_ASAP7_75t_L AO22x2_ASAP7_75t_L INVx2_ASAP7_75t_L)
+models=(ICGx1_ASAP7_75t_L AO22x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L INVx2_ASAP7_75t_L)
 
 fail() {
     echo "run_cfg: FAIL: $*" >&2
@@ -27,7 +27,17 @@ done
 for name in "${rtl[@]}"; do
     sources+=("$root/rtl/$name.sv")
 done
-for file in "${sources[@]}" "$root/tests/unit/cfg_tb.sv"; do
+# The testbench adds a snapshot store on the register outputs
+store=(
+    "$root/rtl/snapshot_store.sv"
+    "$root/rtl/sram_64x256.sv"
+    "$root/rtl/sram_64x28.sv"
+    "$root/rtl/memory_clock_gate.sv"
+    "$root/tb/models/fakeram7_64x256.sv"
+    "$root/tb/models/fakeram7_64x28.sv"
+    "$root/tests/models/ICGx8DC_ASAP7_75t_L.sv"
+)
+for file in "${sources[@]}" "${store[@]}" "$root/tests/unit/cfg_tb.sv"; do
     [[ -f $file ]] || fail "missing $file"
 done
 mkdir -p "$build"
@@ -46,7 +56,7 @@ done
 echo "run_cfg: build"
 timeout 600 nice verilator --binary --timing --assert -j "$jobs" --threads 1 --timescale 1ps/10fs \
     -Wno-fatal -Wno-ZERODLY -Wno-IMPLICITSTATIC -Wno-WIDTHEXPAND \
-    "${sources[@]}" "$root/tests/unit/cfg_tb.sv" --top-module cfg_tb \
+    "${sources[@]}" "${store[@]}" "$root/tests/unit/cfg_tb.sv" --top-module cfg_tb \
     --Mdir "$build/obj" -o cfg_tb >"$build/build.log" 2>&1 || fail "testbench build, see $build/build.log"
 
 # Run it

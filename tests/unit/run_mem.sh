@@ -9,7 +9,7 @@ step=${1:-all}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(release restore full gates snapread)
+    tests=(release restore full gates snapread hold)
 fi
 
 rtl=(
