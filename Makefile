@@ -349,6 +349,15 @@ measure-latency: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --out $(OWN_OUT)/latency \
 	    --simulate "$(SIMULATE)"
 
+# Cells and cell area by unit, of the synthesized netlist and of a stage
+.PHONY: unit-cells
+unit-cells: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	@mkdir -p $(BUILD)/unit_cells
+	@python3 scripts/unit_cells.py --netlist $(BUILD)/synth/$(TOP).v --lef $(MEASURE_LEFS) --title synthesis \
+	    --out $(BUILD)/unit_cells/synth.csv
+	@python3 scripts/unit_cells.py --netlist $(STAGE_NETLIST) --lef $(MEASURE_LEFS) --title $(CHECK_STAGE) \
+	    --out $(BUILD)/unit_cells/$(CHECK_STAGE).csv
+
 own-checks: scan-test reset-xcheck measure-utilization measure-hold measure-slvt measure-latency
 	@echo "own checks on $(CHECK_STAGE): PASS"
 
@@ -377,6 +386,8 @@ own-check-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb $(BUILD)/stitch/$(TOP).odb
 	    --repair-log $(OWN_OUT)/cases/hold_overrepair_layout.log --repair-report '$(HOLD_REPAIR_REPORT)',hold_overrepair,hold_buffer_area .* fails its limit)
 	@$(call expect_fail,python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --out $(OWN_OUT)/cases/latency \
 	    --simulate "$(SIMULATE)" --edit tests/cases/measure/late_verdict.sed,late_verdict,cycles after its last word)
+	@sed -f tests/cases/measure/unknown_master.sed $(STAGE_NETLIST) > $(OWN_OUT)/cases/unknown_master.v
+	@$(call expect_fail,python3 scripts/unit_cells.py --netlist $(OWN_OUT)/cases/unknown_master.v --lef $(MEASURE_LEFS),unknown_master,which no LEF holds)
 	@echo "own check cases: every spoiled input failed"
 
 # Hand-off views

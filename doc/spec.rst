@@ -454,6 +454,46 @@ enable multiplexers of the hold buffer's data registers, so synthesis gives
 64,871 cells and the routed block 71,839 (run r7), 3,266 fewer than
 release 1.0's 75,105.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+``make unit-cells`` counts the cells of the synthesized netlist and of a
+placed stage by unit (``scripts/unit_cells.py``). A cell whose instance path
+names a unit belongs to it, and an unnamed cell takes the unit of the cells
+it drives, else of its drivers. Cells that the layout adds are counted on
+rows of their own. Memories are left out, and the placed total is the
+instance count that the sign-off's placement check gives. The estimate is
+the plan's share of 50,000 instances at 32 offsets. Release 1.3's netlists
+(run m1, read from the netlists of run r11) give:
+
+=======================  ========  ===============  =============  ===========
+Unit                     Estimate  1.3 synthesized  1.3 placed     1.3 placed
+                                   cells            cells          um2
+=======================  ========  ===============  =============  ===========
+Input capture            1,500     1,470            1,467          300.7
+Hunter (16 offsets)      22,500    9,376            9,252          1,437.0
+Shifter                  2,500     1,712            1,720          248.2
+Syndrome checker         11,000    36,581           36,623         4,694.7
+Hold buffer              3,000     5,905            5,795          1,269.7
+Tap engine               4,000     4,767            4,712          717.9
+Snapshot store           1,000     1,333            1,289          197.2
+Configuration            3,500     3,645            3,663          633.7
+Top and wrappers         1,000     46               30             4.3
+Clock tree                                          552            98.1
+Hold repair                                         2,003          160.6
+Setup and slew repair                               3,782          266.0
+Port buffers                                        753            66.6
+Scan enable tree                                    286            28.1
+Spare cells                                         864            89.6
+Total                    50,000    64,835           72,791         10,212.4
+=======================  ========  ===============  =============  ===========
+
+The hunter's estimate is for 32 offsets, and at 16 it takes 9,376 cells.
+The syndrome checker is 3.3 times its estimate and holds half of the block.
+The hold buffer is about 2,900 over, and its 2,304 write and read data
+flip-flops (six 384-bit lines) are the reason. The tap engine is about 770
+over (19%).
+
 Timing plan
 -----------
 
