@@ -491,7 +491,7 @@ Total                    50,000    64,835           72,791         10,212.4
 The hunter's estimate is for 32 offsets, and at 16 it takes 9,376 cells.
 The syndrome checker is 3.3 times its estimate and holds half of the block.
 The hold buffer is about 2,900 over, and its 2,304 write and read data
-flip-flops (six 384-bit lines) are the reason. The tap engine is about 770
+flip-flops (128 bits of each at each of the nine macros) are the reason. The tap engine is about 770
 over (19%).
 
 Timing plan
