@@ -32,7 +32,12 @@ set wrappers {clock_mux clock_gate reset_sync sync_cell}
 set_keep_hierarchy $wrappers
 
 # Read the design
-read_rtl -top $::env(SYNTH_TOP) -unit_per_file {*}[lmap dir $::env(SYNTH_INCLUDES) { list -include $dir }] {*}$::env(SYNTH_FILES)
+# SYNTH_PARAMETERS sets top parameters for size counts, as NAME=VALUE words
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach word $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $word }
+}
+read_rtl -top $::env(SYNTH_TOP) -unit_per_file {*}$parameters {*}[lmap dir $::env(SYNTH_INCLUDES) { list -include $dir }] {*}$::env(SYNTH_FILES)
 link_design
 
 # List the synchronizer instances, whose flip-flops are never scanned

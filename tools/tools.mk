@@ -11,7 +11,7 @@ LAYOUT_VERSION := $(shell $(LAYPNR) --version)
 # $(call synthesize,OUT): netlist, stages and synchronizer list into OUT
 define synthesize
 SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
-SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) \
+SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 nice $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 endef
 
