@@ -7,6 +7,9 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_JOBS ?= 12
 DESIGN_JSON ?= design.json
+# Top parameters for size counts alone (SYNTH_PARAMETERS=SCORED_OFFSETS=32);
+# a build with them is never signed off
+SYNTH_PARAMETERS ?=
 SIGNOFF_CONFIG ?= signoff/fsync.toml
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -40,7 +43,7 @@ endef
 
 $(BUILD)/synth/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) parameters $(SYNTH_PARAMETERS))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/synth/synchronizers.txt flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON),$(LAYOUT_VERSION))
