@@ -9,10 +9,16 @@ shift 3
 test -s "$filelist" || { echo "simulate: no file list $filelist"; exit 2; }
 mkdir -p "$(dirname "$log")"
 
+# List the top modules, which TOP separates by spaces
+tops=""
+for name in $top; do
+    tops="$tops --top $name"
+done
+
 # Run with timing checks and specify paths off
 # The kit's specify blocks hold only zero delays and checks against zero
 # limits, so they add nothing to a zero-delay run but time.
-${POPPY:-poppy} sim -f "$filelist" --top "$top" -nospecify \
+${POPPY:-poppy} sim -f "$filelist" $tops -nospecify \
     --threads "${SIM_THREADS:-4}" --seed "${SIM_SEED:-1}" "$@" > "$log" 2>&1
 status=$?
 
