@@ -348,9 +348,17 @@ measure-hold: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 measure-slvt: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@python3 scripts/measure.py slvt --def $(STAGE_DEF) --lef $(MEASURE_LEFS)
 
+# The workload locks at offset 17, and the hunt run also at offset 0, whose
+# verdict comes a cycle later
+LATENCY_RUNS = workload hunt
+
 measure-latency: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
-	@python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --out $(OWN_OUT)/latency \
-	    --simulate "$(SIMULATE)"
+	@for run in $(LATENCY_RUNS); do \
+	    python3 scripts/measure.py latency --rtl --run $$run --out $(OWN_OUT)/latency_rtl_$$run \
+	        --simulate "$(SIMULATE)" || exit 1; \
+	    python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --run $$run --out $(OWN_OUT)/latency_$$run \
+	        --simulate "$(SIMULATE)" || exit 1; \
+	done
 
 # Cells and cell area by unit, of the synthesized netlist and of a stage
 .PHONY: unit-cells
@@ -387,7 +395,7 @@ own-check-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb $(BUILD)/stitch/$(TOP).odb
 	    $(call layout,tests/cases/measure/hold_overrepair.tcl,$(OWN_OUT)/cases/hold_overrepair_layout.log)
 	@$(call expect_fail,python3 scripts/measure.py hold --def $(OWN_OUT)/cases/hold_overrepair.def --lef $(MEASURE_LEFS) \
 	    --repair-log $(OWN_OUT)/cases/hold_overrepair_layout.log --repair-report '$(HOLD_REPAIR_REPORT)',hold_overrepair,hold_buffer_area .* fails its limit)
-	@$(call expect_fail,python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --out $(OWN_OUT)/cases/latency \
+	@$(call expect_fail,python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --run hunt --out $(OWN_OUT)/cases/latency \
 	    --simulate "$(SIMULATE)" --edit tests/cases/measure/late_verdict.sed,late_verdict,cycles after its last word)
 	@sed -f tests/cases/measure/unknown_master.sed $(STAGE_NETLIST) > $(OWN_OUT)/cases/unknown_master.v
 	@$(call expect_fail,python3 scripts/unit_cells.py --netlist $(OWN_OUT)/cases/unknown_master.v --lef $(MEASURE_LEFS),unknown_master,which no LEF holds)

@@ -2,6 +2,7 @@
 # Layout and netlist measurements against the specification
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -236,25 +237,35 @@ def slvt(args):
 
 def latency(args):
     os.makedirs(args.out, exist_ok=True)
-    netlist = os.path.abspath(args.netlist)
-    if args.edit:
-        netlist = netlist_sim.apply_edit(netlist, args.edit, args.out, say)
 
-    # Take the bench and its workload run from design.json
+    # Take the bench and the run from design.json
     with open(os.path.join(ROOT, "design.json")) as text:
-        bench = json.load(text)["bench"]
-    runs = [run for run in bench["plusargs"] if "+test=workload" in run.split()]
+        design = json.load(text)
+    bench = design["bench"]
+    runs = [run for run in bench["plusargs"] if f"+test={args.run}" in run.split()]
     if len(runs) != 1:
-        raise MeasureError(f"design.json names {len(runs)} workload runs")
+        raise MeasureError(f"design.json names {len(runs)} runs +test={args.run}")
     testbench = [os.path.join(ROOT, path) for path in bench["files"]]
+    testbench.append(os.path.join(ROOT, "tests", "latency", "latency_probe.sv"))
 
-    # Simulate the workload on the netlist
-    say(f"cells from {netlist}")
-    instances = netlist_sim.netlist_instances(netlist)
-    filelist = netlist_sim.write_filelist(netlist, instances, args.out, args.kit_models, FLOP_DELAY_NS, testbench)
-    log = os.path.join(args.out, "workload.log")
-    status, lines = netlist_sim.simulate(args.simulate, filelist, bench["top"], log, runs[0].split(),
-                                         args.timeout, say)
+    # Simulate the run on the netlist, or on the RTL with the models of its kit cells
+    if args.rtl:
+        say("RTL of design.json")
+        models = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
+        models += sorted(glob.glob(os.path.join(ROOT, "tests", "models", "*.sv")))
+        filelist = os.path.join(args.out, "files.f")
+        with open(filelist, "w") as files:
+            files.write("\n".join([*models, *[os.path.join(ROOT, path) for path in design["files"]], *testbench]) + "\n")
+    else:
+        netlist = os.path.abspath(args.netlist)
+        if args.edit:
+            netlist = netlist_sim.apply_edit(netlist, args.edit, args.out, say)
+        say(f"cells from {netlist}")
+        instances = netlist_sim.netlist_instances(netlist)
+        filelist = netlist_sim.write_filelist(netlist, instances, args.out, args.kit_models, FLOP_DELAY_NS, testbench)
+    log = os.path.join(args.out, f"{args.run}.log")
+    status, lines = netlist_sim.simulate(args.simulate, filelist, f"{bench['top']} latency_probe", log,
+                                         runs[0].split(), args.timeout, say)
     for line in lines:
         if line.startswith(("FIGURE", "BENCH", "ERROR")) or "workload done" in line:
             print(line, flush=True)
@@ -265,15 +276,17 @@ def latency(args):
         raise MeasureError(f"the bench failed: {stops[0]}")
     if status != 0:
         raise MeasureError(f"simulation exited with status {status}")
-    if not lines or lines[-1] != "BENCH PASS":
-        raise MeasureError("the bench did not end with BENCH PASS")
-    figures = [line.split() for line in lines if line.startswith("FIGURE verdict_latency_cycles")]
+    passes = [line for line in lines if line == "BENCH PASS"]
+    if len(passes) != 1:
+        raise MeasureError("the bench did not pass once")
+    figures = [line.split() for line in lines if line.startswith("FIGURE verdict_latency_run_cycles")]
     if len(figures) != 1 or len(figures[0]) != 3 or not figures[0][2].lstrip("-").isdigit():
-        raise MeasureError("no single FIGURE verdict_latency_cycles line")
+        raise MeasureError("no single FIGURE verdict_latency_run_cycles line")
     value = int(figures[0][2])
     if value < 0:
         raise MeasureError("the bench saw no verdict")
-    say(f"verdict_latency_cycles {value}, limit at most {LATENCY_LIMIT_CYCLES}")
+    source = "RTL" if args.rtl else "netlist"
+    say(f"verdict_latency_cycles {value} ({args.run} run, {source}), limit at most {LATENCY_LIMIT_CYCLES}")
     if value > LATENCY_LIMIT_CYCLES:
         raise MeasureError(f"verdict latency {value} cycles is over {LATENCY_LIMIT_CYCLES}")
 
@@ -294,8 +307,11 @@ def main():
             command.add_argument("--repair-log", nargs="*", help="logs of the stage, to compare counts")
             command.add_argument("--repair-report", help="regular expression of the repair's count line, count in group 1")
         command.set_defaults(function=function)
-    command = commands.add_parser("latency", help="verdict latency of the bench's workload run on a netlist")
-    command.add_argument("--netlist", required=True)
+    command = commands.add_parser("latency", help="largest verdict latency of a bench run on a netlist or the RTL")
+    source = command.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist")
+    source.add_argument("--rtl", action="store_true", help="the RTL of design.json")
+    command.add_argument("--run", default="workload", help="the bench run (+test=RUN)")
     command.add_argument("--out", required=True, help="work folder")
     command.add_argument("--edit", help="sed script applied to a copy of the netlist first")
     command.add_argument("--kit-models", help="folder of the kit's RVT cell models")
