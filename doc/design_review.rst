@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below comes with the case that showed
 it. No requirement was eased to fix one. Findings R15 to R18 come from a
 second reading of the plan, P1 to P3 from the review of release 1.1's
-power recovery (clock gates on the memories), and E1 to E3 from the review
-of release 1.2's ECO path (spare cells and a metal-only change).
+power recovery (clock gates on the memories), E1 to E3 from the review
+of release 1.2's ECO path (spare cells and a metal-only change), F1 to F5
+from the review of release 1.3's change of function, and G1 to G5 from
+the review of release 2.0's plan (area recovery and a new outline).
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +289,53 @@ of release 1.2's ECO path (spare cells and a metal-only change).
        checksum.
      - Release 1.2's DEF checksums in the release run, and
        ``make loss-hold-start-cases``
+   * - G1
+     - The verdict has 3 cycles of headroom at its worst offset, not 4.
+       Four more cycles give 12 at the workload's offset 17, which the
+       bench figure and the own check read and pass, and 13 at offset 0,
+       which no check read.
+     - Serious
+     - The recovered syndrome checker keeps the verdict's cycles, so the
+       model and every case are unchanged. A recovery may take at most 3
+       more cycles, with the specification, the model and the unit
+       testbench changed together.
+     - ``make measure-latency``, which reads the hunt run (offset 0, 9
+       cycles) as well as the workload (8) on the RTL and the netlist
+   * - G2
+     - The change of function's patch points the bench at the copy's case
+       folder, so the whole patch applied to the root fails the lock and
+       every case run.
+     - Serious
+     - Every hunk is applied to the root but that line, and the lock passes
+       before anything else lands.
+     - CI's lock and bench items
+   * - G3
+     - The case generator lays its scenarios out for groups of 16, so at
+       another ``SCORED_OFFSETS`` it raises on the workload's lock at
+       offset 17 and writes no cases, and a band with a floor could invite
+       logic added for the count.
+     - Serious
+     - ``SCORED_OFFSETS`` is the only thing that may raise the count; if it
+       changes, the scenarios are rewritten for the new groups and the
+       changed cases listed.
+     - The hunt run's dwell count and the record of the size counts
+   * - G4
+     - The change of function's stage starts behind release 1.2's
+       final-DEF checksum, which a 2.0 layout fails before any case is
+       read, and the electrical stage's cases pick pins from release 1.2's
+       placement.
+     - Serious
+     - Both stages start from release 2.0's own final layout of the same
+       build, and their cases are picked again from it.
+     - Both stages' spoiled cases and the start's checksum case in
+       ``make signoff``
+   * - G5
+     - The hold buffer's clock gates take ``test_mode`` on their SE pins,
+       and the scan-enable tree drives scan flip-flops only, so rebuilding
+       that tree leaves the long ``test_mode`` branches (263.7 ps of slew)
+       as they were.
+     - Minor
+     - ``test_mode`` is buffered for each hold-buffer channel by the
+       placement stage.
+     - The run record's slew at those pins and the sign-off's electrical
+       check
