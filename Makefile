@@ -485,12 +485,10 @@ handoff-spare-cases:
 # is then committed.
 SIGNOFF_FLAGS ?=
 
-# Rebuilds release 1.2's layout to GDS and the hand-off views with the
-# offset table, runs the project's own checks on the final stage, the
-# spoiled change lists and the change report, and the whole sign-off, then
-# reports the margins and reads the views back. Release 1.3 follows: its
-# spoiled inputs, the change of function on release 1.2's final layout, its
-# whole sign-off, its own checks, views and readback, and its changed paths.
+# Rebuilds the layout to GDS and the hand-off views with the offset table,
+# runs the project's own checks on the final stage, the spoiled change
+# lists and the change report, and the whole sign-off, then reports the
+# margins and reads the views back.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
@@ -499,11 +497,6 @@ signoff: gds handoff
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
 	@$(MAKE) --no-print-directory handoff-spare-cases
-	@$(MAKE) --no-print-directory loss-hold-design-cases loss-hold-start-cases loss-hold-cases
-	@$(MAKE) --no-print-directory loss-hold-signoff
-	@$(MAKE) --no-print-directory loss-hold-own-checks
-	@$(MAKE) --no-print-directory loss-hold-handoff
-	@$(MAKE) --no-print-directory loss-hold-paths
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's
@@ -521,166 +514,3 @@ timing-report:
 	done
 	@cat $(foreach run,$(TIMING_RUNS),$(BUILD)/timing_report/$(run).txt) \
 	    $(foreach run,func_SS func_FF,$(BUILD)/timing_report/$(run)_memory_clocks.txt)
-
-# Change of function: release 1.3
-# LOSS_HOLD is made as a metal-only change on release 1.2's final layout of
-# this build, which must have the recorded checksum. The RTL and test
-# changes are one patch, applied to a copy whose bench reads the copy's
-# cases; the copy's design file names only files inside the copy, and is
-# signed off from the project's root with signoff/fsync_eco.toml.
-include tools/eco.mk
-.PHONY: loss-hold-copy loss-hold-synth loss-hold-start loss-hold-eco loss-hold-final loss-hold-gds
-.PHONY: loss-hold-cases loss-hold-design-cases loss-hold-start-cases loss-hold-function loss-hold-signoff
-.PHONY: loss-hold-own-checks loss-hold-handoff loss-hold-paths loss-hold-case-diff
-LOSS_HOLD = $(BUILD)/loss_hold
-LOSS_HOLD_COPY = build/loss_hold/copy
-LOSS_HOLD_PATCH = eco/loss_hold/function.patch
-LOSS_HOLD_LIST = eco/loss_hold/function.eco
-LOSS_HOLD_SHA = eco/loss_hold/release_1.2_final.sha256
-LOSS_HOLD_SOURCES = rtl tb model tests doc constraints design.json Makefile
-LOSS_HOLD_CONFIG = signoff/fsync_eco.toml
-
-# Copy and patch
-# The patched bench reads its cases under build/loss_hold/copy, so the copy
-# stands there whatever the build folder.
-$(LOSS_HOLD_COPY)/inputs.sha: FORCE
-	@test "$(LOSS_HOLD)" = "$(LOSS_HOLD_COPY:/copy=)" || { echo "loss-hold: the copy's bench reads build/loss_hold/copy, so BUILD must be build"; exit 1; }
-	$(call stamp,$(shell find $(LOSS_HOLD_SOURCES) -type f -not -path '*/__pycache__/*' | sort) $(LOSS_HOLD_PATCH) scripts/copy_design.py,copy)
-
-$(LOSS_HOLD)/design.json: $(LOSS_HOLD_COPY)/inputs.sha
-	@echo "loss-hold: copy and patch"
-	@rm -rf $(LOSS_HOLD_COPY).new && mkdir -p $(LOSS_HOLD_COPY).new
-	@tar --exclude=__pycache__ -cf - $(LOSS_HOLD_SOURCES) | tar -xf - -C $(LOSS_HOLD_COPY).new
-	@patch -p1 -s -d $(LOSS_HOLD_COPY).new --no-backup-if-mismatch -r - < $(LOSS_HOLD_PATCH) \
-	    || { echo "loss-hold: $(LOSS_HOLD_PATCH) does not apply"; exit 1; }
-	@mv $(LOSS_HOLD_COPY)/inputs.sha $(LOSS_HOLD_COPY).new/ && rm -rf $(LOSS_HOLD_COPY) && mv $(LOSS_HOLD_COPY).new $(LOSS_HOLD_COPY)
-	@python3 scripts/copy_design.py write --design $(LOSS_HOLD_COPY)/design.json --prefix $(LOSS_HOLD_COPY)/ --out $@
-	@python3 scripts/copy_design.py check --design $@ --prefix $(LOSS_HOLD_COPY)/
-
-loss-hold-copy: $(LOSS_HOLD)/design.json
-
-# A design file with a path outside the copy fails the check
-loss-hold-design-cases: $(LOSS_HOLD)/design.json
-	@mkdir -p $(LOSS_HOLD)/design_cases
-	@for edit in tests/cases/copy/*.sed; do \
-	    case=$(LOSS_HOLD)/design_cases/$$(basename $$edit .sed).json; sed -f $$edit $(LOSS_HOLD)/design.json > $$case; \
-	    if cmp -s $$case $(LOSS_HOLD)/design.json; then echo "$$edit: changes nothing"; exit 1; fi; \
-	    expect=$$(sed -n 's/^# expect: //p' $$edit); status=0; \
-	    python3 scripts/copy_design.py check --design $$case --prefix $(LOSS_HOLD_COPY)/ > $$case.log 2>&1 || status=$$?; \
-	    grep FAIL $$case.log | head -n 1; \
-	    if [ $$status -ne 1 ] || ! grep -q -F "$$expect" $$case.log; then echo "$$edit: the check did not fail with '$$expect'"; exit 1; fi; \
-	done
-	@echo "copy design cases: every spoiled design file failed"
-
-# Synthesis of the patched RTL, the netlist that equivalence judges against
-loss-hold-synth: $(LOSS_HOLD)/design.json
-	@$(MAKE) --no-print-directory synth BUILD=$(LOSS_HOLD) DESIGN_JSON=$(LOSS_HOLD)/design.json
-
-# Start: release 1.2's final layout of this build, with its checksum
-$(LOSS_HOLD)/start/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(LOSS_HOLD_SHA)
-	@echo "loss-hold: start from release 1.2's final layout"
-	@python3 scripts/copy_design.py checksum --file $(BUILD)/final/$(TOP).def --expect $(LOSS_HOLD_SHA)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(@D)/
-
-loss-hold-start: $(LOSS_HOLD)/start/$(TOP).odb
-
-# A start DEF that is not release 1.2's fails the checksum
-loss-hold-start-cases: $(LOSS_HOLD)/start/$(TOP).odb
-	@mkdir -p $(LOSS_HOLD)/start_cases
-	@sed '0,/^COMPONENTS/s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 276264 173341 ) ;/' $(LOSS_HOLD)/start/$(TOP).def > $(LOSS_HOLD)/start_cases/grown_die.def
-	@status=0; python3 scripts/copy_design.py checksum --file $(LOSS_HOLD)/start_cases/grown_die.def --expect $(LOSS_HOLD_SHA) \
-	    > $(LOSS_HOLD)/start_cases/grown_die.log 2>&1 || status=$$?; grep FAIL $(LOSS_HOLD)/start_cases/grown_die.log; \
-	    test $$status -eq 1 || { echo "loss-hold: the checksum passed a grown die"; exit 1; }
-	@echo "start cases: the checksum failed on a changed DEF"
-
-# The change of function
-$(LOSS_HOLD)/eco/inputs.sha: $(LOSS_HOLD)/start/$(TOP).odb FORCE
-	$(call stamp,$(LOSS_HOLD)/start/$(TOP).odb flow/function_eco.tcl $(LOSS_HOLD_LIST) $(BUILD)/stitch/scan_chains.tsv $(BUILD)/eco/spares_used.tsv $(FLOW_COMMON),$(LAYOUT_VERSION))
-
-$(LOSS_HOLD)/eco/$(TOP).odb: $(LOSS_HOLD)/eco/inputs.sha
-	@echo "loss-hold: change of function"
-	@ECO_LIST=$(LOSS_HOLD_LIST) ECO_CHAINS=$(BUILD)/stitch/scan_chains.tsv ECO_SPARES_USED=$(BUILD)/eco/spares_used.tsv \
-	    $(call layout_in,$(LOSS_HOLD),flow/function_eco.tcl,$(@D)/eco.log)
-	@grep -E '^(function eco: .*(takes|joins|lines)|router violations)' $(@D)/eco.log | sed 's/^function eco: //; s/^/loss-hold: /'
-
-$(LOSS_HOLD)/final/inputs.sha: $(LOSS_HOLD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(LOSS_HOLD)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
-
-$(LOSS_HOLD)/final/$(TOP).odb: $(LOSS_HOLD)/final/inputs.sha
-	@echo "loss-hold: final views"
-	@FINISH_STAGE=final $(call layout_in,$(LOSS_HOLD),flow/finish.tcl,$(@D)/finish.log)
-	@grep -v '^#' $(@D)/summary.txt | sed 's/^/loss-hold final: /'
-
-$(LOSS_HOLD)/final/gds.sha: $(LOSS_HOLD)/final/$(TOP).odb FORCE
-	$(call stamp,$(LOSS_HOLD)/final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
-
-$(LOSS_HOLD)/final/$(TOP).gds: $(LOSS_HOLD)/final/gds.sha
-	@echo "loss-hold: gds"
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(LOSS_HOLD)/final/$(TOP).def --top $(TOP) \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --black-box 'fakeram.*' --out $@ > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; rm -f $@; exit 1; }
-	@tail -n 4 $(@D)/gds.log | sed 's/^/loss-hold gds: /'
-
-loss-hold-eco: $(LOSS_HOLD)/eco/$(TOP).odb
-loss-hold-final: $(LOSS_HOLD)/final/$(TOP).odb
-loss-hold-gds: $(LOSS_HOLD)/final/$(TOP).gds
-
-# Each list in tests/cases/function_eco cannot be made, and the stage must
-# stop on it with the message of its "# expect:" line. The lists are read
-# and checked in a session each, which stops before any edit.
-loss-hold-cases: $(LOSS_HOLD)/start/$(TOP).odb
-	@mkdir -p $(LOSS_HOLD)/eco_cases
-	@for list in tests/cases/function_eco/*.eco; do \
-	    case=$$(basename $$list .eco); log=$(LOSS_HOLD)/eco_cases/$$case.log; status=0; \
-	    ( ECO_LIST=$$list ECO_CHAINS=$(BUILD)/stitch/scan_chains.tsv ECO_SPARES_USED=$(BUILD)/eco/spares_used.tsv \
-	        $(call layout_in,$(LOSS_HOLD),flow/function_eco.tcl,$$log) ) > /dev/null || status=$$?; \
-	    expect=$$(sed -n 's/^# expect: //p' $$list); \
-	    grep -h -o "$$case.eco:[0-9]*: .*no change made" $$log | head -n 1; \
-	    if [ $$status -eq 0 ]; then echo "$$list: the stage did not stop"; exit 1; fi; \
-	    grep -q -F "$$expect" $$log && grep -q 'no change made' $$log || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }; \
-	done
-	@echo "function eco cases: the stage stopped on every spoiled change list"
-
-# Own checks, views and changed paths of the changed layout
-# Each runs the block's own target on the layout under $(LOSS_HOLD), whose
-# stages it takes as made (-o), with the chain description that the change
-# wrote.
-LOSS_HOLD_MAKE = $(MAKE) --no-print-directory BUILD=$(LOSS_HOLD) -o $(LOSS_HOLD)/final/$(TOP).odb \
-    -o $(LOSS_HOLD)/final/$(TOP).gds -o $(LOSS_HOLD)/stitch/$(TOP).odb
-
-loss-hold-own-checks: $(LOSS_HOLD)/final/$(TOP).odb
-	@$(LOSS_HOLD_MAKE) own-checks CHECK_STAGE=final SCAN_CHAINS=$(LOSS_HOLD)/eco/scan_chains.tsv
-
-loss-hold-handoff: $(LOSS_HOLD)/final/$(TOP).gds
-	@$(LOSS_HOLD_MAKE) handoff
-	@$(LOSS_HOLD_MAKE) handoff-readback
-
-loss-hold-paths:
-	@for run in func_SS func_FF shift_SS shift_FF; do \
-	    mode=$${run%_*}; corner=$${run#*_}; log=$(LOSS_HOLD)/paths/$$run.log; mkdir -p $(LOSS_HOLD)/paths; \
-	    TIMING_MODE=$$mode $(call layout_corner_in,$(LOSS_HOLD),flow/function_eco_paths.tcl,$$corner,$$log); \
-	    grep -q '^change paths: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
-	done
-	@for stage in start final; do \
-	    SKEW_STAGE=$$stage $(call layout_in,$(LOSS_HOLD),flow/function_eco_branch.tcl,$(LOSS_HOLD)/paths/branch_$$stage.log); \
-	done
-	@cat $(foreach run,func_SS func_FF shift_SS shift_FF,$(LOSS_HOLD)/paths/$(run).rst) \
-	    $(LOSS_HOLD)/paths/branch_start.rst $(LOSS_HOLD)/paths/branch_final.rst
-
-# The function sign-off items of the patched copy, as CI runs them
-loss-hold-function: $(LOSS_HOLD)/design.json
-	signoff run $(LOSS_HOLD_CONFIG) --only lock,design,bench,coverage,mutants --out $(LOSS_HOLD)/signoff_function
-
-# Release 1.3's layout and its whole sign-off
-loss-hold-signoff: $(LOSS_HOLD)/design.json loss-hold-synth $(LOSS_HOLD)/final/$(TOP).gds
-	signoff run $(LOSS_HOLD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(LOSS_HOLD)/signoff_full $(SIGNOFF_FLAGS)
-
-# The patched model's cases: equal to the copy's, and apart from the
-# release's only where the change says
-loss-hold-case-diff: $(LOSS_HOLD)/design.json
-	@rm -rf $(LOSS_HOLD)/cases && mkdir -p $(LOSS_HOLD)/cases
-	@python3 $(LOSS_HOLD_COPY)/model/gen_cases.py --out $(LOSS_HOLD)/cases > $(LOSS_HOLD)/cases.log 2>&1 \
-	    || { tail -n 20 $(LOSS_HOLD)/cases.log; exit 1; }
-	@python3 scripts/case_diff.py --regenerated $(LOSS_HOLD)/cases --copy $(LOSS_HOLD_COPY)/tests/cases \
-	    --release tests/cases --out $(LOSS_HOLD)/case_diff.txt

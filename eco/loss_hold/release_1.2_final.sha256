@@ -1,1 +1,0 @@
-168fc1fdb34aeface83495f09edbfeb4a8322e1a4a73219051b7804774c9dba9
