@@ -116,8 +116,8 @@ place: $(BUILD)/place/$(TOP).odb
 # Clock tree, routing and GDS
 # The routed stages follow placement in the same way. The final stage is
 # written to build/final, where sign-off reads its DEF and GDS.
-STAGES += cts route base eco final
-.PHONY: cts route base eco finish gds skew-table skew-table-cases
+STAGES += cts route base final
+.PHONY: cts route base finish gds skew-table skew-table-cases
 PYTHON_EXE ?= python3
 KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -135,11 +135,8 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 $(BUILD)/base/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/base/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/base/$(TOP).odb flow/eco.tcl $(wildcard eco/*.eco) $(FLOW_COMMON),$(LAYOUT_VERSION) changes $(notdir $(wildcard eco/*.eco)))
-
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
+$(BUILD)/final/inputs.sha: $(BUILD)/base/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/base/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
 
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
@@ -162,11 +159,6 @@ $(BUILD)/base/$(TOP).odb: $(BUILD)/base/inputs.sha
 	@FINISH_STAGE=base $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/base: /'
 
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
-	@echo "metal-only change"
-	@$(call layout,flow/eco.tcl,$(@D)/eco.log)
-	@grep -E '^(eco|router violations)' $(@D)/eco.log | sed 's/^eco: //; s/^/eco: /'
-
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	@echo "final views"
 	@FINISH_STAGE=final $(call layout,flow/finish.tcl,$(@D)/finish.log)
@@ -182,7 +174,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 base: $(BUILD)/base/$(TOP).odb
-eco: $(BUILD)/eco/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -305,8 +296,7 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/layout_picture.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def \
 	    --lef $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
-	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png \
-	    $(if $(filter eco final,$(CHECK_STAGE)),--used $(BUILD)/eco/spares_used.tsv)
+	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png
 
 # Continuous integration: the test command
 ci: model-test function ci-flow
@@ -413,8 +403,7 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
 	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log; exit 1; })
 	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
 	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
-	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF) \
-	    --spares-used $(BUILD)/eco/spares_used.tsv
+	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF)
 	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(HANDOFF_WORK)/sdc_*.log
 
 # Readback of the views, as an integrator reads them
@@ -457,10 +446,12 @@ handoff-cases:
 	@echo "handoff cases: every spoiled copy failed"
 
 # Spoiled spare maps
-# Each sed script in tests/cases/spares spoils a copy
-# of the spare map in $(BUILD)/handoff_cases/spares, and the comparison with
-# the final DEF must fail with the message that its "# expect:" line gives.
-# The hand-off folder is only read.
+# Each sed script in tests/cases/spares spoils a copy of the spare map, or
+# of the final DEF where its "# spoils: def" line says so, in
+# $(BUILD)/handoff_cases/spares, and the comparison must fail with the
+# message that its "# expect:" line gives. The main flow uses no spare, so
+# a spare in use is shown by a spoiled DEF. The hand-off folder is only
+# read.
 .PHONY: handoff-spare-cases
 handoff-cases: handoff-spare-cases
 
@@ -470,8 +461,9 @@ handoff-spare-cases:
 	    --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS)
 	@for edit in tests/cases/spares/*.sed; do \
 	    case=$$(basename $$edit .sed); dir=$(BUILD)/handoff_cases/spares/$$case; rm -rf $$dir; mkdir -p $$dir; \
+	    option=--edit; if grep -q '^# spoils: def$$' $$edit; then option=--def-edit; fi; \
 	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
-	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) --edit $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
+	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) $$option $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
 	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
 	    grep '^FAIL' $$dir/spares.log | grep -e "$$expect" | head -n 2; \
 	    if [ $$status -ne 1 ] || ! grep -q '^handoff spares: FAIL' $$dir/spares.log; then \
@@ -487,12 +479,12 @@ SIGNOFF_FLAGS ?=
 
 # Rebuilds the layout to GDS and the hand-off views with the offset table,
 # runs the project's own checks on the final stage, the spoiled change
-# lists and the change report, and the whole sign-off, then reports the
-# margins and reads the views back.
+# lists and the whole sign-off, then reports the margins and reads the
+# views back.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory eco-cases eco-report
+	@$(MAKE) --no-print-directory eco-cases
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback

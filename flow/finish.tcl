@@ -2,10 +2,10 @@
 
 source flow/common.tcl
 
-# The base stage fills the routed layout, and the final stage writes the
-# layout after the metal-only change, whose fill is the base's.
+# The base stage fills the routed layout, and the final stage checks the
+# filled layout again and writes the release's views.
 set stage $::env(FINISH_STAGE)
-set source [dict get {base route final eco} $stage]
+set source [dict get {base route final base} $stage]
 
 # Open the stage before at both corners, in both modes
 define_corners SS FF

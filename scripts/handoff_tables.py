@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import filecmp
 import hashlib
 import math
 import re
@@ -413,25 +414,30 @@ def compare_spares(table_path, def_path, lef_paths, problem):
     say(f"{len(table)} spares in the spare table against {len(spares)} in the DEF, {used} used in the DEF")
 
 
+# Copy a file through a sed script into a folder of its own
+# The copy must stand apart from the file, which writing it would otherwise
+# empty before sed reads it.
+def spoiled_copy(path, edit, out):
+    out.mkdir(parents=True, exist_ok=True)
+    edited = out / path.name
+    if edited.resolve() == path.resolve():
+        raise SystemExit(f"handoff tables: --out {out} holds {path} itself")
+    with open(edited, "w") as copy:
+        if subprocess.run(["sed", "-f", edit, str(path)], stdout=copy).returncode:
+            raise SystemExit(f"handoff tables: sed stopped on {edit}")
+    if filecmp.cmp(edited, path, shallow=False):
+        raise SystemExit(f"handoff tables: {edit} changes nothing in {path}")
+    say(f"{path} copied through {edit} to {edited}")
+    return edited
+
+
 def check_spares(args):
     table = Path(args.table)
-
-    # Spoil a copy of the table
-    # The copy must stand apart from the table, which writing it would
-    # otherwise empty before sed reads it.
+    def_file = Path(args.def_file)
     if args.edit:
-        out = Path(args.out)
-        out.mkdir(parents=True, exist_ok=True)
-        edited = out / table.name
-        if edited.resolve() == table.resolve():
-            raise SystemExit(f"handoff tables: --out {out} holds the table itself")
-        with open(edited, "w") as copy:
-            if subprocess.run(["sed", "-f", args.edit, str(table)], stdout=copy).returncode:
-                raise SystemExit(f"handoff tables: sed stopped on {args.edit}")
-        if edited.read_bytes() == table.read_bytes():
-            raise SystemExit(f"handoff tables: {args.edit} changes nothing in {table}")
-        say(f"{table} copied through {args.edit} to {edited}")
-        table = edited
+        table = spoiled_copy(table, args.edit, Path(args.out))
+    if args.def_edit:
+        def_file = spoiled_copy(def_file, args.def_edit, Path(args.out))
     failures = 0
 
     def problem(text):
@@ -439,11 +445,11 @@ def check_spares(args):
         failures += 1
         fail(text)
 
-    compare_spares(table, args.def_file, args.lef, problem)
+    compare_spares(table, def_file, args.lef, problem)
     if failures:
-        print(f"handoff spares: FAIL ({failures} problems in {table})")
+        print(f"handoff spares: FAIL ({failures} problems in {table} against {def_file})")
         sys.exit(1)
-    print(f"handoff spares: PASS ({table} agrees with {args.def_file})")
+    print(f"handoff spares: PASS ({table} agrees with {def_file})")
 
 
 def readback(args):
@@ -640,10 +646,11 @@ def main():
     spare_check.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the table was written from")
     spare_check.add_argument("--lef", nargs="+", required=True, help="the cells' LEF views, for the spares' input pins")
     spare_check.add_argument("--edit", help="sed script applied to a copy of the table first")
-    spare_check.add_argument("--out", help="folder for the edited copy")
+    spare_check.add_argument("--def-edit", help="sed script applied to a copy of the DEF first")
+    spare_check.add_argument("--out", help="folder for the edited copies")
     args = parser.parse_args()
-    if args.command == "spares" and args.edit and not args.out:
-        parser.error("--edit needs --out")
+    if args.command == "spares" and (args.edit or args.def_edit) and not args.out:
+        parser.error("--edit and --def-edit need --out")
     {"views": views, "readback": readback, "spares": check_spares}[args.command](args)
 
 

@@ -4,8 +4,7 @@ include = "signoff/fsync.limits.toml"
 design = "design.json"
 
 # the build folder, which make's BUILD names (signoff run ... -D build=build/other),
-# and the stage judged: the release is the final stage, and -D stage=base
-# times the base layers before the metal-only change
+# and the stage judged: the release is the final stage
 [vars]
 build = "build"
 stage = "final"
@@ -14,14 +13,6 @@ stage = "final"
 synth = "$build/synth/fsync.v"
 def = "$build/$stage/fsync.def"
 gds = "$build/$stage/fsync.gds"
-
-# a metal-only release: the final layout is the base layers of the same
-# run with the change lists under eco/ routed on them; no metal layer is
-# held, since the router may move any wire near a change
-[frozen]
-start = "$build/base/fsync.def"
-keep = ["logic", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a metal-only change on its own base layers: spare cells are placed with the layout, and each change list reconnects spares and reroutes the touched nets"
 
 # modes
 [[mode]]
