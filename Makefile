@@ -164,11 +164,16 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	@FINISH_STAGE=final $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/final: /'
 
+# $(call stream_gds,FOLDER): the GDS of the DEF in FOLDER, with the kit's cell layouts
+define stream_gds
+$(PYTHON_EXE) scripts/stream_gds.py --def $(1)/$(TOP).def --top $(TOP) \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+    --black-box 'fakeram.*' --out $(1)/$(TOP).gds > $(1)/gds.log 2>&1 || { tail -n 30 $(1)/gds.log; rm -f $(1)/$(TOP).gds; exit 1; }
+endef
+
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
 	@echo "gds"
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --black-box 'fakeram.*' --out $@ > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; rm -f $@; exit 1; }
+	@$(call stream_gds,$(@D))
 	@tail -n 4 $(@D)/gds.log | sed 's/^/gds: /'
 
 cts: $(BUILD)/cts/$(TOP).odb
@@ -177,31 +182,157 @@ base: $(BUILD)/base/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
-# Slews at the pins of the change lists, base against final, in the timer
-.PHONY: eco-report
-eco-report: $(BUILD)/final/$(TOP).odb
-	@for stage in base final; do \
-	    BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) ECO_REPORT_STAGE=$$stage nice $(STA) -no_splash -exit flow/eco_report.tcl \
-	        > $(BUILD)/eco/report_$$stage.log 2>&1 || { tail -n 20 $(BUILD)/eco/report_$$stage.log; exit 1; }; \
-	    grep '^eco report' $(BUILD)/eco/report_$$stage.log; \
-	done
-	@cat $(BUILD)/eco/slews.rst
+# ECO branch
+# A metal-only change starts from the released final layout of this build,
+# copied to eco_start once its DEF has the checksum that release-checksum
+# recorded. The electrical stage makes the lists under eco/, and the
+# function stage the one list under eco/function/. Each reads the start, and
+# eco_final and its GDS finish the stage that has lists. The main flow's
+# folders are only read.
+.PHONY: release-checksum eco-start eco-electrical eco-function eco-finish eco-gds eco-report
+.PHONY: eco-cases function-eco-cases eco-start-cases
+STAGES += eco_start eco_electrical eco_function eco_final
+ECO_DIR ?= eco
+FUNCTION_DIR ?= eco/function
+RELEASE_SHA ?= eco/release_final.sha256
+ECO_START = $(BUILD)/eco_start
+START_CHAINS = $(BUILD)/stitch/scan_chains.tsv
+START_FILES = $(foreach ext,def v spef odb,$(TOP).$(ext))
+ELECTRICAL_LISTS = $(wildcard $(ECO_DIR)/*.eco)
+FUNCTION_LISTS = $(wildcard $(FUNCTION_DIR)/*.eco)
+ECO_SOURCE = $(strip $(if $(ELECTRICAL_LISTS),eco_electrical) $(if $(FUNCTION_LISTS),eco_function))
+NO_ECO_SOURCE = no change list in $(ECO_DIR)/ or $(FUNCTION_DIR)/, so the branch has nothing to finish
+TWO_ECO_SOURCES = change lists in both $(ECO_DIR)/ and $(FUNCTION_DIR)/; a change is finished from one stage, so write it as one function list
 
-# Each change list in tests/cases/eco cannot be made as a metal-only change,
-# and the ECO stage must stop on it, with the message that its "# expect:"
-# line gives, before it changes anything
-.PHONY: eco-cases
-eco-cases: $(BUILD)/base/$(TOP).odb
-	@for list in tests/cases/eco/*.eco; do \
-	    case=$$(basename $$list .eco); dir=$(BUILD)/eco_cases/$$case; rm -rf $$dir; mkdir -p $$dir; cp $$list $$dir/; \
-	    status=0; ( ECO_DIR=$$dir $(call layout,flow/eco.tcl,$$dir/eco.log) ) > /dev/null || status=$$?; \
-	    expect=$$(sed -n 's/^# expect: //p' $$list); \
-	    grep -h -o "$$case.eco:[0-9]*: .*no change made" $$dir/eco.log | head -n 1; \
-	    if [ $$status -eq 0 ]; then echo "$$list: the ECO stage did not stop"; exit 1; fi; \
-	    grep -q -F "$$expect" $$dir/eco.log && grep -q 'no change made' $$dir/eco.log \
-	        || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }; \
+# Record the released final DEF
+release-checksum: $(BUILD)/final/$(TOP).odb
+	@python3 scripts/release_checksum.py record --def $(BUILD)/final/$(TOP).def --out $(RELEASE_SHA)
+
+# Start: the final layout, with the release's checksum
+$(ECO_START)/inputs.sha: $(BUILD)/final/$(TOP).odb FORCE
+	$(call stamp,$(addprefix $(BUILD)/final/,$(START_FILES)) $(wildcard $(RELEASE_SHA)) scripts/release_checksum.py,start)
+
+$(ECO_START)/$(TOP).odb: $(ECO_START)/inputs.sha
+	@echo "eco start: $(BUILD)/final against $(RELEASE_SHA)"
+	@rm -f $(addprefix $(@D)/,$(START_FILES))
+	@python3 scripts/release_checksum.py check --def $(BUILD)/final/$(TOP).def --recorded $(RELEASE_SHA)
+	@cp $(addprefix $(BUILD)/final/,$(START_FILES)) $(@D)/
+
+# Electrical change
+$(BUILD)/eco_electrical/inputs.sha: $(ECO_START)/$(TOP).odb FORCE
+	@test -n "$(ELECTRICAL_LISTS)" || { echo "eco-electrical: no change list in $(ECO_DIR)/"; exit 1; }
+	$(call stamp,$(ECO_START)/$(TOP).odb flow/eco.tcl $(ELECTRICAL_LISTS) $(FLOW_COMMON),$(LAYOUT_VERSION) changes $(notdir $(ELECTRICAL_LISTS)))
+
+$(BUILD)/eco_electrical/$(TOP).odb: $(BUILD)/eco_electrical/inputs.sha
+	@echo "electrical change"
+	@ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_OUT=$(@D) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	@grep -E '^(eco|router violations)' $(@D)/eco.log | sed 's/^eco: //; s/^/eco: /'
+
+# Change of function
+$(BUILD)/eco_function/inputs.sha: $(ECO_START)/$(TOP).odb FORCE
+	@test $(words $(FUNCTION_LISTS)) -eq 1 || { echo "eco-function: $(FUNCTION_DIR)/ holds $(words $(FUNCTION_LISTS)) change lists, and the stage takes one"; exit 1; }
+	$(call stamp,$(ECO_START)/$(TOP).odb flow/function_eco.tcl $(FUNCTION_LISTS) $(START_CHAINS) $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/eco_function/$(TOP).odb: $(BUILD)/eco_function/inputs.sha
+	@echo "change of function"
+	@ECO_LIST=$(FUNCTION_LISTS) ECO_CHAINS=$(START_CHAINS) ECO_START=$(ECO_START) ECO_OUT=$(@D) \
+	    $(call layout,flow/function_eco.tcl,$(@D)/eco.log)
+	@grep -E '^(function eco: .*(takes|joins|lines)|router violations)' $(@D)/eco.log
+
+# Final views and GDS of the changed layout
+$(BUILD)/eco_final/inputs.sha: $(if $(filter 1,$(words $(ECO_SOURCE))),$(BUILD)/$(ECO_SOURCE)/$(TOP).odb) FORCE
+	@test -n "$(ECO_SOURCE)" || { echo "eco-finish: $(NO_ECO_SOURCE)"; exit 1; }
+	@test $(words $(ECO_SOURCE)) -eq 1 || { echo "eco-finish: $(TWO_ECO_SOURCES)"; exit 1; }
+	$(call stamp,$(BUILD)/$(ECO_SOURCE)/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION) from $(ECO_SOURCE))
+
+$(BUILD)/eco_final/$(TOP).odb: $(BUILD)/eco_final/inputs.sha
+	@echo "eco final views ($(ECO_SOURCE))"
+	@FINISH_STAGE=eco_final FINISH_SOURCE=$(ECO_SOURCE) $(call layout,flow/finish.tcl,$(@D)/finish.log)
+	@grep -v '^#' $(@D)/summary.txt | sed 's/^/eco final: /'
+
+$(BUILD)/eco_final/gds.sha: $(BUILD)/eco_final/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco_final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
+
+$(BUILD)/eco_final/$(TOP).gds: $(BUILD)/eco_final/gds.sha
+	@echo "eco gds"
+	@$(call stream_gds,$(@D))
+	@tail -n 4 $(@D)/gds.log | sed 's/^/eco gds: /'
+
+eco-start: $(ECO_START)/$(TOP).odb
+eco-electrical: $(BUILD)/eco_electrical/$(TOP).odb
+eco-function: $(BUILD)/eco_function/$(TOP).odb
+eco-finish: $(BUILD)/eco_final/$(TOP).odb
+eco-gds: $(BUILD)/eco_final/$(TOP).gds
+
+# Slews at the pins of an electrical change, start against final, in the timer
+eco-report: $(BUILD)/eco_final/$(TOP).odb
+	@test "$(ECO_SOURCE)" = eco_electrical || { echo "eco-report: the report follows an electrical change, and $(ECO_DIR)/ holds none"; exit 1; }
+	@for stage in eco_start eco_final; do \
+	    log=$(BUILD)/eco_electrical/report_$$stage.log; \
+	    BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) ECO_REPORT_STAGE=$$stage nice $(STA) -no_splash -exit flow/eco_report.tcl \
+	        > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep '^eco report' $$log; \
 	done
-	@echo "eco cases: the stage stopped on every spoiled change list"
+	@cat $(BUILD)/eco_electrical/slews.rst
+
+# Spoiled change lists
+# Each list in tests/cases/eco and tests/cases/function_eco cannot be made,
+# and its stage must stop on it, before any edit, with the message that its
+# "# expect:" line gives. The stages read the final layout itself as their
+# start, so the cases need no recorded release.
+define expect_stop
+expect=$$(sed -n 's/^# expect: //p' $$list); \
+grep -h -o "$$case.eco[:0-9]*: .*no change made" $$log | head -n 1; \
+if [ $$status -eq 0 ]; then echo "$$list: the stage did not stop"; exit 1; fi; \
+test -n "$$expect" || { echo "$$list: no '# expect:' line"; exit 1; }; \
+grep -q -F "$$expect" $$log && grep -q 'no change made' $$log || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }; \
+test ! -e $$out/$(TOP).odb || { echo "$$list: the stage stopped, but wrote $$out/$(TOP).odb"; exit 1; }
+endef
+
+eco-cases: $(BUILD)/final/$(TOP).odb
+	@test -n "$(wildcard tests/cases/eco/*.eco)" || { echo "eco-cases: no list in tests/cases/eco"; exit 1; }
+	@for list in tests/cases/eco/*.eco; do \
+	    case=$$(basename $$list .eco); dir=$(BUILD)/eco_cases/$$case; out=$$dir/out; log=$$dir/eco.log; \
+	    rm -rf $$dir; mkdir -p $$dir; cp $$list $$dir/; \
+	    status=0; ( ECO_DIR=$$dir ECO_START=$(BUILD)/final ECO_OUT=$$out \
+	        $(call layout,flow/eco.tcl,$$log) ) > /dev/null || status=$$?; \
+	    $(expect_stop); \
+	done
+	@echo "eco cases: the electrical stage stopped on all $(words $(wildcard tests/cases/eco/*.eco)) spoiled change lists"
+
+function-eco-cases: $(BUILD)/final/$(TOP).odb
+	@test -n "$(wildcard tests/cases/function_eco/*.eco)" || { echo "function-eco-cases: no list in tests/cases/function_eco"; exit 1; }
+	@for list in tests/cases/function_eco/*.eco; do \
+	    case=$$(basename $$list .eco); dir=$(BUILD)/function_eco_cases/$$case; out=$$dir/out; log=$$dir/eco.log; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    status=0; ( ECO_LIST=$$list ECO_CHAINS=$(START_CHAINS) ECO_START=$(BUILD)/final ECO_OUT=$$out \
+	        $(call layout,flow/function_eco.tcl,$$log) ) > /dev/null || status=$$?; \
+	    $(expect_stop); \
+	done
+	@echo "function eco cases: the function stage stopped on all $(words $(wildcard tests/cases/function_eco/*.eco)) spoiled change lists"
+
+# A final DEF that is not the recorded release fails the start's checksum,
+# and so does a start with no recorded checksum. The case records the
+# build's own final DEF in its folder, against which the unchanged DEF must
+# pass, so it needs no recorded release.
+START_CASES = $(BUILD)/eco_start_cases
+
+# $(call checksum_case,NAME,DEF,RECORDED,MESSAGE): the check must fail on DEF with MESSAGE
+define checksum_case
+status=0; python3 scripts/release_checksum.py check --def $(2) --recorded $(3) > $(START_CASES)/$(1).log 2>&1 || status=$$?; \
+grep FAIL $(START_CASES)/$(1).log; \
+if [ $$status -ne 1 ] || ! grep -q 'FAIL.*$(4)' $(START_CASES)/$(1).log; then echo "eco start cases: $(1) did not fail with '$(4)'"; exit 1; fi
+endef
+
+eco-start-cases: $(BUILD)/final/$(TOP).odb
+	@rm -rf $(START_CASES) && mkdir -p $(START_CASES)
+	@python3 scripts/release_checksum.py record --def $(BUILD)/final/$(TOP).def --out $(START_CASES)/recorded.sha256
+	@python3 scripts/release_checksum.py check --def $(BUILD)/final/$(TOP).def --recorded $(START_CASES)/recorded.sha256
+	@awk '!grown && /^DIEAREA/ { $$(NF-2) += 1; grown = 1 } 1' $(BUILD)/final/$(TOP).def > $(START_CASES)/grown_die.def
+	@! cmp -s $(BUILD)/final/$(TOP).def $(START_CASES)/grown_die.def || { echo "eco start cases: growing the die changed nothing"; exit 1; }
+	@$(call checksum_case,grown_die,$(START_CASES)/grown_die.def,$(START_CASES)/recorded.sha256,has sha256)
+	@$(call checksum_case,missing,$(BUILD)/final/$(TOP).def,$(START_CASES)/none.sha256,no recorded checksum)
+	@echo "eco start cases: the checksum failed on a changed DEF and on a missing record"
 
 # Skew schedule table of a stage with a tree
 # SKEW_PLAN names a Tcl file that changes the planned groups; each case in
@@ -296,7 +427,8 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/layout_picture.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def \
 	    --lef $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
-	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png
+	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png \
+	    $(if $(filter eco_final,$(CHECK_STAGE)),--used $(BUILD)/$(ECO_SOURCE)/spares_used.tsv)
 
 # Continuous integration: the test command
 ci: model-test function ci-flow
@@ -484,7 +616,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory eco-cases
+	@$(MAKE) --no-print-directory eco-cases function-eco-cases eco-start-cases
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback

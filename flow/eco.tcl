@@ -2,11 +2,12 @@
 
 source flow/common.tcl
 read_libraries
-read_db $build/base/$design.odb
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$build/eco_start"}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco_electrical"}]
+read_db $start/$design.odb
 read_sdc $func_sdc
 source $rc_script
 set block [ord::get_db_block]
-file mkdir $build/eco
 set change_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "eco"}]
 
 # Stop at a line that cannot be made as a metal-only change
@@ -67,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 set spare_count 0
 dict for {type insts} $spares { incr spare_count [llength $insts] }
-puts "eco: $spare_count free spares of [dict size $spares] types in the base"
+puts "eco: $spare_count free spares of [dict size $spares] types in the start"
 
 # Take the nearest free spare of a type
 proc take_spare {where type x y} {
@@ -94,6 +95,7 @@ proc take_spare {where type x y} {
 # Read the change lists
 # Every line is checked, and every spare chosen, before the first edit.
 set lists [lsort [glob -nocomplain -directory $change_dir *.eco]]
+if {![llength $lists]} { error "no change list in $change_dir" }
 set changes {}
 set taken {}
 set moved {}
@@ -187,21 +189,13 @@ foreach list_file $lists {
     close $file
 }
 
-# Pass the base through without change lists
-set used [open $build/eco/spares_used.tsv w]
-puts $used "spare\tchange_list\tline"
-if {![llength $changes]} {
-    close $used
-    set pins [open $build/eco/pins.tsv w]
-    puts $pins "pin\trole\tchange"
-    close $pins
-    puts "eco: no change lists in $change_dir, the base passes through unchanged"
-    file copy -force $build/base/$design.odb $build/eco/$design.odb
-    exit
-}
+if {![llength $changes]} { stop $change_dir "no change in the lists" }
 
 # Pins whose slew the change report compares
-set pins [open $build/eco/pins.tsv w]
+file mkdir $out
+set used [open $out/spares_used.tsv w]
+puts $used "spare\tchange_list\tline"
+set pins [open $out/pins.tsv w]
 puts $pins "pin\trole\tchange"
 # Rewire
 # OpenDB refuses to connect or disconnect a pin of a dont-touch instance,
@@ -266,7 +260,7 @@ puts "eco: [dict size $touched] nets touched: [lsort [dict keys $touched]]"
 # touched (DRT-1231, a pin without access point). Their wires are then
 # destroyed too and the route runs once more.
 proc route_detailed {} {
-    detailed_route -output_drc $::build/eco/drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    detailed_route -output_drc $::out/drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
         -top_routing_layer [lindex [split $::signal_layers -] 1]
 }
 set rerouted {}
@@ -294,4 +288,4 @@ if {$violations} { error "the change left $violations router violations" }
 
 puts "eco: [llength $changes] changes, [dict size $touched] nets touched, [llength $rerouted] more rerouted after DRT-1231"
 
-save_stage eco
+write_db $out/$design.odb

@@ -6,6 +6,7 @@
 # and the sign-off's, so the report uses the timer.
 set build $::env(BUILD_DIR)
 set stage $::env(ECO_REPORT_STAGE)
+set change_dir $build/eco_electrical
 set platform $::env(FLOW_HOME)/platforms/asap7
 set design fsync
 
@@ -29,7 +30,7 @@ read_sdc $::env(FUNC_SDC)
 proc escaped {name} { string map {[ \\[ ] \\]} $name }
 
 # Read the pins of the change
-set file [open $build/eco/pins.tsv]
+set file [open $change_dir/pins.tsv]
 gets $file header
 set rows {}
 while {[gets $file line] >= 0} { lappend rows [split $line \t] }
@@ -45,14 +46,14 @@ if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED
 puts [format "eco report: %s: worst slew %.1f ps at %s (limit %.0f ps)" $stage $worst_slew $worst_pin $limit]
 
 # Slew at each pin, where the stage has it
-set out [open $build/eco/slews_$stage.tsv w]
+set out [open $change_dir/slews_$stage.tsv w]
 puts $out "pin\tslew_ps"
 puts $out "worst:$worst_pin\t$worst_slew"
 foreach row $rows {
     lassign $row pin role change
     set found [get_pins -quiet [escaped $pin]]
     if {![llength $found]} {
-        if {$stage eq "base" && $role eq "spare input"} continue
+        if {$stage eq "eco_start" && $role eq "spare input"} continue
         error "pin $pin of $change is not in the $stage netlist"
     }
     set slew [get_property $found slew_max]
@@ -60,35 +61,35 @@ foreach row $rows {
 }
 close $out
 
-# Compare with the base
-if {$stage ne "final"} exit
+# Compare with the start
+if {$stage ne "eco_final"} exit
 set before {}
-set file [open $build/eco/slews_base.tsv]
+set file [open $change_dir/slews_eco_start.tsv]
 gets $file header
 while {[gets $file line] >= 0} { dict set before {*}[split $line \t] }
 close $file
 set after {}
-set file [open $build/eco/slews_final.tsv]
+set file [open $change_dir/slews_eco_final.tsv]
 gets $file header
 while {[gets $file line] >= 0} { dict set after {*}[split $line \t] }
 close $file
 
-set table [open $build/eco/slews.rst w]
+set table [open $change_dir/slews.rst w]
 set rule [string repeat = 64]
 puts $table "Slews at SS (ps), timer on each stage's netlist and SPEF\n"
 puts $table "$rule  ===========  =====  ====="
-puts $table [format "%-64s  %-11s  %5s  %5s" Pin Role Base Final]
+puts $table [format "%-64s  %-11s  %5s  %5s" Pin Role Start Final]
 puts $table "$rule  ===========  =====  ====="
 foreach row $rows {
     lassign $row pin role change
-    set base_slew [expr {[dict exists $before $pin] ? [dict get $before $pin] : "--"}]
-    puts $table [format "%-64s  %-11s  %5s  %5s" $pin $role $base_slew [dict get $after $pin]]
+    set start_slew [expr {[dict exists $before $pin] ? [dict get $before $pin] : "--"}]
+    puts $table [format "%-64s  %-11s  %5s  %5s" $pin $role $start_slew [dict get $after $pin]]
 }
 puts $table "$rule  ===========  =====  ====="
-foreach name {base final} values [list $before $after] {
+foreach name {start final} values [list $before $after] {
     dict for {key value} $values {
         if {[string match worst:* $key]} { puts $table [format "\nWorst slew of the %s: %.1f ps at %s" $name $value [string range $key 6 end]] }
     }
 }
 close $table
-puts "eco report: table in $build/eco/slews.rst"
+puts "eco report: table in $change_dir/slews.rst"

@@ -3,9 +3,14 @@
 source flow/common.tcl
 
 # The base stage fills the routed layout, and the final stage checks the
-# filled layout again and writes the release's views.
+# filled layout again and writes the release's views. The ECO branch's
+# final stage names the change stage that it finishes.
 set stage $::env(FINISH_STAGE)
-set source [dict get {base route final base} $stage]
+if {[info exists ::env(FINISH_SOURCE)]} {
+    set source $::env(FINISH_SOURCE)
+} else {
+    set source [dict get {base route final base} $stage]
+}
 
 # Open the stage before at both corners, in both modes
 define_corners SS FF

@@ -4,7 +4,9 @@ source flow/common.tcl
 read_libraries
 set list_file $::env(ECO_LIST)
 set checking [expr {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) ne ""}]
-read_db $build/start/$design.odb
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$build/eco_start"}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco_function"}]
+read_db $start/$design.odb
 read_sdc $func_sdc
 source $rc_script
 set block [ord::get_db_block]
@@ -357,11 +359,9 @@ set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -start_incremental
 set touched {}
 set nets {}
-file mkdir $build/eco
-set used_file [open $build/eco/spares_used.tsv w]
-set base_used [open $::env(ECO_SPARES_USED)]
-puts -nonewline $used_file [read $base_used]
-close $base_used
+file mkdir $out
+set used_file [open $out/spares_used.tsv w]
+puts $used_file "spare\tchange_list\tline"
 
 # Make the nets first, so that lines can use them in any order
 foreach entry $lines {
@@ -429,21 +429,21 @@ foreach entry $lines {
 }
 
 # Chain description with the new flip-flop
-set out [open $build/eco/scan_chains.tsv w]
-puts $out "chain\tclock\tposition\tinstance"
+set chains_file [open $out/scan_chains.tsv w]
+puts $chains_file "chain\tclock\tposition\tinstance"
 foreach chain [lsort -integer [dict keys $chains]] {
     set position 0
     foreach instance [dict get $chains $chain] {
         set clock_name [lindex [dict get $chain_of $instance] 1]
-        puts $out "$chain\t$clock_name\t$position\t$instance"
+        puts $chains_file "$chain\t$clock_name\t$position\t$instance"
         incr position
         if {[info exists inserted] && [dict exists $inserted $instance]} {
-            puts $out "$chain\t$clock_name\t$position\t[dict get $inserted $instance]"
+            puts $chains_file "$chain\t$clock_name\t$position\t[dict get $inserted $instance]"
             incr position
         }
     }
 }
-close $out
+close $chains_file
 
 # Route the touched nets again
 foreach name [dict keys $touched] {
@@ -452,11 +452,11 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 puts "function eco: [dict size $touched] nets touched: [lsort [dict keys $touched]]"
-detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]
 set violations [drt::detailed_route_num_drvs]
 puts "router violations: $violations"
 if {$violations} { error "the change left $violations router violations" }
 puts "function eco: [llength $lines] lines, [dict size $touched] nets touched"
 
-save_stage eco
+write_db $out/$design.odb
