@@ -311,6 +311,20 @@ function-eco-cases: $(BUILD)/final/$(TOP).odb
 	done
 	@echo "function eco cases: the function stage stopped on all $(words $(wildcard tests/cases/function_eco/*.eco)) spoiled change lists"
 
+# Case lists from the final layout
+# flow/eco_cases.tcl picks every pin, net, instance and place of the lists
+# under tests/cases/eco and tests/cases/function_eco again from the final
+# layout, by the rules written above each step, and the lists are then
+# replaced whole. The lists are committed with the script.
+.PHONY: eco-case-lists
+eco-case-lists: $(BUILD)/final/$(TOP).odb
+	@rm -rf $(BUILD)/eco_case_lists && mkdir -p $(BUILD)/eco_case_lists
+	@ECO_CASES_OUT=$(BUILD)/eco_case_lists $(call layout,flow/eco_cases.tcl,$(BUILD)/eco_case_lists/eco_cases.log)
+	@grep '^eco cases:' $(BUILD)/eco_case_lists/eco_cases.log
+	@rm -f tests/cases/eco/*.eco tests/cases/function_eco/*.eco
+	@cp $(BUILD)/eco_case_lists/eco/*.eco tests/cases/eco/
+	@cp $(BUILD)/eco_case_lists/function_eco/*.eco tests/cases/function_eco/
+
 # A final DEF that is not the recorded release fails the start's checksum,
 # and so does a start with no recorded checksum. The case records the
 # build's own final DEF in its folder, against which the unchanged DEF must
