@@ -47,6 +47,7 @@ def record(args):
         return
     if before is not None:
         fail(f"{args.out} records {before}, not {found}; remove it to record another release")
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as text:
         text.write("# Checksum of the released final DEF, written by scripts/release_checksum.py. Do not edit.\n")
         text.write(f"{found}  {os.path.basename(args.def_file)}\n")
