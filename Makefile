@@ -119,8 +119,8 @@ place: $(BUILD)/place/$(TOP).odb
 # Clock tree, routing and GDS
 # The routed stages follow placement in the same way. The final stage is
 # written to build/final, where sign-off reads its DEF and GDS.
-STAGES += cts route base eco final
-.PHONY: cts route base eco finish gds skew-table skew-table-cases
+STAGES += cts route base final
+.PHONY: cts route base finish gds skew-table skew-table-cases
 PYTHON_EXE ?= python3
 KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)' 2>/dev/null)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -138,11 +138,8 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 $(BUILD)/base/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/base/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/base/$(TOP).odb flow/eco.tcl $(wildcard eco/*.eco) $(FLOW_COMMON),$(LAYOUT_VERSION) changes $(notdir $(wildcard eco/*.eco)))
-
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
+$(BUILD)/final/inputs.sha: $(BUILD)/base/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/base/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
 
 $(BUILD)/final/gds.sha: $(BUILD)/final/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
@@ -165,55 +162,193 @@ $(BUILD)/base/$(TOP).odb: $(BUILD)/base/inputs.sha
 	@FINISH_STAGE=base $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/base: /'
 
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
-	@echo "metal-only change"
-	@$(call layout,flow/eco.tcl,$(@D)/eco.log)
-	@grep -E '^(eco|router violations)' $(@D)/eco.log | sed 's/^eco: //; s/^/eco: /'
-
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	@echo "final views"
 	@FINISH_STAGE=final $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/final: /'
 
+# $(call stream_gds,FOLDER): the GDS of the DEF in FOLDER, with the kit's cell layouts
+define stream_gds
+$(PYTHON_EXE) scripts/stream_gds.py --def $(1)/$(TOP).def --top $(TOP) \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+    --black-box 'fakeram.*' --out $(1)/$(TOP).gds > $(1)/gds.log 2>&1 || { tail -n 30 $(1)/gds.log; rm -f $(1)/$(TOP).gds; exit 1; }
+endef
+
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
 	@echo "gds"
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final/$(TOP).def --top $(TOP) \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --black-box 'fakeram.*' --out $@ > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; rm -f $@; exit 1; }
+	@$(call stream_gds,$(@D))
 	@tail -n 4 $(@D)/gds.log | sed 's/^/gds: /'
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 base: $(BUILD)/base/$(TOP).odb
-eco: $(BUILD)/eco/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
-# Slews at the pins of the change lists, base against final, in the timer
-.PHONY: eco-report
-eco-report: $(BUILD)/final/$(TOP).odb
-	@for stage in base final; do \
-	    BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) ECO_REPORT_STAGE=$$stage nice $(STA) -no_splash -exit flow/eco_report.tcl \
-	        > $(BUILD)/eco/report_$$stage.log 2>&1 || { tail -n 20 $(BUILD)/eco/report_$$stage.log; exit 1; }; \
-	    grep '^eco report' $(BUILD)/eco/report_$$stage.log; \
-	done
-	@cat $(BUILD)/eco/slews.rst
+# ECO branch
+# A metal-only change starts from the released final layout of this build,
+# copied to eco_start once its DEF has the checksum that release-checksum
+# recorded. The electrical stage makes the lists under eco/, and the
+# function stage the one list under eco/function/. Each reads the start, and
+# eco_final and its GDS finish the stage that has lists. The main flow's
+# folders are only read.
+.PHONY: release-checksum eco-start eco-electrical eco-function eco-finish eco-gds eco-report
+.PHONY: eco-cases function-eco-cases eco-start-cases
+STAGES += eco_start eco_electrical eco_function eco_final
+ECO_DIR ?= eco
+FUNCTION_DIR ?= eco/function
+RELEASE_SHA ?= eco/release_final.sha256
+ECO_START = $(BUILD)/eco_start
+START_CHAINS = $(BUILD)/stitch/scan_chains.tsv
+START_FILES = $(foreach ext,def v spef odb,$(TOP).$(ext))
+ELECTRICAL_LISTS = $(wildcard $(ECO_DIR)/*.eco)
+FUNCTION_LISTS = $(wildcard $(FUNCTION_DIR)/*.eco)
+ECO_SOURCE = $(strip $(if $(ELECTRICAL_LISTS),eco_electrical) $(if $(FUNCTION_LISTS),eco_function))
+NO_ECO_SOURCE = no change list in $(ECO_DIR)/ or $(FUNCTION_DIR)/, so the branch has nothing to finish
+TWO_ECO_SOURCES = change lists in both $(ECO_DIR)/ and $(FUNCTION_DIR)/; a change is finished from one stage, so write it as one function list
 
-# Each change list in tests/cases/eco cannot be made as a metal-only change,
-# and the ECO stage must stop on it, with the message that its "# expect:"
-# line gives, before it changes anything
-.PHONY: eco-cases
-eco-cases: $(BUILD)/base/$(TOP).odb
-	@for list in tests/cases/eco/*.eco; do \
-	    case=$$(basename $$list .eco); dir=$(BUILD)/eco_cases/$$case; rm -rf $$dir; mkdir -p $$dir; cp $$list $$dir/; \
-	    status=0; ( ECO_DIR=$$dir $(call layout,flow/eco.tcl,$$dir/eco.log) ) > /dev/null || status=$$?; \
-	    expect=$$(sed -n 's/^# expect: //p' $$list); \
-	    grep -h -o "$$case.eco:[0-9]*: .*no change made" $$dir/eco.log | head -n 1; \
-	    if [ $$status -eq 0 ]; then echo "$$list: the ECO stage did not stop"; exit 1; fi; \
-	    grep -q -F "$$expect" $$dir/eco.log && grep -q 'no change made' $$dir/eco.log \
-	        || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }; \
+# Record the released final DEF
+release-checksum: $(BUILD)/final/$(TOP).odb
+	@python3 scripts/release_checksum.py record --def $(BUILD)/final/$(TOP).def --out $(RELEASE_SHA)
+
+# Start: the final layout, with the release's checksum
+$(ECO_START)/inputs.sha: $(BUILD)/final/$(TOP).odb FORCE
+	$(call stamp,$(addprefix $(BUILD)/final/,$(START_FILES)) $(wildcard $(RELEASE_SHA)) scripts/release_checksum.py,start)
+
+$(ECO_START)/$(TOP).odb: $(ECO_START)/inputs.sha
+	@echo "eco start: $(BUILD)/final against $(RELEASE_SHA)"
+	@rm -f $(addprefix $(@D)/,$(START_FILES))
+	@python3 scripts/release_checksum.py check --def $(BUILD)/final/$(TOP).def --recorded $(RELEASE_SHA)
+	@cp $(addprefix $(BUILD)/final/,$(START_FILES)) $(@D)/
+
+# Electrical change
+$(BUILD)/eco_electrical/inputs.sha: $(ECO_START)/$(TOP).odb FORCE
+	@test -n "$(ELECTRICAL_LISTS)" || { echo "eco-electrical: no change list in $(ECO_DIR)/"; exit 1; }
+	$(call stamp,$(ECO_START)/$(TOP).odb flow/eco.tcl $(ELECTRICAL_LISTS) $(FLOW_COMMON),$(LAYOUT_VERSION) changes $(notdir $(ELECTRICAL_LISTS)))
+
+$(BUILD)/eco_electrical/$(TOP).odb: $(BUILD)/eco_electrical/inputs.sha
+	@echo "electrical change"
+	@ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_OUT=$(@D) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	@grep -E '^(eco|router violations)' $(@D)/eco.log | sed 's/^eco: //; s/^/eco: /'
+
+# Change of function
+$(BUILD)/eco_function/inputs.sha: $(ECO_START)/$(TOP).odb FORCE
+	@test $(words $(FUNCTION_LISTS)) -eq 1 || { echo "eco-function: $(FUNCTION_DIR)/ holds $(words $(FUNCTION_LISTS)) change lists, and the stage takes one"; exit 1; }
+	$(call stamp,$(ECO_START)/$(TOP).odb flow/function_eco.tcl $(FUNCTION_LISTS) $(START_CHAINS) $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/eco_function/$(TOP).odb: $(BUILD)/eco_function/inputs.sha
+	@echo "change of function"
+	@ECO_LIST=$(FUNCTION_LISTS) ECO_CHAINS=$(START_CHAINS) ECO_START=$(ECO_START) ECO_OUT=$(@D) \
+	    $(call layout,flow/function_eco.tcl,$(@D)/eco.log)
+	@grep -E '^(function eco: .*(takes|joins|lines)|router violations)' $(@D)/eco.log
+
+# Final views and GDS of the changed layout
+$(BUILD)/eco_final/inputs.sha: $(if $(filter 1,$(words $(ECO_SOURCE))),$(BUILD)/$(ECO_SOURCE)/$(TOP).odb) FORCE
+	@test -n "$(ECO_SOURCE)" || { echo "eco-finish: $(NO_ECO_SOURCE)"; exit 1; }
+	@test $(words $(ECO_SOURCE)) -eq 1 || { echo "eco-finish: $(TWO_ECO_SOURCES)"; exit 1; }
+	$(call stamp,$(BUILD)/$(ECO_SOURCE)/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION) from $(ECO_SOURCE))
+
+$(BUILD)/eco_final/$(TOP).odb: $(BUILD)/eco_final/inputs.sha
+	@echo "eco final views ($(ECO_SOURCE))"
+	@FINISH_STAGE=eco_final FINISH_SOURCE=$(ECO_SOURCE) $(call layout,flow/finish.tcl,$(@D)/finish.log)
+	@grep -v '^#' $(@D)/summary.txt | sed 's/^/eco final: /'
+
+$(BUILD)/eco_final/gds.sha: $(BUILD)/eco_final/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco_final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
+
+$(BUILD)/eco_final/$(TOP).gds: $(BUILD)/eco_final/gds.sha
+	@echo "eco gds"
+	@$(call stream_gds,$(@D))
+	@tail -n 4 $(@D)/gds.log | sed 's/^/eco gds: /'
+
+eco-start: $(ECO_START)/$(TOP).odb
+eco-electrical: $(BUILD)/eco_electrical/$(TOP).odb
+eco-function: $(BUILD)/eco_function/$(TOP).odb
+eco-finish: $(BUILD)/eco_final/$(TOP).odb
+eco-gds: $(BUILD)/eco_final/$(TOP).gds
+
+# Slews at the pins of an electrical change, start against final, in the timer
+eco-report: $(BUILD)/eco_final/$(TOP).odb
+	@test "$(ECO_SOURCE)" = eco_electrical || { echo "eco-report: the report follows an electrical change, and $(ECO_DIR)/ holds none"; exit 1; }
+	@for stage in eco_start eco_final; do \
+	    log=$(BUILD)/eco_electrical/report_$$stage.log; \
+	    BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) ECO_REPORT_STAGE=$$stage nice $(STA) -no_splash -exit flow/eco_report.tcl \
+	        > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep '^eco report' $$log; \
 	done
-	@echo "eco cases: the stage stopped on every spoiled change list"
+	@cat $(BUILD)/eco_electrical/slews.rst
+
+# Spoiled change lists
+# Each list in tests/cases/eco and tests/cases/function_eco cannot be made,
+# and its stage must stop on it, before any edit, with the message that its
+# "# expect:" line gives. The stages read the final layout itself as their
+# start, so the cases need no recorded release.
+define expect_stop
+expect=$$(sed -n 's/^# expect: //p' $$list); \
+grep -h -o "$$case.eco[:0-9]*: .*no change made" $$log | head -n 1; \
+if [ $$status -eq 0 ]; then echo "$$list: the stage did not stop"; exit 1; fi; \
+test -n "$$expect" || { echo "$$list: no '# expect:' line"; exit 1; }; \
+grep -q -F "$$expect" $$log && grep -q 'no change made' $$log || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }
+endef
+
+eco-cases: $(BUILD)/final/$(TOP).odb
+	@test -n "$(wildcard tests/cases/eco/*.eco)" || { echo "eco-cases: no list in tests/cases/eco"; exit 1; }
+	@for list in tests/cases/eco/*.eco; do \
+	    case=$$(basename $$list .eco); dir=$(BUILD)/eco_cases/$$case; log=$$dir/eco.log; \
+	    rm -rf $$dir; mkdir -p $$dir; cp $$list $$dir/; \
+	    status=0; ( ECO_DIR=$$dir ECO_START=$(BUILD)/final ECO_OUT=$$dir/out \
+	        $(call layout,flow/eco.tcl,$$log) ) > /dev/null || status=$$?; \
+	    $(expect_stop); \
+	done
+	@echo "eco cases: the electrical stage stopped on all $(words $(wildcard tests/cases/eco/*.eco)) spoiled change lists"
+
+function-eco-cases: $(BUILD)/final/$(TOP).odb
+	@test -n "$(wildcard tests/cases/function_eco/*.eco)" || { echo "function-eco-cases: no list in tests/cases/function_eco"; exit 1; }
+	@for list in tests/cases/function_eco/*.eco; do \
+	    case=$$(basename $$list .eco); dir=$(BUILD)/function_eco_cases/$$case; log=$$dir/eco.log; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    status=0; ( ECO_LIST=$$list ECO_CHAINS=$(START_CHAINS) ECO_START=$(BUILD)/final ECO_OUT=$$dir/out \
+	        $(call layout,flow/function_eco.tcl,$$log) ) > /dev/null || status=$$?; \
+	    $(expect_stop); \
+	done
+	@echo "function eco cases: the function stage stopped on all $(words $(wildcard tests/cases/function_eco/*.eco)) spoiled change lists"
+
+# Case lists from the final layout
+# flow/eco_cases.tcl picks every pin, net, instance and place of the lists
+# under tests/cases/eco and tests/cases/function_eco again from the final
+# layout, by the rules written above each step, and the lists are then
+# replaced whole. The lists are committed with the script.
+.PHONY: eco-case-lists
+eco-case-lists: $(BUILD)/final/$(TOP).odb
+	@rm -rf $(BUILD)/eco_case_lists && mkdir -p $(BUILD)/eco_case_lists
+	@ECO_CASES_OUT=$(BUILD)/eco_case_lists $(call layout,flow/eco_cases.tcl,$(BUILD)/eco_case_lists/eco_cases.log)
+	@grep '^eco cases:' $(BUILD)/eco_case_lists/eco_cases.log
+	@rm -f tests/cases/eco/*.eco tests/cases/function_eco/*.eco
+	@cp $(BUILD)/eco_case_lists/eco/*.eco tests/cases/eco/
+	@cp $(BUILD)/eco_case_lists/function_eco/*.eco tests/cases/function_eco/
+
+# A final DEF that is not the recorded release fails the start's checksum,
+# and so does a start with no recorded checksum. The case records the
+# build's own final DEF in its folder, against which the unchanged DEF must
+# pass, so it needs no recorded release.
+START_CASES = $(BUILD)/eco_start_cases
+
+# $(call checksum_case,NAME,DEF,RECORDED,MESSAGE): the check must fail on DEF with MESSAGE
+define checksum_case
+status=0; python3 scripts/release_checksum.py check --def $(2) --recorded $(3) > $(START_CASES)/$(1).log 2>&1 || status=$$?; \
+grep FAIL $(START_CASES)/$(1).log; \
+if [ $$status -ne 1 ] || ! grep -q 'FAIL.*$(4)' $(START_CASES)/$(1).log; then echo "eco start cases: $(1) did not fail with '$(4)'"; exit 1; fi
+endef
+
+eco-start-cases: $(BUILD)/final/$(TOP).odb
+	@rm -rf $(START_CASES) && mkdir -p $(START_CASES)
+	@python3 scripts/release_checksum.py record --def $(BUILD)/final/$(TOP).def --out $(START_CASES)/recorded.sha256
+	@python3 scripts/release_checksum.py check --def $(BUILD)/final/$(TOP).def --recorded $(START_CASES)/recorded.sha256
+	@awk '!grown && /^DIEAREA/ { $$(NF-2) += 1; grown = 1 } 1' $(BUILD)/final/$(TOP).def > $(START_CASES)/grown_die.def
+	@! cmp -s $(BUILD)/final/$(TOP).def $(START_CASES)/grown_die.def || { echo "eco start cases: growing the die changed nothing"; exit 1; }
+	@$(call checksum_case,grown_die,$(START_CASES)/grown_die.def,$(START_CASES)/recorded.sha256,has sha256)
+	@$(call checksum_case,missing,$(BUILD)/final/$(TOP).def,$(START_CASES)/none.sha256,no recorded checksum)
+	@echo "eco start cases: the checksum failed on a changed DEF and on a missing record"
 
 # Skew schedule table of a stage with a tree
 # SKEW_PLAN names a Tcl file that changes the planned groups; each case in
@@ -309,7 +444,7 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	    --lef $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
 	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png \
-	    $(if $(filter eco final,$(CHECK_STAGE)),--used $(BUILD)/eco/spares_used.tsv)
+	    $(if $(filter eco_final,$(CHECK_STAGE)),--used $(BUILD)/$(ECO_SOURCE)/spares_used.tsv)
 
 # Continuous integration: the test command
 ci: model-test function ci-flow
@@ -435,8 +570,7 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
 	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log; exit 1; })
 	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
 	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
-	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF) \
-	    --spares-used $(BUILD)/eco/spares_used.tsv
+	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF)
 	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(HANDOFF_WORK)/sdc_*.log
 
 # Readback of the views, as an integrator reads them
@@ -479,10 +613,12 @@ handoff-cases:
 	@echo "handoff cases: every spoiled copy failed"
 
 # Spoiled spare maps
-# Each sed script in tests/cases/spares spoils a copy
-# of the spare map in $(BUILD)/handoff_cases/spares, and the comparison with
-# the final DEF must fail with the message that its "# expect:" line gives.
-# The hand-off folder is only read.
+# Each sed script in tests/cases/spares spoils a copy of the spare map, or
+# of the final DEF where its "# spoils: def" line says so, in
+# $(BUILD)/handoff_cases/spares, and the comparison must fail with the
+# message that its "# expect:" line gives. The main flow uses no spare, so
+# a spare in use is shown by a spoiled DEF. The hand-off folder is only
+# read.
 .PHONY: handoff-spare-cases
 handoff-cases: handoff-spare-cases
 
@@ -492,8 +628,9 @@ handoff-spare-cases:
 	    --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS)
 	@for edit in tests/cases/spares/*.sed; do \
 	    case=$$(basename $$edit .sed); dir=$(BUILD)/handoff_cases/spares/$$case; rm -rf $$dir; mkdir -p $$dir; \
+	    option=--edit; if grep -q '^# spoils: def$$' $$edit; then option=--def-edit; fi; \
 	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
-	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) --edit $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
+	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) $$option $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
 	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
 	    grep '^FAIL' $$dir/spares.log | grep -e "$$expect" | head -n 2; \
 	    if [ $$status -ne 1 ] || ! grep -q '^handoff spares: FAIL' $$dir/spares.log; then \
@@ -507,25 +644,18 @@ handoff-spare-cases:
 # is then committed.
 SIGNOFF_FLAGS ?=
 
-# Rebuilds release 1.2's layout to GDS and the hand-off views with the
-# offset table, runs the project's own checks on the final stage, the
-# spoiled change lists and the change report, and the whole sign-off, then
-# reports the margins and reads the views back. Release 1.3 follows: its
-# spoiled inputs, the change of function on release 1.2's final layout, its
-# whole sign-off, its own checks, views and readback, and its changed paths.
+# Rebuilds the layout to GDS and the hand-off views with the offset table,
+# runs the project's own checks on the final stage, the spoiled change
+# lists and the whole sign-off, then reports the margins and reads the
+# views back.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-	@$(MAKE) --no-print-directory eco-cases eco-report
+	@$(MAKE) --no-print-directory eco-cases function-eco-cases eco-start-cases
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
 	@$(MAKE) --no-print-directory handoff-spare-cases
-	@$(MAKE) --no-print-directory loss-hold-design-cases loss-hold-start-cases loss-hold-cases
-	@$(MAKE) --no-print-directory loss-hold-signoff
-	@$(MAKE) --no-print-directory loss-hold-own-checks
-	@$(MAKE) --no-print-directory loss-hold-handoff
-	@$(MAKE) --no-print-directory loss-hold-paths
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's
@@ -543,166 +673,3 @@ timing-report:
 	done
 	@cat $(foreach run,$(TIMING_RUNS),$(BUILD)/timing_report/$(run).txt) \
 	    $(foreach run,func_SS func_FF,$(BUILD)/timing_report/$(run)_memory_clocks.txt)
-
-# Change of function: release 1.3
-# LOSS_HOLD is made as a metal-only change on release 1.2's final layout of
-# this build, which must have the recorded checksum. The RTL and test
-# changes are one patch, applied to a copy whose bench reads the copy's
-# cases; the copy's design file names only files inside the copy, and is
-# signed off from the project's root with signoff/fsync_eco.toml.
-include tools/eco.mk
-.PHONY: loss-hold-copy loss-hold-synth loss-hold-start loss-hold-eco loss-hold-final loss-hold-gds
-.PHONY: loss-hold-cases loss-hold-design-cases loss-hold-start-cases loss-hold-function loss-hold-signoff
-.PHONY: loss-hold-own-checks loss-hold-handoff loss-hold-paths loss-hold-case-diff
-LOSS_HOLD = $(BUILD)/loss_hold
-LOSS_HOLD_COPY = build/loss_hold/copy
-LOSS_HOLD_PATCH = eco/loss_hold/function.patch
-LOSS_HOLD_LIST = eco/loss_hold/function.eco
-LOSS_HOLD_SHA = eco/loss_hold/release_1.2_final.sha256
-LOSS_HOLD_SOURCES = rtl tb model tests doc constraints design.json Makefile
-LOSS_HOLD_CONFIG = signoff/fsync_eco.toml
-
-# Copy and patch
-# The patched bench reads its cases under build/loss_hold/copy, so the copy
-# stands there whatever the build folder.
-$(LOSS_HOLD_COPY)/inputs.sha: FORCE
-	@test "$(LOSS_HOLD)" = "$(LOSS_HOLD_COPY:/copy=)" || { echo "loss-hold: the copy's bench reads build/loss_hold/copy, so BUILD must be build"; exit 1; }
-	$(call stamp,$(shell find $(LOSS_HOLD_SOURCES) -type f -not -path '*/__pycache__/*' | sort) $(LOSS_HOLD_PATCH) scripts/copy_design.py,copy)
-
-$(LOSS_HOLD)/design.json: $(LOSS_HOLD_COPY)/inputs.sha
-	@echo "loss-hold: copy and patch"
-	@rm -rf $(LOSS_HOLD_COPY).new && mkdir -p $(LOSS_HOLD_COPY).new
-	@tar --exclude=__pycache__ -cf - $(LOSS_HOLD_SOURCES) | tar -xf - -C $(LOSS_HOLD_COPY).new
-	@patch -p1 -s -d $(LOSS_HOLD_COPY).new --no-backup-if-mismatch -r - < $(LOSS_HOLD_PATCH) \
-	    || { echo "loss-hold: $(LOSS_HOLD_PATCH) does not apply"; exit 1; }
-	@mv $(LOSS_HOLD_COPY)/inputs.sha $(LOSS_HOLD_COPY).new/ && rm -rf $(LOSS_HOLD_COPY) && mv $(LOSS_HOLD_COPY).new $(LOSS_HOLD_COPY)
-	@python3 scripts/copy_design.py write --design $(LOSS_HOLD_COPY)/design.json --prefix $(LOSS_HOLD_COPY)/ --out $@
-	@python3 scripts/copy_design.py check --design $@ --prefix $(LOSS_HOLD_COPY)/
-
-loss-hold-copy: $(LOSS_HOLD)/design.json
-
-# A design file with a path outside the copy fails the check
-loss-hold-design-cases: $(LOSS_HOLD)/design.json
-	@mkdir -p $(LOSS_HOLD)/design_cases
-	@for edit in tests/cases/copy/*.sed; do \
-	    case=$(LOSS_HOLD)/design_cases/$$(basename $$edit .sed).json; sed -f $$edit $(LOSS_HOLD)/design.json > $$case; \
-	    if cmp -s $$case $(LOSS_HOLD)/design.json; then echo "$$edit: changes nothing"; exit 1; fi; \
-	    expect=$$(sed -n 's/^# expect: //p' $$edit); status=0; \
-	    python3 scripts/copy_design.py check --design $$case --prefix $(LOSS_HOLD_COPY)/ > $$case.log 2>&1 || status=$$?; \
-	    grep FAIL $$case.log | head -n 1; \
-	    if [ $$status -ne 1 ] || ! grep -q -F "$$expect" $$case.log; then echo "$$edit: the check did not fail with '$$expect'"; exit 1; fi; \
-	done
-	@echo "copy design cases: every spoiled design file failed"
-
-# Synthesis of the patched RTL, the netlist that equivalence judges against
-loss-hold-synth: $(LOSS_HOLD)/design.json
-	@$(MAKE) --no-print-directory synth BUILD=$(LOSS_HOLD) DESIGN_JSON=$(LOSS_HOLD)/design.json
-
-# Start: release 1.2's final layout of this build, with its checksum
-$(LOSS_HOLD)/start/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(LOSS_HOLD_SHA)
-	@echo "loss-hold: start from release 1.2's final layout"
-	@python3 scripts/copy_design.py checksum --file $(BUILD)/final/$(TOP).def --expect $(LOSS_HOLD_SHA)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(@D)/
-
-loss-hold-start: $(LOSS_HOLD)/start/$(TOP).odb
-
-# A start DEF that is not release 1.2's fails the checksum
-loss-hold-start-cases: $(LOSS_HOLD)/start/$(TOP).odb
-	@mkdir -p $(LOSS_HOLD)/start_cases
-	@sed '0,/^COMPONENTS/s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 276264 173341 ) ;/' $(LOSS_HOLD)/start/$(TOP).def > $(LOSS_HOLD)/start_cases/grown_die.def
-	@status=0; python3 scripts/copy_design.py checksum --file $(LOSS_HOLD)/start_cases/grown_die.def --expect $(LOSS_HOLD_SHA) \
-	    > $(LOSS_HOLD)/start_cases/grown_die.log 2>&1 || status=$$?; grep FAIL $(LOSS_HOLD)/start_cases/grown_die.log; \
-	    test $$status -eq 1 || { echo "loss-hold: the checksum passed a grown die"; exit 1; }
-	@echo "start cases: the checksum failed on a changed DEF"
-
-# The change of function
-$(LOSS_HOLD)/eco/inputs.sha: $(LOSS_HOLD)/start/$(TOP).odb FORCE
-	$(call stamp,$(LOSS_HOLD)/start/$(TOP).odb flow/function_eco.tcl $(LOSS_HOLD_LIST) $(BUILD)/stitch/scan_chains.tsv $(BUILD)/eco/spares_used.tsv $(FLOW_COMMON),$(LAYOUT_VERSION))
-
-$(LOSS_HOLD)/eco/$(TOP).odb: $(LOSS_HOLD)/eco/inputs.sha
-	@echo "loss-hold: change of function"
-	@ECO_LIST=$(LOSS_HOLD_LIST) ECO_CHAINS=$(BUILD)/stitch/scan_chains.tsv ECO_SPARES_USED=$(BUILD)/eco/spares_used.tsv \
-	    $(call layout_in,$(LOSS_HOLD),flow/function_eco.tcl,$(@D)/eco.log)
-	@grep -E '^(function eco: .*(takes|joins|lines)|router violations)' $(@D)/eco.log | sed 's/^function eco: //; s/^/loss-hold: /'
-
-$(LOSS_HOLD)/final/inputs.sha: $(LOSS_HOLD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(LOSS_HOLD)/eco/$(TOP).odb flow/finish.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(LAYOUT_VERSION))
-
-$(LOSS_HOLD)/final/$(TOP).odb: $(LOSS_HOLD)/final/inputs.sha
-	@echo "loss-hold: final views"
-	@FINISH_STAGE=final $(call layout_in,$(LOSS_HOLD),flow/finish.tcl,$(@D)/finish.log)
-	@grep -v '^#' $(@D)/summary.txt | sed 's/^/loss-hold final: /'
-
-$(LOSS_HOLD)/final/gds.sha: $(LOSS_HOLD)/final/$(TOP).odb FORCE
-	$(call stamp,$(LOSS_HOLD)/final/$(TOP).def scripts/stream_gds.py,klayout $(KLAYOUT_VERSION))
-
-$(LOSS_HOLD)/final/$(TOP).gds: $(LOSS_HOLD)/final/gds.sha
-	@echo "loss-hold: gds"
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(LOSS_HOLD)/final/$(TOP).def --top $(TOP) \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	    --black-box 'fakeram.*' --out $@ > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; rm -f $@; exit 1; }
-	@tail -n 4 $(@D)/gds.log | sed 's/^/loss-hold gds: /'
-
-loss-hold-eco: $(LOSS_HOLD)/eco/$(TOP).odb
-loss-hold-final: $(LOSS_HOLD)/final/$(TOP).odb
-loss-hold-gds: $(LOSS_HOLD)/final/$(TOP).gds
-
-# Each list in tests/cases/function_eco cannot be made, and the stage must
-# stop on it with the message of its "# expect:" line. The lists are read
-# and checked in a session each, which stops before any edit.
-loss-hold-cases: $(LOSS_HOLD)/start/$(TOP).odb
-	@mkdir -p $(LOSS_HOLD)/eco_cases
-	@for list in tests/cases/function_eco/*.eco; do \
-	    case=$$(basename $$list .eco); log=$(LOSS_HOLD)/eco_cases/$$case.log; status=0; \
-	    ( ECO_LIST=$$list ECO_CHAINS=$(BUILD)/stitch/scan_chains.tsv ECO_SPARES_USED=$(BUILD)/eco/spares_used.tsv \
-	        $(call layout_in,$(LOSS_HOLD),flow/function_eco.tcl,$$log) ) > /dev/null || status=$$?; \
-	    expect=$$(sed -n 's/^# expect: //p' $$list); \
-	    grep -h -o "$$case.eco:[0-9]*: .*no change made" $$log | head -n 1; \
-	    if [ $$status -eq 0 ]; then echo "$$list: the stage did not stop"; exit 1; fi; \
-	    grep -q -F "$$expect" $$log && grep -q 'no change made' $$log || { echo "$$list: stopped, but not with '$$expect'"; exit 1; }; \
-	done
-	@echo "function eco cases: the stage stopped on every spoiled change list"
-
-# Own checks, views and changed paths of the changed layout
-# Each runs the block's own target on the layout under $(LOSS_HOLD), whose
-# stages it takes as made (-o), with the chain description that the change
-# wrote.
-LOSS_HOLD_MAKE = $(MAKE) --no-print-directory BUILD=$(LOSS_HOLD) -o $(LOSS_HOLD)/final/$(TOP).odb \
-    -o $(LOSS_HOLD)/final/$(TOP).gds -o $(LOSS_HOLD)/stitch/$(TOP).odb
-
-loss-hold-own-checks: $(LOSS_HOLD)/final/$(TOP).odb
-	@$(LOSS_HOLD_MAKE) own-checks CHECK_STAGE=final SCAN_CHAINS=$(LOSS_HOLD)/eco/scan_chains.tsv
-
-loss-hold-handoff: $(LOSS_HOLD)/final/$(TOP).gds
-	@$(LOSS_HOLD_MAKE) handoff
-	@$(LOSS_HOLD_MAKE) handoff-readback
-
-loss-hold-paths:
-	@for run in func_SS func_FF shift_SS shift_FF; do \
-	    mode=$${run%_*}; corner=$${run#*_}; log=$(LOSS_HOLD)/paths/$$run.log; mkdir -p $(LOSS_HOLD)/paths; \
-	    TIMING_MODE=$$mode $(call layout_corner_in,$(LOSS_HOLD),flow/function_eco_paths.tcl,$$corner,$$log); \
-	    grep -q '^change paths: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
-	done
-	@for stage in start final; do \
-	    SKEW_STAGE=$$stage $(call layout_in,$(LOSS_HOLD),flow/function_eco_branch.tcl,$(LOSS_HOLD)/paths/branch_$$stage.log); \
-	done
-	@cat $(foreach run,func_SS func_FF shift_SS shift_FF,$(LOSS_HOLD)/paths/$(run).rst) \
-	    $(LOSS_HOLD)/paths/branch_start.rst $(LOSS_HOLD)/paths/branch_final.rst
-
-# The function sign-off items of the patched copy, as CI runs them
-loss-hold-function: $(LOSS_HOLD)/design.json
-	signoff run $(LOSS_HOLD_CONFIG) --only lock,design,bench,coverage,mutants --out $(LOSS_HOLD)/signoff_function
-
-# Release 1.3's layout and its whole sign-off
-loss-hold-signoff: $(LOSS_HOLD)/design.json loss-hold-synth $(LOSS_HOLD)/final/$(TOP).gds
-	signoff run $(LOSS_HOLD_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(LOSS_HOLD)/signoff_full $(SIGNOFF_FLAGS)
-
-# The patched model's cases: equal to the copy's, and apart from the
-# release's only where the change says
-loss-hold-case-diff: $(LOSS_HOLD)/design.json
-	@rm -rf $(LOSS_HOLD)/cases && mkdir -p $(LOSS_HOLD)/cases
-	@python3 $(LOSS_HOLD_COPY)/model/gen_cases.py --out $(LOSS_HOLD)/cases > $(LOSS_HOLD)/cases.log 2>&1 \
-	    || { tail -n 20 $(LOSS_HOLD)/cases.log; exit 1; }
-	@python3 scripts/case_diff.py --regenerated $(LOSS_HOLD)/cases --copy $(LOSS_HOLD_COPY)/tests/cases \
-	    --release tests/cases --out $(LOSS_HOLD)/case_diff.txt
