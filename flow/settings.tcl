@@ -168,7 +168,8 @@ foreach vt {L R SL} { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_
 # inputs, one for the flip-flop's) and a tie-high cell. Clusters stand on a
 # grid over the rows, and more are added until every register is within
 # reach (um, Manhattan). The floorplan's allowance counts at most
-# spare_clusters of them.
+# spare_clusters of them. Release 1.2 needed 48; the release 1.3 netlist,
+# placed at four threads, needs 51.
 set spare_cells {
     INVx2_ASAP7_75t_R 2
     BUFx2_ASAP7_75t_R 2
@@ -185,7 +186,7 @@ set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_pitch 27.0
 set spare_reach 30.0
-set spare_clusters 48
+set spare_clusters 52
 # A change takes the nearest free spare of its type within this distance
 # (um, Manhattan) of its loads' centre.
 set spare_eco_reach 60.0
