@@ -113,6 +113,22 @@ stitch: $(BUILD)/stitch/$(TOP).odb
 spares: $(BUILD)/spares/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 
+# Outline of the current netlist
+# Derives the core and die that the specification's utilization and aspect
+# ratio give for the synthesized netlist, with the floorplan's allowances,
+# and lays out memories, pins and taps in it, under build/outline and
+# without saving a stage. OUTLINE_CORE="WIDTH HEIGHT" tries a given core
+# instead, and OUTLINE_CELL_AREA a given standard-cell area (um2). The
+# frozen outline of the settings is set by hand from the result.
+.PHONY: outline
+OUTLINE_CORE ?=
+OUTLINE_CELL_AREA ?=
+outline: $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(BUILD)/outline
+	@FLOORPLAN_MODE=outline OUTLINE_CORE="$(OUTLINE_CORE)" OUTLINE_CELL_AREA="$(OUTLINE_CELL_AREA)" \
+	    $(call layout,flow/floorplan.tcl,$(BUILD)/outline/outline.log)
+	@grep -E '^(outline|west stack|allowances|synthesized)' $(BUILD)/outline/outline.log
+
 # Clock tree, routing and GDS
 # The routed stages follow placement in the same way. The final stage is
 # written to build/final, where sign-off reads its DEF and GDS.
@@ -312,7 +328,7 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 ci: model-test function ci-flow
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES) equivalence signoff_early floorplan_cases)
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early floorplan_cases)
 
 # Own checks
 # Each reads the stage that CHECK_STAGE names: its netlist and DEF, and the

@@ -33,6 +33,18 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
     }
 }
+
+# Take a given cell area in outline mode
+# OUTLINE_CELL_AREA stands in for the synthesized standard-cell area, to
+# try a netlist that is not yet written. Scan growth and clock sinks stay
+# those of the netlist that was read.
+set mode [expr {[info exists ::env(FLOORPLAN_MODE)] ? $::env(FLOORPLAN_MODE) : "stage"}]
+if {$mode ni {stage outline}} { error "unknown floorplan mode '$mode'" }
+if {$mode eq "outline" && [info exists ::env(OUTLINE_CELL_AREA)] && $::env(OUTLINE_CELL_AREA) ne ""} {
+    puts [format "outline: synthesized cells %.1f um2 replaced by the given %.1f um2" $cell_area $::env(OUTLINE_CELL_AREA)]
+    set cell_area [expr {double($::env(OUTLINE_CELL_AREA))}]
+}
+
 set tree_area [expr {ceil($sinks / double($tree_sinks_per_buffer)) * [master_area [$db findMaster BUFx4_ASAP7_75t_L]]}]
 set repair_area [expr {$cell_area * ($repair_allowance + $hold_allowance)}]
 set cluster_area [expr {2 * [master_area [$db findMaster $spare_tie_low]] + [master_area [$db findMaster $spare_tie_high]]}]
@@ -43,27 +55,7 @@ set spare_area [expr {$spare_clusters * $cluster_area}]
 puts [format "synthesized cells %.1f um2, macros %.1f um2, %d clock sinks" $cell_area $macro_area $sinks]
 puts [format "allowances: scan %.1f, repair and hold %.1f, tree %.1f, spares %.1f um2 (%d clusters)" \
     $scan_growth $repair_area $tree_area $spare_area $spare_clusters]
-
-# The frozen outline
-# The outline was derived once, from the frozen RTL's netlist (the
-# specification, "Floorplan"), and is now fixed: a later netlist changes
-# the utilization, never the outline. The planned utilization counts the
-# same allowances as the derivation did.
-set core_width $frozen_core_width
-set core_height $frozen_core_height
-set rows [expr {int(round($core_height / $row_height))}]
-if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
-    error "the frozen core $core_width x $core_height um is not whole rows and sites"
-}
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.0f um2), frozen" \
-    $core_width $core_height $rows $die_width $die_height [expr {$die_width * $die_height}]]
-
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
-source $tracks_script
+set planned_area [expr {$macro_area + $cell_area + $scan_growth + $repair_area + $tree_area + $spare_area}]
 
 # Find the memories
 set hold_macros {}
@@ -92,39 +84,126 @@ proc snap {value grid} {
     expr {floor($value / $grid + 1e-9) * $grid}
 }
 
-# Place the hold-buffer row along the north edge
-# Macros go west to east by slice, then bank. Even positions are mirrored so
-# that their pins face east, and each faces the next one across a channel;
-# the backs of neighbouring pairs stand two halos apart. The last macro faces
-# the open core. The origin is kept on the 48 nm M4 pitch so that the pins
-# lie on tracks.
-set core_x0 $die_margin
-set core_top [expr {$die_margin + $core_height}]
-set x $core_x0
-set position 0
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $hold_macros]] {
-    lassign $entry slice bank inst
-    set master [$inst getMaster]
-    set width [microns [$master getWidth]]
-    set height [microns [$master getHeight]]
-    set y [snap [expr {$core_top - $height}] 0.048]
-    set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    puts [format "slice %d bank %d: %s at %.3f %.3f %s" $slice $bank [$inst getName] $x $y $orient]
-    set row_bottom $y
-    set gap [expr {$orient eq "MY" ? $macro_channel : 2 * $macro_halo}]
-    set x [snap [expr {$x + $width + $gap}] $site_width]
-    incr position
+# Lay out a core: rows, tracks and memories
+proc plan_core {core_width core_height} {
+    global die_margin site tracks_script hold_macros taps_macro tags_macro macro_channel macro_halo \
+        snapshot_gap site_width row_height
+
+    # Free the memories of an earlier round
+    foreach inst [concat [lmap entry $hold_macros { lindex $entry 2 }] [list $taps_macro $tags_macro]] {
+        $inst setPlacementStatus NONE
+    }
+    set die_width [expr {$core_width + 2 * $die_margin}]
+    set die_height [expr {$core_height + 2 * $die_margin}]
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+    source $tracks_script
+
+    # Place the hold-buffer row along the north edge
+    # Macros go west to east by slice, then bank. Even positions are mirrored
+    # so that their pins face east, and each faces the next one across a
+    # channel; the backs of neighbouring pairs stand two halos apart. The last
+    # macro faces the open core. The origin is kept on the 48 nm M4 pitch so
+    # that the pins lie on tracks.
+    set core_x0 $die_margin
+    set core_top [expr {$die_margin + $core_height}]
+    set x $core_x0
+    set position 0
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $hold_macros]] {
+        lassign $entry slice bank inst
+        set master [$inst getMaster]
+        set width [microns [$master getWidth]]
+        set height [microns [$master getHeight]]
+        set y [snap [expr {$core_top - $height}] 0.048]
+        set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        puts [format "slice %d bank %d: %s at %.3f %.3f %s" $slice $bank [$inst getName] $x $y $orient]
+        set gap [expr {$orient eq "MY" ? $macro_channel : 2 * $macro_halo}]
+        set x [snap [expr {$x + $width + $gap}] $site_width]
+        incr position
+    }
+    set row_bottom [tcl::mathfunc::min {*}[lmap entry $hold_macros { microns [[[lindex $entry 2] getBBox] yMin] }]]
+
+    # Stack the snapshot memories at the west end, under the row
+    # Both face east, towards the tap engine.
+    set taps_height [microns [[$taps_macro getMaster] getHeight]]
+    set taps_y [snap [expr {$row_bottom - $snapshot_gap - $taps_height}] 0.048]
+    set tags_height [microns [[$tags_macro getMaster] getHeight]]
+    set tags_y [snap [expr {$taps_y - 2 * $macro_halo - $tags_height}] 0.048]
+    place_macro -macro_name [$taps_macro getName] -location [list $core_x0 $taps_y] -orientation MY -exact
+    place_macro -macro_name [$tags_macro getName] -location [list $core_x0 $tags_y] -orientation MY -exact
+
 }
 
-# Place the snapshot memories at the west end, under the row
-# Both face east, towards the tap engine.
-set taps_height [microns [[$taps_macro getMaster] getHeight]]
-set taps_y [snap [expr {$row_bottom - $snapshot_gap - $taps_height}] 0.048]
-place_macro -macro_name [$taps_macro getName] -location [list $core_x0 $taps_y] -orientation MY -exact
-set tags_height [microns [[$tags_macro getMaster] getHeight]]
-set tags_y [snap [expr {$taps_y - 2 * $macro_halo - $tags_height}] 0.048]
-place_macro -macro_name [$tags_macro getName] -location [list $core_x0 $tags_y] -orientation MY -exact
+# Place the taps and return their area
+# Rows are cut one halo away from each macro, which keeps standard cells
+# clear of the memories' pin edges.
+proc place_taps {} {
+    global tap_distance tap_cell macro_halo
+    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_cell} { set area [expr {$area + [master_area [$inst getMaster]]}] }
+    }
+    return $area
+}
+
+proc check_whole {core_width core_height} {
+    if {abs(round($core_height / $::row_height) * $::row_height - $core_height) > 1e-6 \
+            || abs(round($core_width / $::site_width) * $::site_width - $core_width) > 1e-6} {
+        error "the core $core_width x $core_height um is not whole rows and sites"
+    }
+}
+
+# Choose the outline
+# The stage lays out the frozen outline, derived once from the frozen
+# RTL's netlist (the specification, "Floorplan"): a later netlist changes
+# the utilization, never the outline. The outline mode derives the outline
+# of the netlist that was read, the same way, or tries the core that
+# OUTLINE_CORE gives, and saves no stage.
+if {$mode eq "stage"} {
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+    check_whole $core_width $core_height
+    plan_core $core_width $core_height
+} elseif {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
+    lassign $::env(OUTLINE_CORE) core_width core_height
+    check_whole $core_width $core_height
+    puts [format "outline: trying a core of %.3f x %.3f um" $core_width $core_height]
+    plan_core $core_width $core_height
+} else {
+    # Derive the core from the planned area and the taps
+    # The taps depend on the outline, so each round lays out the core of the
+    # last round's taps, until the rows and sites no longer change.
+    set tap_total 0.0
+    set rows 0
+    set sites 0
+    for {set round 1} {1} {incr round} {
+        if {$round > 6} { error "outline: the derivation did not settle in 5 rounds of taps" }
+        set core_target [expr {($planned_area + $tap_total) / $utilization}]
+        set height_target [expr {sqrt($core_target / $aspect_ratio)}]
+        set next_rows [expr {int(round($height_target / $row_height))}]
+        set next_sites [expr {int(round($aspect_ratio * $height_target / $site_width))}]
+        puts [format "outline: round %d, %.1f um2 of taps, core %.1f um2: %d rows of %d sites" \
+            $round $tap_total $core_target $next_rows $next_sites]
+        if {$next_rows == $rows && $next_sites == $sites} break
+        set rows $next_rows
+        set sites $next_sites
+        set core_width [expr {$sites * $site_width}]
+        set core_height [expr {$rows * $row_height}]
+        plan_core $core_width $core_height
+        set tap_total [place_taps]
+        tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_
+    }
+}
+set rows [expr {int(round($core_height / $row_height))}]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.0f um2), %s" \
+    $core_width $core_height $rows $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {$mode eq "stage" ? "frozen" : "not frozen"}]]
 
 # Read the pin order
 set order {}
@@ -170,24 +249,25 @@ foreach port $order {
     place_pin -pin_name $port -layer $layer -location [list $x [expr {$height / 2}]] -pin_size [list $width $height]
     incr index
 }
-puts "[llength $order] pins placed on the south edge"
+puts [format "%d pins placed on the south edge, %.3f um apart" [llength $order] $step]
 
-# Place taps
-# Rows are cut one halo away from each macro, which keeps standard cells
-# clear of the memories' pin edges.
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Report the planned utilization
-set tap_total 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} { set tap_total [expr {$tap_total + [master_area [$inst getMaster]]}] }
-}
+# Place the taps and report the planned utilization
+set tap_total [place_taps]
 set core_total [expr {$core_width * $core_height}]
-set planned [expr {($macro_area + $cell_area + $scan_growth + $repair_area + $tree_area + $spare_area + $tap_total) / $core_total}]
+set planned [expr {($planned_area + $tap_total) / $core_total}]
 puts [format "taps %.1f um2; planned utilization %.1f%%, now %.1f%%" $tap_total [expr {100 * $planned}] \
     [expr {100 * ($macro_area + $cell_area + $tap_total) / $core_total}]]
-puts [format "utilization of this netlist in the frozen outline: %.1f%% planned (target %.0f%%)" \
-    [expr {100 * $planned}] [expr {100 * $utilization}]]
 
-save_stage floorplan
+if {$mode eq "stage"} {
+    puts [format "utilization of this netlist in the frozen outline: %.1f%% planned (target %.0f%%)" \
+        [expr {100 * $planned}] [expr {100 * $utilization}]]
+    save_stage floorplan
+} else {
+    puts [format "outline: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um (%.0f um2)" \
+        $core_width $core_height $rows [expr {int(round($core_width / $site_width))}] \
+        $die_width $die_height [expr {$die_width * $die_height}]]
+    puts [format "outline: planned utilization %.2f%% (target %.0f%%), aspect ratio %.3f (target %g)" \
+        [expr {100 * $planned}] [expr {100 * $utilization}] [expr {$core_width / $core_height}] $aspect_ratio]
+    file mkdir $build/outline
+    write_def $build/outline/$design.def
+}
