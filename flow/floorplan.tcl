@@ -11,6 +11,7 @@ link_design $design
 read_sdc $func_sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tech [ord::get_db_tech]
 
 # Sum the synthesized areas
 set cell_area 0.0
@@ -237,15 +238,23 @@ if {[lsort $order] ne $ports} {
 
 # Place the pins along the south edge
 # Neighbouring pins alternate between M5 and M7, so pins on one layer stand
-# two steps apart. Each pin is put on a track of its layer.
+# two steps apart. Each pin is put on a track of its layer, and pins of one
+# layer must stay a pitch and a pin width apart, or the edge is too short.
 set step [expr {($die_width - 2 * $pin_corner_space) / ([llength $order] - 1)}]
 set index 0
+set last_x {}
 foreach port $order {
     set layer [lindex $pin_layers [expr {$index % 2}]]
     lassign [dict get $pin_tracks $layer] offset pitch
     lassign [dict get $pin_sizes $layer] width height
     set x [expr {$pin_corner_space + $index * $step}]
     set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    set least [expr {[microns [[$tech findLayer $layer] getPitch]] + $width}]
+    if {[dict exists $last_x $layer] && $x - [dict get $last_x $layer] < $least - 1e-6} {
+        error [format "floorplan: pins on %s stand %.3f um apart at %s, under a pitch and a pin width (%.3f um)" \
+            $layer [expr {$x - [dict get $last_x $layer]}] $port $least]
+    }
+    dict set last_x $layer $x
     place_pin -pin_name $port -layer $layer -location [list $x [expr {$height / 2}]] -pin_size [list $width $height]
     incr index
 }

@@ -51,8 +51,8 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size, class and pin directions of each macro, the routing layers in order, and site heights."""
-    masters, layers, sites = {}, [], {}
+    """Size, class and pin directions of each macro, the routing layers in order with their pitches, and site heights."""
+    masters, layers, sites, pitches = {}, [], {}, {}
     for path in paths:
         name = None
         pin = None
@@ -71,6 +71,12 @@ def read_lef(paths):
                 layer = words[1]
             elif words[0] == "TYPE" and layer and words[1] == "ROUTING":
                 layers.append(layer)
+            elif words[0] == "PITCH" and layer and name is None and words[-1] == ";":
+                pitches[layer] = float(words[1])
+            elif words[0] == "DIRECTION" and layer and name is None:
+                pitches.setdefault("direction", {})[layer] = words[1]
+            elif words[0] == "END" and layer and len(words) > 1 and words[1] == layer:
+                layer = None
             elif words[0] == "MACRO":
                 name = words[1]
                 masters[name] = {"size": None, "class": None, "pins": {}}
@@ -86,7 +92,7 @@ def read_lef(paths):
                 pin = None
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return masters, layers, sites
+    return masters, layers, sites, pitches
 
 
 def unescape(name):
@@ -94,7 +100,7 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_layers": set(), "wire_layers": set()}
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "special_layers": set(), "wire_layers": set(), "tracks": {}}
     section = None
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -106,6 +112,10 @@ def read_def(path):
     for row in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = row.group(1), *(int(value) for value in row.groups()[1:])
         design["rows"].append((site, x / scale, y / scale, (x + count_x * max(step_x, 1)) / scale))
+    for track in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", text, re.M):
+        way, start, count, step, layer = track.groups()
+        design["tracks"].setdefault((layer, way), set()).add((int(start), int(count), int(step)))
+    design["scale"] = scale
 
     statement = ""
     for line in text.splitlines():
@@ -142,6 +152,8 @@ def read_def(path):
             px, py = int(place.group(2)), int(place.group(3))
             way = re.search(r"\+ DIRECTION (\w+)", record)
             design["pins"][unescape(name)] = {"layer": layer, "x": (px + (int(x0) + int(x1)) / 2) / scale,
+                                              "centre_dbu": px * 2 + int(x0) + int(x1),
+                                              "width": abs(int(x1) - int(x0)) / scale,
                                               "ymin": (py + min(int(y0), int(y1))) / scale,
                                               "direction": way.group(1) if way else ""}
         elif section == "SPECIALNETS":
@@ -385,6 +397,46 @@ def check_pins(design, settings, report):
     report.item("pin layers", not wrong, " and ".join(layers) if not wrong else ", ".join(wrong[:5]))
     swapped = [f"{a} before {b}" for a, b in zip(present, present[1:]) if pins[a]["x"] >= pins[b]["x"]]
     report.item("pin order", not swapped, "as written, west to east" if not swapped else ", ".join(swapped[:5]))
+    unalternated = [f"{a} and {b} on {pins[a]['layer']}" for a, b in zip(present, present[1:]) if pins[a]["layer"] == pins[b]["layer"]]
+    report.item("pin layers alternate", not unalternated,
+                "along the edge" if not unalternated else f"{len(unalternated)} pairs, such as {', '.join(unalternated[:3])}")
+
+
+def check_pin_tracks(design, pitches, settings, report):
+    """South-edge pins stand on their layer's tracks, with a pitch clear between neighbours of one layer."""
+    pins = design["pins"]
+    scale = design["scale"]
+    for layer in settings["pin_layers"].split():
+        if layer not in pitches:
+            raise CheckError(f"the technology LEF gives no pitch for {layer}")
+        pitch = pitches[layer]
+        if pitches.get("direction", {}).get(layer) != "VERTICAL":
+            raise CheckError(f"pin layer {layer} does not run vertically, so it cannot take pins on the south edge")
+        grids = design["tracks"].get((layer, "X"))
+        if not grids or len(grids) != 1:
+            raise CheckError(f"the DEF has {len(grids or [])} vertical track patterns on {layer}, not one")
+        start, count, step = next(iter(grids))
+        report.item(f"{layer} track pitch", abs(step / scale - pitch) < 1e-9,
+                    f"{step / scale:g} um in the DEF, {pitch:g} um in the technology LEF")
+
+        # Pin centres are compared in half database units, so that the test is exact
+        on_layer = sorted((pin["centre_dbu"], name) for name, pin in pins.items() if pin["layer"] == layer)
+        off = [name for centre, name in on_layer
+               if (centre - 2 * start) % (2 * step) or not 0 <= (centre - 2 * start) // (2 * step) < count]
+        report.item(f"{layer} pins on tracks", not off,
+                    f"{len(on_layer)} pins on the {step / scale:g} um grid from {start / scale:g} um" if not off
+                    else f"{len(off)} off their tracks, such as {', '.join(off[:3])}")
+
+        # Keep a pitch clear between the edges of neighbours
+        close = []
+        for (centre_a, a), (centre_b, b) in zip(on_layer, on_layer[1:]):
+            gap = (centre_b - centre_a) / 2 / scale - (pins[a]["width"] + pins[b]["width"]) / 2
+            if gap < pitch - 1e-9:
+                close.append(f"{a} and {b} {gap:.3f} um")
+        least = min(((centre_b - centre_a) / 2 / scale for (centre_a, _), (centre_b, _) in zip(on_layer, on_layer[1:])), default=0)
+        report.item(f"{layer} pin spacing", not close and len(on_layer) > 1,
+                    f"neighbours at least {least:.3f} um apart, a {pitch:g} um pitch clear between edges" if not close
+                    else f"{len(close)} pairs closer, such as {', '.join(close[:3])}")
 
 
 def check_layers(design, layers, limits, report):
@@ -607,7 +659,7 @@ def main():
         lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
         lefs += [os.path.join(platform, "lef", f"{macro}.lef") for macro in (HOLD_MASTER,) + SNAPSHOT_MASTERS]
         print(f"reading {arguments.def_file}")
-        masters, layers, sites = read_lef(lefs)
+        masters, layers, sites, pitches = read_lef(lefs)
         limits = tomllib.load(open(arguments.limits, "rb"))
         design = read_def(arguments.def_file)
         print(f"{len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
@@ -616,6 +668,7 @@ def main():
         core = check_utilization(design, masters, sites, settings, arguments.stage, report)
         check_macros(design, masters, settings, core, report)
         check_pins(design, settings, report)
+        check_pin_tracks(design, pitches, settings, report)
         check_layers(design, layers, limits, report)
         on_chains, kind_of = check_chains(design, masters, arguments.chains, arguments.synchronizers, chains, report)
         check_spares(design, masters, settings, arguments.stage, on_chains, kind_of, report)
