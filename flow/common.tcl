@@ -52,3 +52,30 @@ proc inside {inst paths} {
     }
     return 0
 }
+
+proc macro_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+# Side of a placed memory that its signal pins stand on, with their span
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set sides {}
+    set low {}
+    set high {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin]} {
+            dict incr sides west
+        } elseif {[$pin xMax] >= [$box xMax]} {
+            dict incr sides east
+        } else {
+            error "a pin of [macro_name $inst] stands on neither side edge"
+        }
+        if {$low eq "" || [$pin yMin] < $low} { set low [$pin yMin] }
+        if {$high eq "" || [$pin yMax] > $high} { set high [$pin yMax] }
+    }
+    if {[dict size $sides] != 1} { error "the pins of [macro_name $inst] stand on both side edges" }
+    list [lindex [dict keys $sides] 0] $low $high
+}

@@ -85,6 +85,27 @@ proc snap {value grid} {
     expr {floor($value / $grid + 1e-9) * $grid}
 }
 
+# Room in front of a memory's pins
+# The room is measured from the pin edge to the nearest memory that
+# overlaps the pins' span, or to the core edge.
+proc pin_room {inst macros} {
+    lassign [pin_edge $inst] side low high
+    set box [$inst getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set room [expr {$side eq "east" ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obstacle [$other getBBox]
+        if {[$obstacle yMax] <= $low || [$obstacle yMin] >= $high} continue
+        if {$side eq "east" && [$obstacle xMin] >= [$box xMax]} {
+            set room [expr {min($room, [$obstacle xMin] - [$box xMax])}]
+        } elseif {$side eq "west" && [$obstacle xMax] <= [$box xMin]} {
+            set room [expr {min($room, [$box xMin] - [$obstacle xMax])}]
+        }
+    }
+    list $side [microns $room]
+}
+
 # Lay out a core: rows, tracks and memories
 proc plan_core {core_width core_height} {
     global die_margin site tracks_script hold_macros taps_macro tags_macro macro_channel macro_halo \
@@ -118,6 +139,10 @@ proc plan_core {core_width core_height} {
         set height [microns [$master getHeight]]
         set y [snap [expr {$core_top - $height}] 0.048]
         set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+        if {$x + $width > $die_margin + $core_width + 1e-6} {
+            error [format "floorplan: the hold-buffer row reaches %.3f um past the core's east edge at %s" \
+                [expr {$x + $width - $die_margin - $core_width}] [macro_name $inst]]
+        }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         puts [format "slice %d bank %d: %s at %.3f %.3f %s" $slice $bank [$inst getName] $x $y $orient]
         set gap [expr {$orient eq "MY" ? $macro_channel : 2 * $macro_halo}]
@@ -127,14 +152,60 @@ proc plan_core {core_width core_height} {
     set row_bottom [tcl::mathfunc::min {*}[lmap entry $hold_macros { microns [[[lindex $entry 2] getBBox] yMin] }]]
 
     # Stack the snapshot memories at the west end, under the row
-    # Both face east, towards the tap engine.
+    # Both face east, towards the tap engine. A stack that would leave the
+    # core stops the floorplan before it is placed.
     set taps_height [microns [[$taps_macro getMaster] getHeight]]
     set taps_y [snap [expr {$row_bottom - $snapshot_gap - $taps_height}] 0.048]
     set tags_height [microns [[$tags_macro getMaster] getHeight]]
     set tags_y [snap [expr {$taps_y - 2 * $macro_halo - $tags_height}] 0.048]
+    if {$tags_y - $macro_halo < $die_margin - 1e-6} {
+        error [format "floorplan: the west stack needs %.3f um and a halo under it, and the core is %.3f um high" \
+            [expr {$core_top - $tags_y + $macro_halo}] $core_height]
+    }
     place_macro -macro_name [$taps_macro getName] -location [list $core_x0 $taps_y] -orientation MY -exact
     place_macro -macro_name [$tags_macro getName] -location [list $core_x0 $tags_y] -orientation MY -exact
 
+}
+
+# Check the memories against the core
+# Each is found by query of its placed box and pins, so that the checks
+# hold for any core that the stage or the outline mode lays out.
+proc check_memories {} {
+    global die_margin hold_macros taps_macro tags_macro macro_channel macro_halo site_width row_height
+    set core [[ord::get_db_block] getCoreArea]
+    set macros [concat [lmap entry $hold_macros { lindex $entry 2 }] [list $taps_macro $tags_macro]]
+
+    set stack [expr {[microns [$core yMax]] - [microns [[$tags_macro getBBox] yMin]]}]
+    set strip [expr {[microns [[$tags_macro getBBox] yMin]] - $macro_halo - [microns [$core yMin]]}]
+
+    # Check the room in front of every memory's pins
+    # Each pin edge must keep a channel clear of other memories: two halos
+    # and the rows of the registers that serve the pins. The site grid takes
+    # up to one site off a channel.
+    set narrowest ""
+    foreach inst $macros {
+        lassign [pin_room $inst $macros] side room
+        if {$room < $macro_channel - $site_width - 1e-6} {
+            error [format "floorplan: the pins of %s face %s with %.3f um clear, under the %.1f um channel" \
+                [macro_name $inst] $side $room $macro_channel]
+        }
+        if {$narrowest eq "" || $room < $narrowest} { set narrowest $room }
+    }
+
+    # Check the strip under the stack
+    # The strip under the tags memory must keep, below its halo, at least as
+    # many rows as the narrowest channel keeps between its halos, since its
+    # lowest pins and the pins on the south edge under the stack are served
+    # from those rows.
+    set needed_rows [expr {int(floor(($narrowest - 2 * $macro_halo) / $row_height + 1e-6))}]
+    set strip_rows [expr {int(floor($strip / $row_height + 1e-6))}]
+    puts [format "west stack %.3f um of a %.3f um core; %d rows under the tags memory's halo, %d needed; narrowest channel %.3f um" \
+        $stack [microns [$core dy]] $strip_rows $needed_rows $narrowest]
+    if {$strip_rows < $needed_rows} {
+        error [format "floorplan: %d rows stand under the halo of %s and its pins need %d, the rows of a %.3f um channel; the core is %.3f um high for a %.3f um stack, and about %.3f um would keep them" \
+            $strip_rows [macro_name $tags_macro] $needed_rows $narrowest [microns [$core dy]] $stack \
+            [expr {[microns [$core dy]] + ($needed_rows - $strip_rows) * $row_height}]]
+    }
 }
 
 # Place the taps and return their area
@@ -169,11 +240,13 @@ if {$mode eq "stage"} {
     set core_height $frozen_core_height
     check_whole $core_width $core_height
     plan_core $core_width $core_height
+    check_memories
 } elseif {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
     lassign $::env(OUTLINE_CORE) core_width core_height
     check_whole $core_width $core_height
     puts [format "outline: trying a core of %.3f x %.3f um" $core_width $core_height]
     plan_core $core_width $core_height
+    check_memories
 } else {
     # Derive the core from the planned area and the taps
     # The taps depend on the outline, so each round lays out the core of the
@@ -198,6 +271,7 @@ if {$mode eq "stage"} {
         set tap_total [place_taps]
         tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_
     }
+    check_memories
 }
 set rows [expr {int(round($core_height / $row_height))}]
 set die_width [expr {$core_width + 2 * $die_margin}]
