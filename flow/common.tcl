@@ -28,6 +28,21 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
+proc iterm_pin {iterm} {
+    sta::db_to_sta_pin $iterm
+}
+
+# Place of an instance pin in database units, or its cell's centre
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
 proc master_area {master} {
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
@@ -53,7 +68,8 @@ proc inside {inst paths} {
     return 0
 }
 
-proc macro_name {inst} {
+# Instance name without the escapes of the netlist
+proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
 }
 
@@ -71,11 +87,11 @@ proc pin_edge {inst} {
         } elseif {[$pin xMax] >= [$box xMax]} {
             dict incr sides east
         } else {
-            error "a pin of [macro_name $inst] stands on neither side edge"
+            error "a pin of [plain_name $inst] stands on neither side edge"
         }
         if {$low eq "" || [$pin yMin] < $low} { set low [$pin yMin] }
         if {$high eq "" || [$pin yMax] > $high} { set high [$pin yMax] }
     }
-    if {[dict size $sides] != 1} { error "the pins of [macro_name $inst] stand on both side edges" }
+    if {[dict size $sides] != 1} { error "the pins of [plain_name $inst] stand on both side edges" }
     list [lindex [dict keys $sides] 0] $low $high
 }

@@ -36,20 +36,6 @@ proc scene_slack {scene side} {
     get_property [lindex $paths 0] slack
 }
 
-proc iterm_pin {iterm} {
-    sta::db_to_sta_pin $iterm
-}
-
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list $x $y
-}
-
 proc matches {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} { return 1 }

@@ -141,7 +141,7 @@ proc plan_core {core_width core_height} {
         set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
         if {$x + $width > $die_margin + $core_width + 1e-6} {
             error [format "floorplan: the hold-buffer row reaches %.3f um past the core's east edge at %s" \
-                [expr {$x + $width - $die_margin - $core_width}] [macro_name $inst]]
+                [expr {$x + $width - $die_margin - $core_width}] [plain_name $inst]]
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         puts [format "slice %d bank %d: %s at %.3f %.3f %s" $slice $bank [$inst getName] $x $y $orient]
@@ -187,7 +187,7 @@ proc check_memories {} {
         lassign [pin_room $inst $macros] side room
         if {$room < $macro_channel - $site_width - 1e-6} {
             error [format "floorplan: the pins of %s face %s with %.3f um clear, under the %.1f um channel" \
-                [macro_name $inst] $side $room $macro_channel]
+                [plain_name $inst] $side $room $macro_channel]
         }
         if {$narrowest eq "" || $room < $narrowest} { set narrowest $room }
     }
@@ -203,7 +203,7 @@ proc check_memories {} {
         $stack [microns [$core dy]] $strip_rows $needed_rows $narrowest]
     if {$strip_rows < $needed_rows} {
         error [format "floorplan: %d rows stand under the halo of %s and its pins need %d, the rows of a %.3f um channel; the core is %.3f um high for a %.3f um stack, and about %.3f um would keep them" \
-            $strip_rows [macro_name $tags_macro] $needed_rows $narrowest [microns [$core dy]] $stack \
+            $strip_rows [plain_name $tags_macro] $needed_rows $narrowest [microns [$core dy]] $stack \
             [expr {[microns [$core dy]] + ($needed_rows - $strip_rows) * $row_height}]]
     }
 }

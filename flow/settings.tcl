@@ -71,6 +71,10 @@ set place_density 0.62
 # Inputs whose nearest load is farther than this get a buffer at the pin
 set pin_buffer_distance 50.0
 set pin_buffer_cell BUFx4_ASAP7_75t_R
+# test_mode buffers of the hold-buffer channels and the repeaters that
+# feed them, at most test_mode_hop (um, Manhattan) apart
+set test_mode_buffer_cell BUFx4_ASAP7_75t_R
+set test_mode_hop 50.0
 
 # Scan
 # Chains per clock domain, numbered in this order: chains 0 to 14 shift
