@@ -212,6 +212,16 @@ eco-report: $(BUILD)/final/$(TOP).odb
 	done
 	@cat $(BUILD)/eco/slews.rst
 
+# Slews at the hold buffer's test enables and their channel buffers, in
+# the timer: SLEW_STAGE=place reads the placement's estimate, base the
+# routed layout's extraction
+.PHONY: test-mode-slews
+SLEW_STAGE ?= place
+test-mode-slews: $(BUILD)/$(SLEW_STAGE)/$(TOP).odb
+	@BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SLEW_STAGE=$(SLEW_STAGE) nice $(STA) -no_splash -exit flow/test_mode_slews.tcl \
+	    > $(BUILD)/$(SLEW_STAGE)/test_mode_slews.log 2>&1 || { tail -n 20 $(BUILD)/$(SLEW_STAGE)/test_mode_slews.log; exit 1; }
+	@grep '^test mode slews' $(BUILD)/$(SLEW_STAGE)/test_mode_slews.log
+
 # Each change list in tests/cases/eco cannot be made as a metal-only change,
 # and the ECO stage must stop on it, with the message that its "# expect:"
 # line gives, before it changes anything
