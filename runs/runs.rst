@@ -48,9 +48,15 @@ r11    860817b+  16              change of     +21.7     0         +8.3 (FF)   0
 r12    b876cde   16              change of     +21.7     0         +8.3 (FF)   0          0      10,212.4      release 1.3: clean checkout, both
                                  function,                                                                     configurations pass, same DEFs as
                                  sign-off                                                                      r10 and r11; signoff_r11
+t1     0219ec3   16              routed base,  +25.2     0         +6.1 (FF)   0          0      10,171.4      release 1.3 netlist at four threads:
+                                 flow figures                                                                  341.3 ps at a hold test enable
+t2     83cbef2   16              routed base,  +12.0     0         +6.9 (FF)   0          0      10,128.4      test_mode buffered by channel: 145.2
+                                 flow figures                                                                  ps there; see test_mode_t1
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-Areas are standard cells without taps or macros. r11 (marked +) ran on
+Areas are standard cells without taps or macros. t1 and t2 give the
+layout flow's own figures of the base stage, and only the sign-off's
+``electrical`` check ran on them. r11 (marked +) ran on
 the layout of 860817b with the documents and spare-map format of release
 1.3, in the working build. r8 (marked +) ran on
 the release 1.2 commit's content before it was committed, in the working
