@@ -182,8 +182,8 @@ dict for {name unused} $dead_nets {
 puts "test_mode channels: $removed placer buffers left without loads removed"
 
 # Keep the channel buffers and repeaters through repair
-# Repair does not see these slews, and its buffer removal would merge the
-# chain back into long branches.
+# Left free, the tree stage's repair removed the repeaters and sized the
+# channel buffers down to BUFx2, since it does not see these slews.
 set_dont_touch [lmap inst [concat $live $repeaters] { $inst getName }]
 
 estimate_parasitics -placement
