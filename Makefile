@@ -116,6 +116,22 @@ stitch: $(BUILD)/stitch/$(TOP).odb
 spares: $(BUILD)/spares/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 
+# Outline of the current netlist
+# Derives the core and die that the specification's utilization and aspect
+# ratio give for the synthesized netlist, with the floorplan's allowances,
+# and lays out memories, pins and taps in it, under build/outline and
+# without saving a stage. OUTLINE_CORE="WIDTH HEIGHT" tries a given core
+# instead, and OUTLINE_CELL_AREA a given standard-cell area (um2). The
+# frozen outline of the settings is set by hand from the result.
+.PHONY: outline
+OUTLINE_CORE ?=
+OUTLINE_CELL_AREA ?=
+outline: $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(BUILD)/outline
+	@FLOORPLAN_MODE=outline OUTLINE_CORE="$(OUTLINE_CORE)" OUTLINE_CELL_AREA="$(OUTLINE_CELL_AREA)" \
+	    $(call layout,flow/floorplan.tcl,$(BUILD)/outline/outline.log)
+	@grep -E '^(outline|west stack|allowances|synthesized)' $(BUILD)/outline/outline.log
+
 # Clock tree, routing and GDS
 # The routed stages follow placement in the same way. The final stage is
 # written to build/final, where sign-off reads its DEF and GDS.
@@ -277,6 +293,16 @@ eco-report: $(BUILD)/eco_final/$(TOP).odb
 	    grep '^eco report' $$log; \
 	done
 	@cat $(BUILD)/eco_electrical/slews.rst
+
+# Slews at the hold buffer's test enables and their channel buffers, in
+# the timer: SLEW_STAGE=place reads the placement's estimate, base the
+# routed layout's extraction
+.PHONY: test-mode-slews
+SLEW_STAGE ?= place
+test-mode-slews: $(BUILD)/$(SLEW_STAGE)/$(TOP).odb
+	@BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SLEW_STAGE=$(SLEW_STAGE) nice $(STA) -no_splash -exit flow/test_mode_slews.tcl \
+	    > $(BUILD)/$(SLEW_STAGE)/test_mode_slews.log 2>&1 || { tail -n 20 $(BUILD)/$(SLEW_STAGE)/test_mode_slews.log; exit 1; }
+	@grep '^test mode slews' $(BUILD)/$(SLEW_STAGE)/test_mode_slews.log
 
 # Spoiled change lists
 # Each list in tests/cases/eco and tests/cases/function_eco cannot be made,
@@ -450,7 +476,7 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 ci: model-test function ci-flow
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES) equivalence signoff_early floorplan_cases)
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early floorplan_cases)
 
 # Own checks
 # Each reads the stage that CHECK_STAGE names: its netlist and DEF, and the
