@@ -13,7 +13,8 @@ for tool in python3 verilator timeout; do
 done
 mkdir -p "$BUILD"
 
-RTL="rtl/syndrome_csa.sv rtl/syndrome_rotate.sv rtl/syndrome_count.sv rtl/syndrome_check.sv"
+RTL="rtl/clock_gate.sv rtl/syndrome_csa.sv rtl/syndrome_rotate.sv rtl/syndrome_count.sv rtl/syndrome_check.sv"
+MODELS="tb/models/ICGx1_ASAP7_75t_L.sv"
 status=0
 
 for table in main alt; do
@@ -36,7 +37,7 @@ for table in main alt; do
     echo "building $BUILD/obj_$table"
     verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
         --top-module syndrome_check_tb -Mdir "$BUILD/obj_$table" \
-        "$package" $RTL tests/unit/syndrome_check_tb.sv > "$BUILD/$table.build.log" 2>&1 \
+        "$package" $MODELS $RTL tests/unit/syndrome_check_tb.sv > "$BUILD/$table.build.log" 2>&1 \
         || { tail -n 20 "$BUILD/$table.build.log"; echo "run_syndrome: build failed" >&2; exit 1; }
 
     # Run it

@@ -28,6 +28,7 @@ module syndrome_check_tb;
     syndrome_check dut (
         .clk         (clk),
         .rst         (rst),
+        .test_mode   (1'b0),
         .word        (word),
         .valid       (valid),
         .start       (start),
