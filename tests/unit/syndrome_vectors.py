@@ -118,10 +118,22 @@ def build(table, seed):
         stream.codeword("shortened R=%d clean" % words, words=words)
         stream.psbd()
 
-    # failing checks at the limit
-    for words, limit in ((WORDS, CHECK_LIMIT), (60, 10), (356, 1)):
+    # every jump phase: R = 56 to 71 puts the jump at each chunk of its block, and
+    # phases 1 and 2 close a full block one word before the partial one
+    for words in range(56, 72):
+        stream.codeword("shortened R=%d, jump phase %d, clean" % (words, 3 * (words - 56) % 16), words=words)
+    for words in range(344, 360):
+        base = stream.clean_bits(words)
+        stream.codeword("shortened R=%d, jump phase %d, F=2" % (words, 3 * (words - 56) % 16),
+                        bits=stream.hit_target(base, words, 2), words=words, limits=(2, WEAK_LEVEL, WEAK_LIMIT))
+    stream.psbd()
+
+    # failing checks at the limit, one below and one above
+    for words, limit in ((WORDS, CHECK_LIMIT), (60, 10), (356, 1), (57, 5), (58, 7)):
         base = stream.clean_bits(words)
         limits = (limit, WEAK_LEVEL, WEAK_LIMIT)
+        stream.codeword("R=%d F=limit-1" % words, bits=stream.hit_target(base, words, limit - 1),
+                        words=words, limits=limits)
         stream.codeword("R=%d F=limit" % words, bits=stream.hit_target(base, words, limit),
                         words=words, limits=limits)
         stream.codeword("R=%d F=limit+1" % words, bits=stream.hit_target(base, words, limit + 1),
@@ -133,9 +145,17 @@ def build(table, seed):
     # random words, F near half the checks
     noise = stream.rng.integers(0, 2, ldpc_matrix.TX_BITS, dtype=np.uint8)
     failing = table.failing_checks(noise)
+    stream.codeword("noise F=limit-1", bits=noise, limits=(failing + 1, WEAK_LEVEL, WEAK_LIMIT))
     stream.codeword("noise F=limit", bits=noise, limits=(failing, WEAK_LEVEL, WEAK_LIMIT))
     stream.codeword("noise F=limit+1", bits=noise, limits=(failing - 1, WEAK_LEVEL, WEAK_LIMIT))
     stream.codeword("noise, limit 4095", bits=noise, limits=(4095, WEAK_LEVEL, WEAK_LIMIT))
+    for words in (57, 58):
+        short_noise = stream.rng.integers(0, 2, LANES * words, dtype=np.uint8)
+        short_failing = table.failing_checks(short_noise, words)
+        stream.codeword("noise R=%d F=limit" % words, bits=short_noise, words=words,
+                        limits=(short_failing, WEAK_LEVEL, WEAK_LIMIT))
+        stream.codeword("noise R=%d F=limit+1" % words, bits=short_noise, words=words,
+                        limits=(short_failing - 1, WEAK_LEVEL, WEAK_LIMIT))
     stream.psbd()
 
     # weak words
@@ -166,6 +186,29 @@ def build(table, seed):
     stream.codeword("full clean back-to-back")
     stream.codeword("cut by the next start", abort_after=200, abort_pulse=False)
     stream.codeword("clean after a cut")
+
+    # cuts while blocks wait for the rotator: at R=62 and R=350 a full block closes one
+    # word before the jump's partial block, which is word R - 56
+    for words, sent in ((62, 7), (62, 8), (350, 295), (350, 297)):
+        stream.codeword("shortened R=%d aborted %d words in" % (words, sent), words=words, abort_after=sent)
+        stream.codeword("clean after it", words=words)
+    for words, sent in ((62, 7), (350, 296)):
+        stream.codeword("shortened R=%d cut %d words in by the next start" % (words, sent), words=words,
+                        abort_after=sent, abort_pulse=False)
+        base = stream.clean_bits(words)
+        stream.codeword("R=%d F=limit right after the cut" % words, bits=stream.hit_target(base, words, 3),
+                        words=words, limits=(3, WEAK_LEVEL, WEAK_LIMIT))
+
+    # a start and an abort right after a last word, while the last block is counted
+    base = stream.clean_bits(WORDS)
+    stream.codeword("F=limit before a one-word codeword", bits=stream.hit_target(base, WORDS, 5),
+                    limits=(5, WEAK_LEVEL, WEAK_LIMIT))
+    stream.codeword("aborted after its first word", abort_after=1)
+    stream.codeword("F=limit+1 before a cut", bits=stream.hit_target(base, WORDS, 6),
+                    limits=(5, WEAK_LEVEL, WEAK_LIMIT))
+    stream.codeword("cut after its first word by the next start", abort_after=1, abort_pulse=False)
+    stream.codeword("shortened R=60 F=limit-1 last", words=60,
+                    bits=stream.hit_target(stream.clean_bits(60), 60, 4), limits=(5, WEAK_LEVEL, WEAK_LIMIT))
     stream.idle(20)
     return stream
 
