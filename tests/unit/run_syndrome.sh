@@ -13,7 +13,8 @@ for tool in python3 verilator timeout; do
 done
 mkdir -p "$BUILD"
 
-RTL="rtl/syndrome_csa.sv rtl/syndrome_rotate.sv rtl/syndrome_count.sv rtl/syndrome_check.sv"
+RTL="rtl/clock_gate.sv rtl/syndrome_csa.sv rtl/syndrome_rotate.sv rtl/syndrome_count.sv rtl/syndrome_check.sv"
+MODELS="tb/models/ICGx1_ASAP7_75t_L.sv"
 status=0
 
 for table in main alt; do
@@ -34,9 +35,9 @@ for table in main alt; do
 
     # Build the testbench
     echo "building $BUILD/obj_$table"
-    verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --assert -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
         --top-module syndrome_check_tb -Mdir "$BUILD/obj_$table" \
-        "$package" $RTL tests/unit/syndrome_check_tb.sv > "$BUILD/$table.build.log" 2>&1 \
+        "$package" $MODELS $RTL tests/unit/syndrome_check_tb.sv > "$BUILD/$table.build.log" 2>&1 \
         || { tail -n 20 "$BUILD/$table.build.log"; echo "run_syndrome: build failed" >&2; exit 1; }
 
     # Run it
@@ -47,7 +48,7 @@ for table in main alt; do
         grep -E "^verdict latency|passed, " "$log"
         echo "table $table: PASSED"
     else
-        grep -E "^FAIL|%Error|%Fatal|watchdog" "$log" | head -n 20 || true
+        grep -E "^FAIL|%Error|%Fatal|watchdog|Assertion" "$log" | head -n 20 || true
         tail -n 3 "$log"
         echo "table $table: FAILED"
         status=1
