@@ -34,8 +34,8 @@ set site_width 0.054
 # on the frozen netlist (the specification, "Floorplan") and is fixed.
 set utilization 0.53
 set aspect_ratio 1.6
-set frozen_core_width 274.104
-set frozen_core_height 171.180
+set frozen_core_width 260.820
+set frozen_core_height 163.080
 set die_margin 1.080
 set macro_halo 2.0
 set macro_channel 10.0
