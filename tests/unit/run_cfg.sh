@@ -6,7 +6,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_cfg}
 seed=${SEED:-1}
-jobs=4
+jobs=${UNIT_JOBS:-4}
+
+# RTL_DIR runs the testbench on another copy of the sources
+rtl_dir=${RTL_DIR:-$root/rtl}
 
 rtl=(sync_cell reset_sync clock_gate clock_mux cfg_path_reset cfg_fifo cfg_port cfg_regs)
 models=(ICGx1_ASAP7_75t_L AO22x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L INVx2_ASAP7_75t_L)
@@ -20,19 +23,20 @@ fail() {
 for tool in verilator yosys timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || fail "bad UNIT_JOBS value '$jobs'"
 sources=()
 for name in "${models[@]}"; do
     sources+=("$root/tb/models/$name.sv")
 done
 for name in "${rtl[@]}"; do
-    sources+=("$root/rtl/$name.sv")
+    sources+=("$rtl_dir/$name.sv")
 done
 # The testbench adds a snapshot store on the register outputs
 store=(
-    "$root/rtl/snapshot_store.sv"
-    "$root/rtl/sram_64x256.sv"
-    "$root/rtl/sram_64x28.sv"
-    "$root/rtl/memory_clock_gate.sv"
+    "$rtl_dir/snapshot_store.sv"
+    "$rtl_dir/sram_64x256.sv"
+    "$rtl_dir/sram_64x28.sv"
+    "$rtl_dir/memory_clock_gate.sv"
     "$root/tb/models/fakeram7_64x256.sv"
     "$root/tb/models/fakeram7_64x28.sv"
     "$root/tests/models/ICGx8DC_ASAP7_75t_L.sv"
@@ -90,7 +94,7 @@ export TMPDIR=$build/tmp
 
 rtl_files=()
 for name in "${rtl[@]}"; do
-    rtl_files+=("$root/rtl/$name.sv")
+    rtl_files+=("$rtl_dir/$name.sv")
 done
 
 for top in cfg_port cfg_regs cfg_fifo; do

@@ -4,7 +4,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_hunt
+build=${BUILD_DIR:-$root/build/unit_hunt}
+jobs=${UNIT_JOBS:-4}
 
 # RTL_DIR runs the bench on another copy of the sources
 rtl=${RTL_DIR:-$root/rtl}
@@ -32,6 +33,7 @@ esac
 for tool in verilator yosys timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || fail "bad UNIT_JOBS value '$jobs'"
 
 rtl_files=(
     "$rtl/rx_capture.sv"
@@ -59,7 +61,7 @@ simulate() {
 
     echo "run_hunter: building the bench for SCORED_OFFSETS $count"
     mkdir -p "$dir"
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Werror-USERFATAL --timescale 1ns/1ps \
+    if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Werror-USERFATAL --timescale 1ns/1ps \
             -GSCORED_OFFSETS="$count" --top-module hunter_tb -Mdir "$dir" \
             "${rtl_files[@]}" "${bench_files[@]}" > "$dir/build.log" 2>&1; then
         tail -20 "$dir/build.log"

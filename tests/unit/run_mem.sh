@@ -4,7 +4,11 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_mem
+build=${BUILD_DIR:-$root/build/unit_mem}
+jobs=${UNIT_JOBS:-4}
+
+# RTL_DIR runs the testbench on another copy of the sources
+rtl_dir=${RTL_DIR:-$root/rtl}
 step=${1:-all}
 shift || true
 tests=("$@")
@@ -13,14 +17,14 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 
 rtl=(
-    "$root/rtl/hold_buffer.sv"
-    "$root/rtl/tap_engine.sv"
-    "$root/rtl/snapshot_store.sv"
-    "$root/rtl/sram_256x128.sv"
-    "$root/rtl/sram_64x256.sv"
-    "$root/rtl/sram_64x28.sv"
-    "$root/rtl/clock_gate.sv"
-    "$root/rtl/memory_clock_gate.sv"
+    "$rtl_dir/hold_buffer.sv"
+    "$rtl_dir/tap_engine.sv"
+    "$rtl_dir/snapshot_store.sv"
+    "$rtl_dir/sram_256x128.sv"
+    "$rtl_dir/sram_64x256.sv"
+    "$rtl_dir/sram_64x28.sv"
+    "$rtl_dir/clock_gate.sv"
+    "$rtl_dir/memory_clock_gate.sv"
 )
 models=(
     "$root/tb/models/fakeram_256x128.sv"
@@ -45,6 +49,7 @@ need_file() {
     done
 }
 
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || die "bad UNIT_JOBS value '$jobs'"
 mkdir -p "$build"
 
 run_sim() {
@@ -54,7 +59,7 @@ run_sim() {
 
     echo "run_mem: building the testbench"
     rm -rf "$build/obj"
-    if ! nice verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    if ! nice verilator --binary --timing --assert --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
             --top-module mem_tb -Mdir "$build/obj" -o mem_tb \
             "${rtl[@]}" "${models[@]}" "$root/tests/unit/mem_tb.sv" > "$build/build.log" 2>&1; then
         tail -n 30 "$build/build.log"
@@ -122,7 +127,7 @@ run_synth() {
             for file in "${liberty[@]}"; do
                 echo "read_liberty -lib ${file#-liberty }"
             done
-            echo "read_slang --threads 4 --top $top ${rtl[*]}"
+            echo "read_slang --threads $jobs --top $top ${rtl[*]}"
             echo "hierarchy -check -top $top"
             echo "chformal -remove"
             echo "synth -flatten -top $top"
