@@ -308,11 +308,36 @@ picture: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	    --png $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).png \
 	    $(if $(filter eco final,$(CHECK_STAGE)),--used $(BUILD)/eco/spares_used.tsv)
 
+# Unit testbenches
+# The runner starts the four unit scripts side by side, each in a build
+# folder of its own under $(BUILD), and keeps their threads together within
+# UNIT_THREADS. The short runs take each unit at the design's own
+# parameters, synthesis checks included; the full runs add the hunter at 32
+# and 48 scored offsets, whose bench builds take about seven minutes.
+.PHONY: unit-tests unit-tests-full unit-mutant-cases
+UNIT_THREADS ?= $(THREADS)
+UNIT_JOBS ?= 2
+UNIT_RUN = python3 scripts/unit_tests.py --build $(BUILD) --threads $(UNIT_THREADS) --jobs $(UNIT_JOBS)
+
+unit-tests:
+	@$(UNIT_RUN) run
+
+unit-tests-full:
+	@$(UNIT_RUN) run --full
+
+# Each sed script in tests/cases/unit_mutants mutates one file of a copy of
+# rtl/ under $(BUILD)/unit_mutants, and the unit that its name begins with
+# must fail on the copy, with the message of its "# expect:" line
+unit-mutant-cases:
+	@$(UNIT_RUN) mutants
+
 # Continuous integration: the test command
-ci: model-test function ci-flow
+ci: model-test function unit-tests ci-flow
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) equivalence signoff_early floorplan_cases)
+	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_mutants)
+	rm -f $(addprefix $(BUILD)/,unit_hunt.log unit_synd.log unit_cfg.log unit_mem.log)
 
 # Own checks
 # Each reads the stage that CHECK_STAGE names: its netlist and DEF, and the
@@ -486,14 +511,16 @@ handoff-spare-cases:
 SIGNOFF_FLAGS ?=
 
 # Rebuilds release 1.2's layout to GDS and the hand-off views with the
-# offset table, runs the project's own checks on the final stage, the
-# spoiled change lists and the change report, and the whole sign-off, then
-# reports the margins and reads the views back. Release 1.3 follows: its
-# spoiled inputs, the change of function on release 1.2's final layout, its
-# whole sign-off, its own checks, views and readback, and its changed paths.
+# offset table, runs the project's own checks on the final stage, the full
+# unit testbenches and their mutant cases, the spoiled change lists and the
+# change report, and the whole sign-off, then reports the margins and reads
+# the views back. Release 1.3 follows: its spoiled inputs, the change of
+# function on release 1.2's final layout, its whole sign-off, its own
+# checks, views and readback, and its changed paths.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	@$(MAKE) --no-print-directory unit-tests-full unit-mutant-cases
 	@$(MAKE) --no-print-directory eco-cases eco-report
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
