@@ -42,6 +42,15 @@ def pattern_errors(score):
     return flips
 
 
+def part_errors(scorer, part, light=True):
+    """Four sign flips of weight 8 in one eight-symbol part of the pattern, placed by scorer, and with light one
+    of weight 1 in the opposite part: score 33 with light, 32 without."""
+    flips = [(8 * part + (scorer + 3 * m) % 8, 7) for m in range(4)]
+    if light:
+        flips.append((8 * ((part + 4) % 8) + scorer % 8, 0))
+    return flips
+
+
 class Frame:
     def __init__(self, window, offset, length):
         self.window = window
@@ -599,7 +608,25 @@ def case_hunt():
     case.pattern(below_level, 5)
     case.word_magnitudes(below_level + 1, [1, 1, 1, 1, 0, 0] * 2 + [2, 2, 1, 1, 1, 1] * 2
                          + [1, 1, 1, 1, 0, 0] * 2 + [2, 2, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1])
+    hunt_from = loss + 3
     frames, loss = segment(loss + 20, 47, 3)
+
+    # Frames 0 and 1 of that segment pass while groups 0 and 1 are searched, so their codewords can
+    # hold score-33 copies for every scorer and every part of the pattern, two windows apart, and a
+    # few for group 2 before frame 2. A scorer that undercounts any part finds one of them and
+    # misses the segment's lock.
+    near_copies = []
+    for group, first, scorers, parts in ((0, 27, range(SCORED_OFFSETS), range(8)),
+                                         (1, length + 27, range(SCORED_OFFSETS), range(8)),
+                                         (2, 2 * length + 2, (4, 6, 12, 14, 15), [7])):
+        window = hunt_from + first
+        for scorer in scorers:
+            for part in parts:
+                offset = group * SCORED_OFFSETS + scorer
+                case.pattern(window, offset, part_errors(scorer, part))
+                near_copies.append((window, offset, part_errors(scorer, part)))
+                window += 2
+    heavy = {offset + index for _, offset, flips in near_copies for index, magnitude in flips if magnitude == 7}
 
     # offset 15 (group 0): a score-33 pattern ends the last lock, a false copy fails in presync
     case.pattern(loss, 47, pattern_errors(33))
@@ -625,7 +652,18 @@ def case_hunt():
     case.pattern(loss, 36, late_mismatch)
     late_miss = loss
     frames, loss = segment(loss + 20, 31, 2)
-    case.end(loss + 60, invalid_from=loss + 1)
+
+    # A score-32 copy for each scorer in turn, with its four mismatches in one part. STATUS is read
+    # while the hunter is in presync on it, and a REHUNT then restarts the hunt.
+    threshold_copies = []
+    window = loss + 20
+    for scorer in range(SCORED_OFFSETS):
+        case.pattern(window, scorer, part_errors(scorer, scorer % 8, light=False))
+        case.read(window + 4, fm.STATUS, "presync at offset %d" % scorer)
+        case.write(window + 12, fm.CTRL, 1, "REHUNT in presync")
+        threshold_copies.append((window, scorer))
+        window += 48
+    case.end(window + 60, invalid_from=window + 1)
 
     case.check("locks at offsets 0, 47, 15, 32, 16, 33, 36, 31 in that order", lambda r: locks(r) == expected_locks)
     case.check("locks in each of the %d offset groups" % len(fm.offset_groups(SCORED_OFFSETS)),
@@ -652,6 +690,14 @@ def case_hunt():
                and any(f["score"] == 32 for _, f in r.find("presync")))
     case.check("a pattern of score 33 is a miss in sync",
                lambda r: any(f["score"] == 33 for _, f in r.find("miss")))
+    case.check("%d score-33 copies, with weight-8 mismatches on every window symbol 0 to %d, are ignored"
+               % (len(near_copies), max(heavy)),
+               lambda r: heavy == set(range(max(heavy) + 1))
+               and all(r.model.score_at(w, o) == 33 and not r.find("presync", window=w) for w, o, _ in near_copies))
+    case.check("a score-32 copy is found by each of the %d scorers, and STATUS reads presync on it" % SCORED_OFFSETS,
+               lambda r: all(r.find("presync", window=w, offset=o, score=32) for w, o in threshold_copies)
+               and [f["value"] & 0x1FF for _, f in r.find("request", address=fm.STATUS)]
+               == [(fm.PRESYNC << 1) | (o << 3) for _, o in threshold_copies])
     return case
 
 
