@@ -722,10 +722,17 @@ def case_lockloss():
     }
     frames = case.frames_from(100, 26, [length] * 23, specs)
 
-    # A window word whose reliability sum equals WEAK_LEVEL (48) is not weak, so the presync check
-    # of frame 2 still matches
-    level_word = frames[2].window + 1
-    case.word_magnitudes(level_word, 1)
+    # Window words whose reliability sum equals WEAK_LEVEL (48) are not weak, so the presync checks
+    # of frames 2 and 11 still match. Between them the PSBd words of those frames have every lane
+    # pair at 8 once, and every six-lane part at an odd sum once.
+    pairs = [np.where(np.arange(fm.LANES) // 12 == k, 4, 0) for k in range(4)]
+    odd_parts = [1, 1, 1, 1, 1, 0] * 4 + [2, 1, 1, 1, 1, 1] * 4
+    level_words = {
+        frames[2].window: pairs[0], frames[2].window + 1: [1] * fm.LANES, frames[2].window + 2: pairs[1],
+        frames[11].window: pairs[2], frames[11].window + 1: odd_parts, frames[11].window + 2: pairs[3],
+    }
+    for word, magnitudes in level_words.items():
+        case.word_magnitudes(word, magnitudes)
 
     # single invalid words in mid-codeword and in the PSBd
     case.invalid(frames[4].window + 150)
@@ -741,8 +748,9 @@ def case_lockloss():
 
     case.check("locks at frames 2, 11, 15 and 21",
                lambda r: [w for w, _ in locks(r)] == [frames[i].window for i in (2, 11, 15, 21)])
-    case.check("a PSBd word of reliability sum 48 does not stop the lock at frame 2",
-               lambda r: case.word_sum(level_word) == 48 and locks(r)[0] == (frames[2].window, 26))
+    case.check("PSBd words of reliability sum 48 do not stop the locks at frames 2 and 11",
+               lambda r: all(case.word_sum(word) == 48 for word in level_words)
+               and locks(r)[:2] == [(frames[2].window, 26), (frames[11].window, 26)])
     case.check("invalid word in mid-codeword gives an errored verdict",
                lambda r: any(v["invalid"] and not v["clean"] for v in verdicts(r)))
     case.check("invalid PSBd word gives one miss and no loss",
