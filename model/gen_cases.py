@@ -854,7 +854,11 @@ def case_regs():
         ("r", fm.SYNC_CFG, "unchanged"),
         ("w", fm.SYNC_CFG, 0x00042020, "LOCK_COUNT 2, LOSS_COUNT 4 accepted"),
         ("r", fm.SYNC_CFG, "0x00042020"),
-    ] + [("w", fm.TAP_DEFAULT + j, value, "") for j, value in enumerate(tap_defaults)]
+    ] + [("w", fm.TAP_DEFAULT + j, all_ones, "all ones") for j in range(8)]
+      + [("r", fm.TAP_DEFAULT + j, "0xffffffff") for j in range(8)]
+      + [("w", fm.TAP_DEFAULT + j, 0, "all zeros") for j in range(8)]
+      + [("r", fm.TAP_DEFAULT + j, "0") for j in range(8)]
+      + [("w", fm.TAP_DEFAULT + j, value, "") for j, value in enumerate(tap_defaults)]
       + [("r", fm.TAP_DEFAULT + j, "") for j in range(8)] + [
         ("w", fm.FRAME_LEN, all_ones, "131071 refused"),
         ("r", fm.EVENTS, "LEN_REFUSED"),
@@ -933,6 +937,10 @@ def case_regs():
                              and f["status"] == fm.OK for _, f in r.find("request"))
                and any(f["address"] == fm.SYNC_CFG and not f["write"] and f["value"] == 0x00042020
                        for _, f in r.find("request")))
+    case.check("every TAP_DEFAULT bit reads back 1 and 0",
+               lambda r: [f["value"] for _, f in r.find("request", write=0)
+                          if fm.TAP_DEFAULT <= f["address"] < fm.TAP_DEFAULT + 8][8:24]
+               == [all_ones] * 8 + [0] * 8)
     case.check("every bad address answers BAD_ADDRESS with data 0",
                lambda r: all(f["value"] == 0 for _, f in r.find("request", status=fm.BAD_ADDRESS)))
     case.check("CHECK_LIMIT 80: F = 80 clean, F = 81 errored",
