@@ -979,10 +979,11 @@ def case_losshold():
         7: {"codewords": ["clean", "clean"]},
         8: {"errors": corrupt},
         10: {"codewords": ["clean", ("bits", 40)]},
-        13: {"codewords": ["clean", ("bits", 40)]},
-        14: {"errors": corrupt},
+        13: {"codewords": ["clean", "clean"]},
+        16: {"codewords": ["clean", ("bits", 40)]},
+        17: {"errors": corrupt},
     }
-    frames = case.frames_from(100, offset, [length] * 15, specs)
+    frames = case.frames_from(100, offset, [length] * 18, specs)
 
     def tag(frame, index):
         return (frame.superframe << 9) | index
@@ -1014,10 +1015,15 @@ def case_losshold():
         ("r", fm.RESTORE_CFG, ""),
     ])
 
-    # LOSS_HOLD 0: the same REHUNT and missed pattern restore and cancel the release, as in 1.2
+    # LOSS_HOLD 0: the same REHUNT and missed pattern restore and cancel the release, as in 1.2.
+    # The REHUNT is made twice, after an errored codeword and with a release waiting. The hold
+    # buffer takes its banks in turn from reset, so codeword n is in bank n mod 3, and the waiting
+    # one is in bank 0 (the lockloss run has one waiting in bank 1).
     case.rehunt_while_locked(verdict_cycle(frames[10]) + 130)
     counts(frames[12].window + 100, "LOCK_LOST and RESTORED", "1", "4")
-    word = counts(frames[14].window + 100, "LOCK_LOST and RESTORED", "2", "5")
+    case.rehunt_while_locked(verdict_cycle(frames[13]) + 130)
+    counts(frames[15].window + 100, "LOCK_LOST and RESTORED", "2", "5")
+    word = counts(frames[17].window + 100, "LOCK_LOST and RESTORED", "3", "6")
 
     # L = 364 from a restarted hunt, and LOSS_HOLD 1 again
     word = case.requests_from(word, [
@@ -1044,7 +1050,7 @@ def case_losshold():
         ("r", fm.SNAPSHOT + (8 << 4) + 8, ""),
         ("r", fm.STATUS, "locked at offset 12, 9 sets stored"),
         ("r", fm.EVENTS, "LOCK_LOST alone"),
-        ("r", fm.CNT_RESTORE, "2"),
+        ("r", fm.CNT_RESTORE, "3"),
     ])
     case.end(relock[-1].end + 60, invalid_from=relock[-1].end + 1)
 
@@ -1064,8 +1070,20 @@ def case_losshold():
     def reads(result, address):
         return [f["value"] for _, f in result.find("request", address=address, write=0)]
 
-    case.check("locks at offset 7 at frames 1, 4, 7, 10 and 13, then at L = 364 and at offset 12",
-               lambda r: locks(r) == [(frames[i].window, offset) for i in (1, 4, 7, 10, 13)]
+    # releases cancelled before they started, by tag and by hold-buffer bank
+    def waiting(result):
+        started = {f["number"] for _, f in result.find("release")}
+        return [f["number"] for _, f in result.find("cancel") if f["number"] not in started]
+
+    def waiting_cancelled(result):
+        tags = {f["number"]: f["tag"] for _, f in result.find("verdict")}
+        return [tags[number] for number in waiting(result)]
+
+    def waiting_banks(result):
+        return [number % 3 for number in waiting(result)]
+
+    case.check("locks at offset 7 at frames 1, 4, 7, 10, 13 and 16, then at L = 364 and at offset 12",
+               lambda r: locks(r) == [(frames[i].window, offset) for i in (1, 4, 7, 10, 13, 16)]
                + [(short[1].window, offset), (relock[1].window, 12)])
     case.check("LOSS_HOLD reads back in RESTORE_CFG",
                lambda r: reads(r, fm.RESTORE_CFG) == [hold | settings, settings, hold | settings])
@@ -1079,25 +1097,28 @@ def case_losshold():
                lambda r: held(r, 2) and r.find("loss", window=frames[8].window, cause="misses")
                and after_loss(r, 2, frames[7], 0) and after_loss(r, 2, frames[7], 1))
     case.check("no restore, EVENTS.RESTORED or CNT_RESTORE count while LOSS_HOLD is 1",
-               lambda r: [x["cause"] for x in restores(r)] == ["loss of lock", "loss of lock"]
+               lambda r: [x["cause"] for x in restores(r)] == ["loss of lock"] * 3
                and reads(r, fm.CNT_RESTORE)[:3] == [0, 0, 0] and reads(r, fm.EVENTS)[:3] == [2, 2, 2])
     case.check("LOSS_HOLD 0: each loss restores once and cancels the release in progress",
                lambda r: not publishes(r, frames[10], 0) and not publishes(r, frames[13], 0)
-               and reads(r, fm.CNT_RESTORE)[3:5] == [1, 2] and reads(r, fm.EVENTS)[3:5] == [6, 6]
+               and not publishes(r, frames[16], 0) and reads(r, fm.CNT_RESTORE)[3:6] == [1, 2, 3] and reads(r, fm.EVENTS)[3:6] == [6, 6, 6]
                and all(v["cause"] == "loss of lock" for v in restores(r)))
-    case.check("every loss counts in CNT_LOCK_LOSS", lambda r: reads(r, fm.CNT_LOCK_LOSS) == [1, 2, 3, 4, 5])
+    case.check("LOSS_HOLD 0: a REHUNT cancels the waiting release too, the one in hold-buffer bank 0",
+               lambda r: not publishes(r, frames[13], 1)
+               and waiting_cancelled(r) == [tag(frames[13], 1)] and waiting_banks(r) == [0])
+    case.check("every loss counts in CNT_LOCK_LOSS", lambda r: reads(r, fm.CNT_LOCK_LOSS) == [1, 2, 3, 4, 5, 6])
     case.check("the 56-word and cut codewords are errored",
-               lambda r: sum(1 for v in verdicts(r) if not v["clean"]) >= 6
-               and len(r.find("verdict", aborted=True)) == 3)
+               lambda r: sum(1 for v in verdicts(r) if not v["clean"]) >= 7
+               and len(r.find("verdict", aborted=True)) == 4)
     case.check("L = 364: the late release publishes to entry 7 and the next lock's first to entry 8",
-               lambda r: held(r, 5) and r.find("loss", window=loss, cause="misses")
+               lambda r: held(r, 6) and r.find("loss", window=loss, cause="misses")
                and [e for _, e in publishes(r, short[1], 0)] == [5]
                and [e for _, e in publishes(r, short[2], 0)] == [6]
                and [e for _, e in publishes(r, short[3], 0)] == [7]
                and [e for _, e in publishes(r, relock[1], 0)] == [8])
     case.check("the late release's verdict comes 2 cycles after the loss, and the next lock's 733 cycles after it",
-               lambda r: [c for c, f in r.find("verdict") if f["tag"] == tag(short[3], 0)] == [loss_cycle(r, 5) + 2]
-               and [c for c, f in r.find("verdict") if f["tag"] == tag(relock[1], 0)] == [loss_cycle(r, 5) + 733])
+               lambda r: [c for c, f in r.find("verdict") if f["tag"] == tag(short[3], 0)] == [loss_cycle(r, 6) + 2]
+               and [c for c, f in r.find("verdict") if f["tag"] == tag(relock[1], 0)] == [loss_cycle(r, 6) + 733])
     case.check("the snapshot reads return the tags of the release in progress, the late release and the next lock",
                lambda r: reads(r, fm.SNAPSHOT + (6 << 4) + 8) == [tag(short[2], 0)]
                and reads(r, fm.SNAPSHOT + (7 << 4) + 8) == [tag(short[3], 0)]
