@@ -42,6 +42,15 @@ def pattern_errors(score):
     return flips
 
 
+def part_errors(scorer, part, light=True):
+    """Four sign flips of weight 8 in one eight-symbol part of the pattern, placed by scorer, and with light one
+    of weight 1 in the opposite part: score 33 with light, 32 without."""
+    flips = [(8 * part + (scorer + 3 * m) % 8, 7) for m in range(4)]
+    if light:
+        flips.append((8 * ((part + 4) % 8) + scorer % 8, 0))
+    return flips
+
+
 class Frame:
     def __init__(self, window, offset, length):
         self.window = window
@@ -599,7 +608,25 @@ def case_hunt():
     case.pattern(below_level, 5)
     case.word_magnitudes(below_level + 1, [1, 1, 1, 1, 0, 0] * 2 + [2, 2, 1, 1, 1, 1] * 2
                          + [1, 1, 1, 1, 0, 0] * 2 + [2, 2, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1])
+    hunt_from = loss + 3
     frames, loss = segment(loss + 20, 47, 3)
+
+    # Frames 0 and 1 of that segment pass while groups 0 and 1 are searched, so their codewords can
+    # hold score-33 copies for every scorer and every part of the pattern, two windows apart, and a
+    # few for group 2 before frame 2. A scorer that undercounts any part finds one of them and
+    # misses the segment's lock.
+    near_copies = []
+    for group, first, scorers, parts in ((0, 27, range(SCORED_OFFSETS), range(8)),
+                                         (1, length + 27, range(SCORED_OFFSETS), range(8)),
+                                         (2, 2 * length + 2, (4, 6, 12, 14, 15), [7])):
+        window = hunt_from + first
+        for scorer in scorers:
+            for part in parts:
+                offset = group * SCORED_OFFSETS + scorer
+                case.pattern(window, offset, part_errors(scorer, part))
+                near_copies.append((window, offset, part_errors(scorer, part)))
+                window += 2
+    heavy = {offset + index for _, offset, flips in near_copies for index, magnitude in flips if magnitude == 7}
 
     # offset 15 (group 0): a score-33 pattern ends the last lock, a false copy fails in presync
     case.pattern(loss, 47, pattern_errors(33))
@@ -625,7 +652,18 @@ def case_hunt():
     case.pattern(loss, 36, late_mismatch)
     late_miss = loss
     frames, loss = segment(loss + 20, 31, 2)
-    case.end(loss + 60, invalid_from=loss + 1)
+
+    # A score-32 copy for each scorer in turn, with its four mismatches in one part. STATUS is read
+    # while the hunter is in presync on it, and a REHUNT then restarts the hunt.
+    threshold_copies = []
+    window = loss + 20
+    for scorer in range(SCORED_OFFSETS):
+        case.pattern(window, scorer, part_errors(scorer, scorer % 8, light=False))
+        case.read(window + 4, fm.STATUS, "presync at offset %d" % scorer)
+        case.write(window + 12, fm.CTRL, 1, "REHUNT in presync")
+        threshold_copies.append((window, scorer))
+        window += 48
+    case.end(window + 60, invalid_from=window + 1)
 
     case.check("locks at offsets 0, 47, 15, 32, 16, 33, 36, 31 in that order", lambda r: locks(r) == expected_locks)
     case.check("locks in each of the %d offset groups" % len(fm.offset_groups(SCORED_OFFSETS)),
@@ -652,6 +690,14 @@ def case_hunt():
                and any(f["score"] == 32 for _, f in r.find("presync")))
     case.check("a pattern of score 33 is a miss in sync",
                lambda r: any(f["score"] == 33 for _, f in r.find("miss")))
+    case.check("%d score-33 copies, with weight-8 mismatches on every window symbol 0 to %d, are ignored"
+               % (len(near_copies), max(heavy)),
+               lambda r: heavy == set(range(max(heavy) + 1))
+               and all(r.model.score_at(w, o) == 33 and not r.find("presync", window=w) for w, o, _ in near_copies))
+    case.check("a score-32 copy is found by each of the %d scorers, and STATUS reads presync on it" % SCORED_OFFSETS,
+               lambda r: all(r.find("presync", window=w, offset=o, score=32) for w, o in threshold_copies)
+               and [f["value"] & 0x1FF for _, f in r.find("request", address=fm.STATUS)]
+               == [(fm.PRESYNC << 1) | (o << 3) for _, o in threshold_copies])
     return case
 
 
@@ -676,10 +722,17 @@ def case_lockloss():
     }
     frames = case.frames_from(100, 26, [length] * 23, specs)
 
-    # A window word whose reliability sum equals WEAK_LEVEL (48) is not weak, so the presync check
-    # of frame 2 still matches
-    level_word = frames[2].window + 1
-    case.word_magnitudes(level_word, 1)
+    # Window words whose reliability sum equals WEAK_LEVEL (48) are not weak, so the presync checks
+    # of frames 2 and 11 still match. Between them the PSBd words of those frames have every lane
+    # pair at 8 once, and every six-lane part at an odd sum once.
+    pairs = [np.where(np.arange(fm.LANES) // 12 == k, 4, 0) for k in range(4)]
+    odd_parts = [1, 1, 1, 1, 1, 0] * 4 + [2, 1, 1, 1, 1, 1] * 4
+    level_words = {
+        frames[2].window: pairs[0], frames[2].window + 1: [1] * fm.LANES, frames[2].window + 2: pairs[1],
+        frames[11].window: pairs[2], frames[11].window + 1: odd_parts, frames[11].window + 2: pairs[3],
+    }
+    for word, magnitudes in level_words.items():
+        case.word_magnitudes(word, magnitudes)
 
     # single invalid words in mid-codeword and in the PSBd
     case.invalid(frames[4].window + 150)
@@ -695,8 +748,9 @@ def case_lockloss():
 
     case.check("locks at frames 2, 11, 15 and 21",
                lambda r: [w for w, _ in locks(r)] == [frames[i].window for i in (2, 11, 15, 21)])
-    case.check("a PSBd word of reliability sum 48 does not stop the lock at frame 2",
-               lambda r: case.word_sum(level_word) == 48 and locks(r)[0] == (frames[2].window, 26))
+    case.check("PSBd words of reliability sum 48 do not stop the locks at frames 2 and 11",
+               lambda r: all(case.word_sum(word) == 48 for word in level_words)
+               and locks(r)[:2] == [(frames[2].window, 26), (frames[11].window, 26)])
     case.check("invalid word in mid-codeword gives an errored verdict",
                lambda r: any(v["invalid"] and not v["clean"] for v in verdicts(r)))
     case.check("invalid PSBd word gives one miss and no loss",
@@ -800,7 +854,11 @@ def case_regs():
         ("r", fm.SYNC_CFG, "unchanged"),
         ("w", fm.SYNC_CFG, 0x00042020, "LOCK_COUNT 2, LOSS_COUNT 4 accepted"),
         ("r", fm.SYNC_CFG, "0x00042020"),
-    ] + [("w", fm.TAP_DEFAULT + j, value, "") for j, value in enumerate(tap_defaults)]
+    ] + [("w", fm.TAP_DEFAULT + j, all_ones, "all ones") for j in range(8)]
+      + [("r", fm.TAP_DEFAULT + j, "0xffffffff") for j in range(8)]
+      + [("w", fm.TAP_DEFAULT + j, 0, "all zeros") for j in range(8)]
+      + [("r", fm.TAP_DEFAULT + j, "0") for j in range(8)]
+      + [("w", fm.TAP_DEFAULT + j, value, "") for j, value in enumerate(tap_defaults)]
       + [("r", fm.TAP_DEFAULT + j, "") for j in range(8)] + [
         ("w", fm.FRAME_LEN, all_ones, "131071 refused"),
         ("r", fm.EVENTS, "LEN_REFUSED"),
@@ -879,6 +937,10 @@ def case_regs():
                              and f["status"] == fm.OK for _, f in r.find("request"))
                and any(f["address"] == fm.SYNC_CFG and not f["write"] and f["value"] == 0x00042020
                        for _, f in r.find("request")))
+    case.check("every TAP_DEFAULT bit reads back 1 and 0",
+               lambda r: [f["value"] for _, f in r.find("request", write=0)
+                          if fm.TAP_DEFAULT <= f["address"] < fm.TAP_DEFAULT + 8][8:24]
+               == [all_ones] * 8 + [0] * 8)
     case.check("every bad address answers BAD_ADDRESS with data 0",
                lambda r: all(f["value"] == 0 for _, f in r.find("request", status=fm.BAD_ADDRESS)))
     case.check("CHECK_LIMIT 80: F = 80 clean, F = 81 errored",
@@ -917,10 +979,11 @@ def case_losshold():
         7: {"codewords": ["clean", "clean"]},
         8: {"errors": corrupt},
         10: {"codewords": ["clean", ("bits", 40)]},
-        13: {"codewords": ["clean", ("bits", 40)]},
-        14: {"errors": corrupt},
+        13: {"codewords": ["clean", "clean"]},
+        16: {"codewords": ["clean", ("bits", 40)]},
+        17: {"errors": corrupt},
     }
-    frames = case.frames_from(100, offset, [length] * 15, specs)
+    frames = case.frames_from(100, offset, [length] * 18, specs)
 
     def tag(frame, index):
         return (frame.superframe << 9) | index
@@ -952,10 +1015,15 @@ def case_losshold():
         ("r", fm.RESTORE_CFG, ""),
     ])
 
-    # LOSS_HOLD 0: the same REHUNT and missed pattern restore and cancel the release, as in 1.2
+    # LOSS_HOLD 0: the same REHUNT and missed pattern restore and cancel the release, as in 1.2.
+    # The REHUNT is made twice, after an errored codeword and with a release waiting. The hold
+    # buffer takes its banks in turn from reset, so codeword n is in bank n mod 3, and the waiting
+    # one is in bank 0 (the lockloss run has one waiting in bank 1).
     case.rehunt_while_locked(verdict_cycle(frames[10]) + 130)
     counts(frames[12].window + 100, "LOCK_LOST and RESTORED", "1", "4")
-    word = counts(frames[14].window + 100, "LOCK_LOST and RESTORED", "2", "5")
+    case.rehunt_while_locked(verdict_cycle(frames[13]) + 130)
+    counts(frames[15].window + 100, "LOCK_LOST and RESTORED", "2", "5")
+    word = counts(frames[17].window + 100, "LOCK_LOST and RESTORED", "3", "6")
 
     # L = 364 from a restarted hunt, and LOSS_HOLD 1 again
     word = case.requests_from(word, [
@@ -982,7 +1050,7 @@ def case_losshold():
         ("r", fm.SNAPSHOT + (8 << 4) + 8, ""),
         ("r", fm.STATUS, "locked at offset 12, 9 sets stored"),
         ("r", fm.EVENTS, "LOCK_LOST alone"),
-        ("r", fm.CNT_RESTORE, "2"),
+        ("r", fm.CNT_RESTORE, "3"),
     ])
     case.end(relock[-1].end + 60, invalid_from=relock[-1].end + 1)
 
@@ -1002,8 +1070,20 @@ def case_losshold():
     def reads(result, address):
         return [f["value"] for _, f in result.find("request", address=address, write=0)]
 
-    case.check("locks at offset 7 at frames 1, 4, 7, 10 and 13, then at L = 364 and at offset 12",
-               lambda r: locks(r) == [(frames[i].window, offset) for i in (1, 4, 7, 10, 13)]
+    # releases cancelled before they started, by tag and by hold-buffer bank
+    def waiting(result):
+        started = {f["number"] for _, f in result.find("release")}
+        return [f["number"] for _, f in result.find("cancel") if f["number"] not in started]
+
+    def waiting_cancelled(result):
+        tags = {f["number"]: f["tag"] for _, f in result.find("verdict")}
+        return [tags[number] for number in waiting(result)]
+
+    def waiting_banks(result):
+        return [number % 3 for number in waiting(result)]
+
+    case.check("locks at offset 7 at frames 1, 4, 7, 10, 13 and 16, then at L = 364 and at offset 12",
+               lambda r: locks(r) == [(frames[i].window, offset) for i in (1, 4, 7, 10, 13, 16)]
                + [(short[1].window, offset), (relock[1].window, 12)])
     case.check("LOSS_HOLD reads back in RESTORE_CFG",
                lambda r: reads(r, fm.RESTORE_CFG) == [hold | settings, settings, hold | settings])
@@ -1017,25 +1097,28 @@ def case_losshold():
                lambda r: held(r, 2) and r.find("loss", window=frames[8].window, cause="misses")
                and after_loss(r, 2, frames[7], 0) and after_loss(r, 2, frames[7], 1))
     case.check("no restore, EVENTS.RESTORED or CNT_RESTORE count while LOSS_HOLD is 1",
-               lambda r: [x["cause"] for x in restores(r)] == ["loss of lock", "loss of lock"]
+               lambda r: [x["cause"] for x in restores(r)] == ["loss of lock"] * 3
                and reads(r, fm.CNT_RESTORE)[:3] == [0, 0, 0] and reads(r, fm.EVENTS)[:3] == [2, 2, 2])
     case.check("LOSS_HOLD 0: each loss restores once and cancels the release in progress",
                lambda r: not publishes(r, frames[10], 0) and not publishes(r, frames[13], 0)
-               and reads(r, fm.CNT_RESTORE)[3:5] == [1, 2] and reads(r, fm.EVENTS)[3:5] == [6, 6]
+               and not publishes(r, frames[16], 0) and reads(r, fm.CNT_RESTORE)[3:6] == [1, 2, 3] and reads(r, fm.EVENTS)[3:6] == [6, 6, 6]
                and all(v["cause"] == "loss of lock" for v in restores(r)))
-    case.check("every loss counts in CNT_LOCK_LOSS", lambda r: reads(r, fm.CNT_LOCK_LOSS) == [1, 2, 3, 4, 5])
+    case.check("LOSS_HOLD 0: a REHUNT cancels the waiting release too, the one in hold-buffer bank 0",
+               lambda r: not publishes(r, frames[13], 1)
+               and waiting_cancelled(r) == [tag(frames[13], 1)] and waiting_banks(r) == [0])
+    case.check("every loss counts in CNT_LOCK_LOSS", lambda r: reads(r, fm.CNT_LOCK_LOSS) == [1, 2, 3, 4, 5, 6])
     case.check("the 56-word and cut codewords are errored",
-               lambda r: sum(1 for v in verdicts(r) if not v["clean"]) >= 6
-               and len(r.find("verdict", aborted=True)) == 3)
+               lambda r: sum(1 for v in verdicts(r) if not v["clean"]) >= 7
+               and len(r.find("verdict", aborted=True)) == 4)
     case.check("L = 364: the late release publishes to entry 7 and the next lock's first to entry 8",
-               lambda r: held(r, 5) and r.find("loss", window=loss, cause="misses")
+               lambda r: held(r, 6) and r.find("loss", window=loss, cause="misses")
                and [e for _, e in publishes(r, short[1], 0)] == [5]
                and [e for _, e in publishes(r, short[2], 0)] == [6]
                and [e for _, e in publishes(r, short[3], 0)] == [7]
                and [e for _, e in publishes(r, relock[1], 0)] == [8])
     case.check("the late release's verdict comes 2 cycles after the loss, and the next lock's 733 cycles after it",
-               lambda r: [c for c, f in r.find("verdict") if f["tag"] == tag(short[3], 0)] == [loss_cycle(r, 5) + 2]
-               and [c for c, f in r.find("verdict") if f["tag"] == tag(relock[1], 0)] == [loss_cycle(r, 5) + 733])
+               lambda r: [c for c, f in r.find("verdict") if f["tag"] == tag(short[3], 0)] == [loss_cycle(r, 6) + 2]
+               and [c for c, f in r.find("verdict") if f["tag"] == tag(relock[1], 0)] == [loss_cycle(r, 6) + 733])
     case.check("the snapshot reads return the tags of the release in progress, the late release and the next lock",
                lambda r: reads(r, fm.SNAPSHOT + (6 << 4) + 8) == [tag(short[2], 0)]
                and reads(r, fm.SNAPSHOT + (7 << 4) + 8) == [tag(short[3], 0)]
