@@ -556,6 +556,27 @@ S4     0 ps        0 ps       The decision loop holds 292.8 ps and both sides of
                               is measured.
 =====  ==========  =========  ===================================================================
 
+Release 2.0's netlist was analysed the same way on its own placement
+(run p4, the placement stage of run r13), in ps:
+
+=====  ============================  =======  ========  =========  =======  ========
+Group  Sinks                         Setup    Setup     Setup      Hold in  Hold out
+                                     in, SS   out, SS   loop, SS   FF       FF
+=====  ============================  =======  ========  =========  =======  ========
+S1     9 hold-buffer macro clocks    602.0    594.2     none       −6.0     187.4
+S2     2 snapshot macro clocks       625.6    455.0     none       −4.0     203.7
+S3     274 staging and shift-select  148.2    213.2     654.3      31.6     15.8
+S4     8 hunter state and offset     204.3    169.1     422.3      45.6     17.4
+=====  ============================  =======  ========  =========  =======  ========
+
+The plan stays as it was. Hold into the macros is again about −5 ps at FF,
+so S1 and S2 keep −75 ps, which leaves the setup into them near 530 ps.
+The recovered checker's staging registers launch into one shared rotator,
+and both sides of S3 keep over 140 ps at SS, so an offset would spend
+insertion delay and, early, the 15.8 ps of hold out of the group at FF for
+nothing. S4 keeps over 160 ps on both sides. S3 and S4 therefore stay on
+the tree's mean.
+
 Every offset is within ±100 ps, and unscheduled skew is to stay within
 80 ps. Registers on port paths stay within 30 ps of the mean at SS and FF,
 inside sign-off's 48 ps. The tree builder ignores pin latencies, so
@@ -589,22 +610,32 @@ chains are ordered by clock group.
 Floorplan
 ---------
 
-The outline is frozen at a core of 274.104 x 171.180 um and a die of
-276.264 x 173.340 um (47,888 um2), set as fixed numbers in the flow's
+The outline is frozen at a core of 260.820 x 163.080 um and a die of
+262.980 x 165.240 um (43,455 um2), set as fixed numbers in the flow's
 settings; the chip floorplan holds this outline, and no later netlist
-moves it. It was derived once, on the frozen RTL's netlist, from the
-specification's 53% utilization (standard cells, taps and macros over the
-core) and aspect ratio 1.6, with allowances for scan (each flip-flop's scan twin), placement repair
-(4%), hold repair (2%), the clock tree (one BUFx4 for every ten sinks) and
-taps. For the frozen RTL (run r1) synthesis gives 68,635 cells and
-8,725 um2 of cells beside the macros' 14,284 um2; with scan (753 um2),
-repair and hold (542 um2), tree (106 um2) and taps (165 um2) that is
-24,576 um2, which at 53% and rounded to whole rows and sites gives that
-outline. The floorplan stage prints the utilization that the current
-netlist is planned to reach inside it (53.0% for the frozen netlist), and
-the floorplan check fails a die that is not the frozen outline. The routed
-block of run r1 fills 53.1% of its core, and that of release 1.1 (run r7),
-whose gates replace 2,304 enable multiplexers, 52.2%.
+moves it. It was derived once, on release 2.0's frozen netlist, by ``make
+outline``, from the specification's 53% utilization (standard cells, taps
+and macros over the core) and aspect ratio 1.6, with allowances for scan
+(each flip-flop's scan twin), placement repair (4%), hold repair (2%), the
+clock tree (one BUFx4 for every ten sinks), 52 spare clusters and the taps
+of the core itself. For that netlist synthesis gives 43,594 cells and
+6,741.9 um2 of cells beside the macros' 14,284.2 um2; with scan
+(744.4 um2), repair and hold (404.5 um2), tree (104.7 um2), spares
+(97.0 um2) and taps (157.9 um2) that comes to 52.98% of a core of 604 rows
+of 4,830 sites at aspect 1.599. The floorplan stage prints the utilization
+that the current netlist is planned to reach inside it, and the floorplan
+check fails a die that is not the frozen outline. Releases 1.0 to 1.3 had
+a core of 274.104 x 171.180 um (47,888 um2 of die), derived the same way
+from release 1.0's netlist.
+
+The west stack (a hold-buffer macro, the snapshot macros and their halos)
+takes 150.9 um of the 163.1 um core, which keeps 37 rows under the tags
+macro's halo where its pins' channel needs 22; the floorplan stage checks
+both by query and stops on a core that would not keep them. The 757 pins
+share the 263 um south edge at about 0.35 um a pin, alternating M5 and M7,
+so that pins of one layer stand about 0.69 um apart, over a track pitch
+and a pin width; the floorplan check holds every pin to its layer's tracks
+and that spacing.
 
 The nine hold-buffer macros stand in one row along the north edge, ordered
 by slice, so that the three macros holding one 128-bit slice stand side by
@@ -953,18 +984,20 @@ macro (af409b3) and gates on the hold buffer's write and read data
 one of release 1.0, and the memory unit testbench checks every gated clock
 against its enable.
 
-Release 1.3 changes the specification: RESTORE_CFG gains LOSS_HOLD (bit 14),
-which keeps the working taps and the releases under way at a loss of lock,
-and ID reads 0x46530002 ("Snapshot store and restores"). Release 1.2 has
-been taped out, so the change is an ECO on its layout and release 1.2's
-RTL, testbench and scripts stay as they are, and ``make signoff`` still
-rebuilds and signs off release 1.2 first. The RTL, model, testbench and
-case changes are one patch (``eco/loss_hold/function.patch``) that make
-applies to a copy, and the layout change is the change list
-``eco/loss_hold/function.eco``, made with spare cells in metal only on
-release 1.2's final layout (the layout guide, "Change of function"). The
-copy is signed off with ``signoff/fsync_eco.toml``, which has the same
-limits.
+Release 1.3 changed the specification: RESTORE_CFG gained LOSS_HOLD (bit
+14), which keeps the working taps and the releases under way at a loss of
+lock, and ID reads 0x46530002 ("Snapshot store and restores"). Release 1.2
+had been taped out, so release 1.3 was a metal-only change on its layout,
+with the RTL and test changes as a patch applied to a copy. Release 1.3 is
+rebuilt from its own commit.
+
+Release 2.0 is an all-layer revision, and its RTL is frozen at commit
+49125ec. It takes release 1.3's function into the RTL and the testbench,
+and recovers area in the syndrome checker, whose four rotators and
+parallel count made the block 72,791 instances against the planned 50,000
+("Size"). The reason is that size report (run m1). The checker keeps its
+cycles, so the model and every case are unchanged. The outline was then
+derived once more from this netlist ("Floorplan").
 
 Open items
 ----------
