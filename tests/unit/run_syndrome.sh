@@ -35,7 +35,7 @@ for table in main alt; do
 
     # Build the testbench
     echo "building $BUILD/obj_$table"
-    verilator --binary --timing --assert -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --assert -j "$JOBS" -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style \
         --top-module syndrome_check_tb -Mdir "$BUILD/obj_$table" \
         "$package" $MODELS $RTL tests/unit/syndrome_check_tb.sv > "$BUILD/$table.build.log" 2>&1 \
         || { tail -n 20 "$BUILD/$table.build.log"; echo "run_syndrome: build failed" >&2; exit 1; }
