@@ -11,12 +11,10 @@ reached by packets on a 32-bit valid/ready stream in the fabric clock
 all 757 signal pins on its south edge and its supply pins on M7. The ports
 and registers are described in "Tropea-FSYNC interface", and the function
 in "Tropea-FSYNC specification". Every measured figure below names its
-run. Run r8 is the sign-off of release 1.2's content, which gave SIGNOFF
-PASS, and run r9 repeated it on a clean checkout of the release commit
-299a970 with the same layout. Release 1.1 clocks each memory and the hold buffer's data registers
-only on access, and release 1.2 adds spare cells and a first metal-only
-change ("Metal-only changes"). Both keep release 1.0's pins, outline and
-supply pins.
+run. This text describes release 2.0, an all-layer revision with a smaller
+outline (run r13); releases 1.0 to 1.3 had a die of 276.264 x 173.340 um
+and are rebuilt from their own commits ("Release 2.0" below says what
+changed for the chip).
 
 ``make handoff`` writes the views of the routed block into
 ``build/handoff/``:
@@ -328,13 +326,15 @@ sign-off traced the metal and vias to the pins.
 Metal-only changes
 ------------------
 
-From release 1.2 the block carries 48 clusters of spare cells, placed and
-routed with the rest, so that a late fix can be made on the same base
-layers (the specification, "ECO"). A change reconnects spares and reroutes
-the nets that it touches, and it can move any wire near them. It keeps
-the cells and their places, fill included, the pins and the outline, which
-the sign-off's ``[frozen]`` check confirms against the base of the same
-run. The views change as follows:
+The block carries clusters of spare cells, placed and routed with the
+rest, so that a late fix can be made on the same base layers (the
+specification, "ECO"); release 2.0 has 41 clusters (738 cells) and uses
+none of them. A change starts from the released final layout of a build,
+whose DEF must have the checksum recorded at release
+(``eco/release_final.sha256``), reconnects spares and reroutes the nets
+that it touches, and it can move any wire near them. It keeps the cells
+and their places, fill included, the pins and the outline. The views
+change as follows:
 
 ===================================  ===================================================
 View                                 After a metal-only change
@@ -351,33 +351,35 @@ Supply pins                          Unchanged
 ===================================  ===================================================
 
 Take the whole set of a release together, because the GDS, netlist, SPEF
-and models of one release belong to one layout. The flow rebuilds the base
-layers from the committed files, and rebuilds of one commit have given the
-same DEF, so a later release that changes only the change lists under
-``eco/`` keeps release 1.2's base layers; its ``[frozen]`` judgement
-compares against the base built in the same run, so compare the base DEF
-with the one that you taped out before you take such a release.
+and models of one release belong to one layout. The flow rebuilds the
+layout from the committed files, and rebuilds of one commit have given the
+same DEF, which the recorded checksum confirms before any change starts.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 is a metal-only change of function on release 1.2's layout.
-Software sees two differences: ID reads 0x46530002, and RESTORE_CFG bit 14
-is LOSS_HOLD (RW, reset 0), which keeps the working taps and the releases
-under way at a loss of lock ("Tropea-FSYNC interface", "Release 1.2").
-Software that writes the reserved bits as 0 sees release 1.2's behaviour
-apart from the ID. Pins, pin order, LEF, outline and supply pins are those
-of release 1.2, and so are the cells and their places: the change uses
-eight more spare cells and one spare tie-low output (cluster c02's, which
-also ties that cluster's unused spare gates) and routes 27 nets again.
-LOSS_HOLD's flip-flop joins RESTORE_CFG's gated clock branch and scan
-chain 2 after ``u_cfgr.look_back[5]``, so chain 2 holds 672 flip-flops and
-47 spare flip-flops stay off the chains. The hand-off of release 1.3 comes
-from ``build/loss_hold`` (``make loss-hold-handoff``): the spare map marks
-release 1.2's four spares and the eight new ones as used, and the timing
-models, plain constraints, netlist, SPEF, GDS and offset table are written
-again from the changed layout. The LEF and pin table are equal to release
-1.2's.
+Release 2.0 has release 1.3's function: software sees release 1.3's
+registers, with ID 0x46530002 and LOSS_HOLD in RESTORE_CFG bit 14, and
+nothing else changes at the ports or in the register map. The syndrome
+checker was rebuilt to a third of its size with the same cycles, so the
+verdict still leaves the pins 8 cycles after a codeword's last input word
+(9 at offset 0). For the chip's floorplan:
+
+==========================  ===============================================  ==================
+Item                        Release 2.0                                      Releases 1.0-1.3
+==========================  ===============================================  ==================
+Die                         262.980 x 165.240 um (43,455 um2)                276.264 x 173.340 um
+Core                        260.820 x 163.080 um, 1.08 um inside the die     274.104 x 171.180 um
+Pins                        757 on the south edge, same order and layers,    same order, step
+                            step 0.343 um                                    0.360 um
+Supply pins                 M7, as before, on the smaller die                M7
+Memories                    Nine along the north edge, snapshot memories     same arrangement
+                            at the west end, as before
+==========================  ===============================================  ==================
+
+Take every view from release 2.0's hand-off: the LEF and the pin table
+change with the outline, and the GDS, netlist, SPEF, timing models, plain
+constraints, offset table and spare map are those of the new layout.
 
 Open items
 ----------

@@ -184,8 +184,9 @@ selection for 50G-PON". The standard's base matrix and shifts are not on
 this machine, so the table is a stand-in of the same shape, made
 by model/ldpc_matrix.py: information columns of weight 3 or 4 with
 pseudo-random shifts, and a dual-diagonal parity part that can be encoded
-in linear time. Every column's nonzero row blocks differ modulo 4, which the
-checker uses to serve each column in one cycle. A second table with other
+in linear time. The parity part is a staircase of shift-0 circulants, so
+column block 58 + r is the last that touches row block r, and the rows
+become final one after another during the codeword's last 56 words. A second table with other
 shifts, tests/cases/ldpc_alt, runs through a simulation of its own to show
 that the hardware does not depend on particular shift values.
 
@@ -196,6 +197,24 @@ A check is evaluable if none of its circulants touches a punctured bit. In
 the stand-in table these are row blocks 0 to 8 and checks 0 to 127 of row
 block 9: 2,432 checks. The checker accumulates every check of the codeword,
 with punctured bits taken as 0, and counts the failing evaluable checks F.
+
+The checker collects each 256-bit column block of hard decisions from
+the aligned words and queues it for one shared rotator, which takes one
+evaluable circulant of a block a cycle, in rising row order, and adds the
+rotated block into that row block's checks. A block fills in five or six
+words and has at most four evaluable circulants, so the rotator keeps up;
+only at a shortened codeword's jump word can two blocks close a cycle
+apart, and the queue holds one block besides the one being rotated. Each
+row block is counted in the two cycles after its last circulant, 128
+checks a cycle, into a running total, so after the last word only row
+block 9 remains, whose one evaluable circulant in column block 67 has
+shift 0. Only the 2,432 evaluable checks are stored, each row block behind
+a clock gate that opens in the cycles that add to it. The schedule rests on
+the table's shape, which the RTL reads from the matrix package and checks
+at elaboration, and on every codeword that ends with its last word having
+its full length (360 words, or R words with R from 56 to 360 for a
+shortened one), which the shifter and the registers guarantee; a
+simulation assertion stops on any other.
 
 A codeword is clean when all of these hold, and errored otherwise:
 
@@ -413,9 +432,9 @@ Register                                           Cycle
 Input register (window word 2)                     1
 Window word 1, read by the shifter as current      2
 Aligned word (``dec_soft`` at the pins)            3
-Column-block staging                               4
-Rotation and accumulation                          5
-Check count, two stages                            6, 7
+Column-block staging (the last block)              4
+Rotation and accumulation (row block 9)            5
+Count of row block 9, then the total               6, 7
 Verdict register (``vrd_valid`` at the pins)       8
 =================================================  =======
 
@@ -429,30 +448,31 @@ aligned symbols in every cycle while locked.
 Size
 ----
 
-The size is set by ``SCORED_OFFSETS``. Synthesis at the slow corner gave
-these counts (cells including flip-flops and clock gates, memories aside):
+The size is set by ``SCORED_OFFSETS``, the hunter's offsets per cycle.
+Release 2.0's netlist gave these counts (cells including flip-flops and
+clock gates, memories aside; after the tree means placement, spare
+cells, the clock tree and hold repair, without taps and end caps, as the
+sign-off counts instances):
 
-================  ================  ================  ========================
-SCORED_OFFSETS    Synthesized       Placed            Run
-================  ================  ================  ========================
-16                68,224            72,124            p2
-32                71,050            75,826            p1
-48                79,537            not placed        p2 (synthesis only)
-================  ================  ================  ========================
+================  ================  ================  ===========================
+SCORED_OFFSETS    Synthesized       After the tree    Run
+================  ================  ================  ===========================
+16                43,594            49,909            c16
+32                49,490            57,083            c32
+48                55,276            not placed        synthesis only
+================  ================  ================  ===========================
 
-The placed count includes the scan swap, the ``scan_en`` tree, taps and
-placement repair. The clock tree (about one buffer for every ten of the
-11,300 clock sinks) and hold repair add about 2,000 more, so every value of
-the range lands above the planned 50,000 instances, and 16 lands nearest.
-``SCORED_OFFSETS`` is therefore 16, and hunting covers the 48 offsets in
-three dwells of one frame length each. The plan's size estimate was low
-mainly in the syndrome checker: its four 256-bit rotators and the count of
-2,432 checks come to about 34,000 cells, against the 11,000 estimated. The
-other values of the range are simulated by the hunter's unit testbench
-only, at 16, 32 and 48 offsets. Release 1.1's clock gates replace the
-enable multiplexers of the hold buffer's data registers, so synthesis gives
-64,871 cells and the routed block 71,839 (run r7), 3,266 fewer than
-release 1.0's 75,105.
+16 lands nearest the planned 50,000 instances, so ``SCORED_OFFSETS`` is
+16, and hunting covers the 48 offsets in three dwells of one frame length
+each. The other values of the range are simulated by the hunter's unit
+testbench only, at 16, 32 and 48 offsets. Release 2.0's routed block has
+51,505 instances (run r13), 3.0% over 50,000, with 5,416 taps and end caps
+beside them. Releases 1.0 to 1.3 had 72,791 to 75,105: their syndrome
+checker, with four 256-bit rotators and a parallel count of the 2,432
+checks, took about 36,600 cells against the 11,000 estimated. Release
+2.0's checker (15,733 cells) serves a block's circulants one a cycle
+through one rotator and counts each row block as it becomes final
+("Syndrome check and verdict"), with the verdict's cycles unchanged.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -464,35 +484,40 @@ it drives, else of its drivers. Cells that the layout adds are counted on
 rows of their own. Memories are left out, and the placed total is the
 instance count that the sign-off's placement check gives. The estimate is
 the plan's share of 50,000 instances at 32 offsets. Release 1.3's netlists
-(run m1, read from the netlists of run r11) give:
+were counted in run m1 (on the netlists of run r11), release 2.0's in run
+r13:
 
-=======================  ========  ===============  =============  ===========
-Unit                     Estimate  1.3 synthesized  1.3 placed     1.3 placed
-                                   cells            cells          um2
-=======================  ========  ===============  =============  ===========
-Input capture            1,500     1,470            1,467          300.7
-Hunter (16 offsets)      22,500    9,376            9,252          1,437.0
-Shifter                  2,500     1,712            1,720          248.2
-Syndrome checker         11,000    36,581           36,623         4,694.7
-Hold buffer              3,000     5,905            5,795          1,269.7
-Tap engine               4,000     4,767            4,712          717.9
-Snapshot store           1,000     1,333            1,289          197.2
-Configuration            3,500     3,645            3,663          633.7
-Top and wrappers         1,000     46               30             4.3
-Clock tree                                          552            98.1
-Hold repair                                         2,003          160.6
-Setup and slew repair                               3,782          266.0
-Port buffers                                        753            66.6
-Scan enable tree                                    286            28.1
-Spare cells                                         864            89.6
-Total                    50,000    64,835           72,791         10,212.4
-=======================  ========  ===============  =============  ===========
+=======================  ========  ============  ============  ============  ============
+Unit                     Estimate  1.3           1.3           2.0           2.0
+                                   synthesized   placed        synthesized   placed
+=======================  ========  ============  ============  ============  ============
+Input capture            1,500     1,470         1,467         1,470         1,453
+Hunter (16 offsets)      22,500    9,376         9,252         8,948         8,843
+Shifter                  2,500     1,712         1,720         1,707         1,706
+Syndrome checker         11,000    36,581        36,623        15,733        15,725
+Hold buffer              3,000     5,905         5,795         5,847         5,706
+Tap engine               4,000     4,767         4,712         4,879         4,738
+Snapshot store           1,000     1,333         1,289         1,339         1,350
+Configuration            3,500     3,645         3,663         3,614         3,571
+Top and wrappers         1,000     46            30            46            28
+Clock tree                                       552                         468
+Hold repair                                      2,003                       2,312
+Setup and slew repair                            3,782                       3,851
+Port buffers                                     753                         751
+Scan enable tree                                 286                         257
+Spare cells                                      864                         738
+test_mode buffers                                                            8
+Total                    50,000    64,835        72,791        43,583        51,505
+Cell area, um2                     8,712.6       10,212.4      6,741.9       8,181.4
+=======================  ========  ============  ============  ============  ============
 
-The hunter's estimate is for 32 offsets, and at 16 it takes 9,376 cells.
-The syndrome checker is 3.3 times its estimate and holds half of the block.
-The hold buffer is about 2,900 over, and its 2,304 write and read data
-flip-flops (128 bits of each at each of the nine macros) are the reason. The tap engine is about 770
-over (19%).
+The hunter's estimate is for 32 offsets, and at 16 it takes about 9,000
+cells. Release 2.0's syndrome checker is 1.4 times its estimate, for its
+2,432 check flip-flops and the queue, rotator and count around them. The
+hold buffer is about 2,800 over, and its 2,304 write and read data
+flip-flops (128 bits of each at each of the nine macros) are the reason.
+The tap engine is about 800 over (20%), for its 768 agreement terms and
+64 twelve-input counts. No other unit is over its estimate.
 
 Timing plan
 -----------
