@@ -52,9 +52,19 @@ t1     0219ec3   16              routed base,  +25.2     0         +6.1 (FF)   0
                                  flow figures                                                                  341.3 ps at a hold test enable
 t2     83cbef2   16              routed base,  +12.0     0         +6.9 (FF)   0          0      10,128.4      test_mode buffered by channel: 145.2
                                  flow figures                                                                  ps there; see test_mode_t1
+c16    949b36d+  16              tree stage,   +15.1     0         +6.8 (FF)   not run    not    8,052.2       recovered checker: 49,909 instances
+                                 flow figures                                                   run                 after the tree; see size_c1
+c32    949b36d+  32              tree stage,   +18.6     0         +6.0 (FF)   not run    not    9,142.0       57,083 instances: 16 stays; see
+                                 flow figures                                                   run                 size_c1
+p4     49125ec+  16              placement     +22.8     0         not run     not run    not    7,834.8       skew analysis of release 2.0: plan
+                                                                                                run                 unchanged; see the specification
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-Areas are standard cells without taps or macros. t1 and t2 give the
+c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the
+recovered checker, with the flow of 9f4fa10 and an outline derived for
+each netlist and set by hand in scratch builds. p4 (marked +) is the
+placement stage of the build on 49125ec with the frozen outline, whose
+routed layout r13 signed off from a clean checkout. Areas are standard cells without taps or macros. t1 and t2 give the
 layout flow's own figures of the base stage, and only the sign-off's
 ``electrical`` check ran on them. r11 (marked +) ran on
 the layout of 860817b with the documents and spare-map format of release
