@@ -13,13 +13,15 @@ for tool in python3 verilator timeout; do
 done
 mkdir -p "$BUILD"
 
-RTL="rtl/clock_gate.sv rtl/syndrome_csa.sv rtl/syndrome_rotate.sv rtl/syndrome_count.sv rtl/syndrome_check.sv"
+# RTL_DIR runs the testbench on another copy of the sources
+RTL_DIR=${RTL_DIR:-rtl}
+RTL="$RTL_DIR/clock_gate.sv $RTL_DIR/syndrome_csa.sv $RTL_DIR/syndrome_rotate.sv $RTL_DIR/syndrome_count.sv $RTL_DIR/syndrome_check.sv"
 MODELS="tb/models/ICGx1_ASAP7_75t_L.sv"
 status=0
 
 for table in main alt; do
     case $table in
-        main) package=rtl/ldpc_matrix_pkg.sv ;;
+        main) package=$RTL_DIR/ldpc_matrix_pkg.sv ;;
         alt)  package=tests/cases/ldpc_alt/ldpc_matrix_pkg.sv ;;
     esac
     echo "== table $table ($package)"
