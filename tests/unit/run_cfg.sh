@@ -87,10 +87,12 @@ done
 
 # Keep ABC's merged library cache private and fresh. ABC crashed on a merge
 # that began with the buffer library, and the cache is keyed by the set of
-# files, not their order, so a bad merge left in /tmp is reused.
-rm -rf "$build/tmp"
-mkdir -p "$build/tmp"
-export TMPDIR=$build/tmp
+# files, not their order, so a bad merge left in /tmp is reused. The folder
+# stays short, because ABC hangs under a long TMPDIR where TERM is unset, as
+# in CI.
+TMPDIR=$(mktemp -d /tmp/run_cfg.XXXXXX)
+export TMPDIR
+trap 'rm -rf "$TMPDIR"' EXIT
 
 rtl_files=()
 for name in "${rtl[@]}"; do
