@@ -941,8 +941,8 @@ The reference model (model/fsync_model.py) runs the block word by word and
 gives the expected aligned words, verdicts, tap sets and responses of each
 case; model/gen_cases.py writes the cases into tests/cases/ and checks each
 one for every landing of its configuration writes from 3 to 20 words after
-they are sent. The self-checking testbench (tb/fsync_tb.sv) has eleven runs in
-release 1.3, whose patch adds ``losshold``, and ten in release 1.2:
+they are sent. The self-checking testbench (tb/fsync_tb.sv) has eleven runs,
+``losshold`` among them since release 1.3:
 
 ===============  ==================================================================
 Run              What it covers
