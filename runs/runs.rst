@@ -58,6 +58,9 @@ c32    949b36d+  32              tree stage,   +18.6     0         +6.0 (FF)   n
                                  flow figures                                                   run                 size_c1
 p4     49125ec+  16              placement     +22.8     0         not run     not run    not    7,834.8       skew analysis of release 2.0: plan
                                                                                                 run                 unchanged; see the specification
+r13    5e2c7c6   16              routed,       +34.7     0         +8.8 (FF)   0          0      8,181.4       release 2.0 content: clean checkout,
+                                 sign-off                                                                      SIGNOFF PASS, 51,505 instances;
+                                                                                                               signoff_r13
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the
