@@ -870,8 +870,11 @@ A cluster holds 18 cells in 1.87 um2. Clusters stand on a 27 um grid over
 the standard-cell rows, which places 37 of them; the spare stage then adds
 a cluster at the register farthest from any cluster, by query of the
 placement, until every register is within 30 um (Manhattan) of one. That
-adds 11 clusters in the channels of the hold-buffer memories, 48 in all:
-864 cells and 89.6 um2, which add 0.19 points of utilization. The floorplan
+added 11 clusters in the channels of the hold-buffer memories in release
+1.2, 48 in all (864 cells and 89.6 um2). Release 2.0's smaller core gets
+41 clusters (738 cells and 76.5 um2, 0.18% of the core; run r13), and the
+floorplan's allowance counts 52, the margin that a netlist placed at
+another thread count needed for release 1.3's core. The floorplan
 counts this area as an allowance before the spare stage, and the own
 utilization check (52 to 54%) counts the placed spares. Because every
 cluster holds every cell, the distance from a register to the nearest
