@@ -514,7 +514,8 @@ def case_workload():
 
 
 def case_frames():
-    case = Case("frames", 13, "Frame lengths that are not 4 + 360 N, and FRAME_LEN writes while locked")
+    case = Case("frames", 13, "Frame lengths that are not 4 + 360 N, FRAME_LEN writes while locked, "
+                "and a shortened codeword at every jump phase")
     case.write(0, fm.FRAME_LEN, 720, "L = 720 (R = 356)")
     # offset 29 is in group 1, so the hunt matches frame 1 and locks at frame 2
     lengths = [720, 720, 720, 720, 720, 424, 780, 780, 364, 424, 424, 424, 720, 720, 424]
@@ -526,6 +527,15 @@ def case_frames():
         10: {"codewords": ["clean", ("bits", 40)]},
         14: {"codewords": ["clean", ("bits", 40)]},
     }
+
+    # Then one shortened codeword at F = 64 for each jump phase 3 (R - 56) mod 16 that the codewords of
+    # R = 56, 60 and 356 leave out, and a last frame whose errored codeword comes before the loss of lock
+    jump = [56 + k for k in range(16) if 3 * k % 16 not in (0, 4, 12)]
+    sweep = len(lengths)
+    lengths += [fm.PSBD_WORDS + fm.CODEWORD_WORDS + words for words in jump] + [424]
+    for number in range(sweep, sweep + len(jump)):
+        specs[number] = {"codewords": ["clean", ("failing", 64)]}
+    specs[len(lengths) - 1] = {"codewords": ["clean", ("bits", 40)]}
     frames = case.frames_from(100, 29, lengths, specs)
 
     # these writes land well inside their frames
@@ -553,8 +563,14 @@ def case_frames():
     late = len(case.requests)
     case.write(frames[11].window - 22, fm.FRAME_LEN, 720, "lands just before frame 11, L = 720 from frame 12")
     case.write(frames[13].window - 22, fm.FRAME_LEN, 424, "lands just before frame 13, L = 424 from frame 14")
-    case.write(frames[14].window + 200, fm.SYNC_CFG, 0x00011020, "LOSS_COUNT = 1 for the end of the run")
+    for number in range(sweep, len(lengths)):
+        case.write(frames[number - 1].window + 100, fm.FRAME_LEN, lengths[number],
+                   "L = %d from frame %d" % (lengths[number], number))
+    case.write(frames[-1].window + 200, fm.SYNC_CFG, 0x00011020, "LOSS_COUNT = 1 for the end of the run")
     case.end(frames[-1].end + 60, invalid_from=frames[-1].end + 1)
+
+    # verdicts of the frames before the sweep, from the lock at frame 2
+    before = sum(len(frame.codewords) for frame in frames[2:sweep])
 
     case.check("locks once at offset 29, frame 2", lambda r: locks(r) == [(frames[2].window, 29)])
     case.check("no miss while the length changes", lambda r: len(r.find("miss")) == 1)
@@ -563,14 +579,23 @@ def case_frames():
     case.check("EVENTS shows LEN_REFUSED, FRAME_LEN reads 780",
                lambda r: status_of(first + 2)(r) == (fm.OK, 1) and status_of(first + 4)(r) == (fm.OK, 780))
     case.check("F = 64 clean and F = 65 errored in codewords of 356 and 56 words",
-               lambda r: [(v["words"], v["failing"], v["clean"]) for v in verdicts(r) if v["failing"] in (64, 65)]
+               lambda r: [(v["words"], v["failing"], v["clean"]) for v in verdicts(r)[:before] if v["failing"] in (64, 65)]
                == [(356, 64, True), (356, 65, False), (56, 64, True), (56, 65, False)])
     case.check("codeword sizes follow the frame lengths",
                lambda r: [v["words"] for v in verdicts(r)][:15]
                == [360, 356, 360, 356, 360, 356, 360, 60, 360, 360, 56, 360, 360, 56, 360])
     case.check("late writes are accepted and apply one frame later: frames 11 to 14 are 424, 720, 720, 424",
                lambda r: status_of(late)(r)[0] == fm.OK and status_of(late + 1)(r)[0] == fm.OK
-               and [v["words"] for v in verdicts(r)][-8:] == [360, 60, 360, 356, 360, 356, 360, 60]
+               and [v["words"] for v in verdicts(r)][before - 8:before] == [360, 60, 360, 356, 360, 356, 360, 60])
+    case.check("shortened codewords of R = %s words at F = 64 are clean, and so are the full codewords beside them"
+               % ", ".join(str(words) for words in jump),
+               lambda r: [(v["words"], v["failing"], v["clean"]) for v in verdicts(r)[before + 1:before + 2 * len(jump):2]]
+               == [(words, 64, True) for words in jump]
+               and all(v["words"] == 360 and v["clean"] for v in verdicts(r)[before:before + 2 * len(jump):2]))
+    case.check("the shortened codewords take all 16 jump phases",
+               lambda r: {3 * (v["words"] - 56) % 16 for v in verdicts(r) if v["words"] < 360} == set(range(16)))
+    case.check("the last frame ends in an errored codeword and a missed pattern",
+               lambda r: [v["clean"] for v in verdicts(r)][-2:] == [True, False]
                and [f["window"] for _, f in r.find("miss")] == [frames[-1].end])
     return case
 
