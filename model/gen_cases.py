@@ -51,6 +51,14 @@ def part_errors(scorer, part, light=True):
     return flips
 
 
+def part_magnitudes(total):
+    """Eight magnitudes that sum to total, as even as they can be."""
+    if not 0 <= total <= 56:
+        raise ScenarioError("an eight-symbol part cannot sum to %d" % total)
+    low, high = divmod(total, 8)
+    return np.array([low + 1] * high + [low] * (8 - high), dtype=np.uint8)
+
+
 class Frame:
     def __init__(self, window, offset, length):
         self.window = window
@@ -153,11 +161,22 @@ class Case:
             # zero magnitudes keep the signs, so only the weak count changes
             first = start + fm.LANES * 20
             self.mag[first:first + fm.LANES * value] = 0
+        elif kind == "level":
+            self._level_words(start, *value)
         elif kind == "checks":
             self._place_checks(start, words, *value)
         else:
             raise ScenarioError("unknown codeword kind %r" % kind)
         return (start, words, kind, value)
+
+    def _level_words(self, start, weak, count, parts):
+        """Zero magnitudes in weak words, then count words whose eight-symbol parts have the given sums."""
+        first = start + fm.LANES * 20
+        self.mag[first:first + fm.LANES * weak] = 0
+        magnitudes = np.concatenate([part_magnitudes(total) for total in parts])
+        for word in range(weak, weak + count):
+            position = first + fm.LANES * word
+            self.mag[position:position + fm.LANES] = magnitudes
 
     def _failing(self, start, words):
         return self.table.failing_checks(self.sign[start:start + fm.LANES * words], words)
@@ -456,6 +475,12 @@ PLACED_EVEN = [(3, check) for check in (128, 129, 130, 132, 133)]
 PLACED_BOTH_ODD = [(3, 128), (3, 131)]
 PLACED_BOTH_EVEN = [(3, check) for check in (129, 130, 132, 133)]
 
+# Eight-symbol part sums of words at WEAK_LEVEL (48) with bit 2 of every part set, and of words one
+# below it with bit 2 of every part clear. A part sum that is 4 off in any part moves such a word
+# across the level.
+LEVEL_PARTS = [5, 5, 5, 5, 14, 14]
+BELOW_PARTS = [9, 9, 9, 9, 8, 3]
+
 
 def case_workload():
     case = Case("workload", 12, "Sustained locked traffic, L = 720 (R = 356), offset 17")
@@ -472,14 +497,21 @@ def case_workload():
         13: {"codewords": [("checks", (66, PLACED_BOTH_ODD, PLACED_BOTH_EVEN))]},
         14: {"codewords": [("bits", 10)]},
         16: {"codewords": ["clean", ("bits", 40)]},
+        17: {"codewords": [("failing", 1200), ("failing", 1201)]},
+        18: {"codewords": [("level", (8, 6, LEVEL_PARTS)), ("level", (8, 6, BELOW_PARTS))]},
     }
-    frames = case.frames_from(100, 17, [720] * 17, specs)
+    frames = case.frames_from(100, 17, [720] * 19, specs)
 
     # the run of four errored codewords starts three codewords after the last release, so the
     # restore cancels nothing
 
     # a single missed pattern ends the run quickly; it lands in mid-frame
     case.write(frames[15].window + 300, fm.SYNC_CFG, 0x00011020, "LOSS_COUNT = 1 for the end of the run")
+
+    # Judge frame 17 at CHECK_LIMIT 1200, near the F of random data, so that the high bits of the
+    # running count decide its verdicts. Both writes land between verdicts.
+    case.write(frames[17].window + 100, fm.CHECK_CFG, 1200, "CHECK_LIMIT = 1200 for frame 17")
+    case.write(frames[18].window + 100, fm.CHECK_CFG, 64, "CHECK_LIMIT = 64 again")
     case.end(frames[-1].end + 60, invalid_from=frames[-1].end + 1)
 
     def verdict_of(frame, index):
@@ -501,6 +533,15 @@ def case_workload():
     case.check("F = 66 with checks 128 and 131 of row block 3 failing is errored",
                lambda r: verdict_of(frames[13], 0)(r)["failing"] == 66
                and not verdict_of(frames[13], 0)(r)["clean"])
+    case.check("CHECK_LIMIT 1200: F = 1200 is clean and F = 1201 errored",
+               lambda r: (verdict_of(frames[17], 0)(r)["failing"], verdict_of(frames[17], 0)(r)["clean"]) == (1200, True)
+               and (verdict_of(frames[17], 1)(r)["failing"], verdict_of(frames[17], 1)(r)["clean"]) == (1201, False))
+    case.check("8 weak words and 6 at reliability sum 48 are clean, 8 and 6 at 47 errored (part sums %s and %s)"
+               % (LEVEL_PARTS, BELOW_PARTS),
+               lambda r: sum(LEVEL_PARTS) == 48 and all(part & 4 for part in LEVEL_PARTS)
+               and sum(BELOW_PARTS) == 47 and not any(part & 4 for part in BELOW_PARTS)
+               and (verdict_of(frames[18], 0)(r)["weak"], verdict_of(frames[18], 0)(r)["clean"]) == (8, True)
+               and (verdict_of(frames[18], 1)(r)["weak"], verdict_of(frames[18], 1)(r)["clean"]) == (14, False))
     case.check("8 weak words are clean, 9 errored",
                lambda r: verdict_of(frames[8], 0)(r)["clean"] and verdict_of(frames[8], 0)(r)["weak"] == 8
                and not verdict_of(frames[8], 1)(r)["clean"] and verdict_of(frames[8], 1)(r)["weak"] == 9)
