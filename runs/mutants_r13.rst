@@ -173,3 +173,136 @@ Not run or left open
   of its own can run.
 - The hold-buffer rows rest on reading the RTL; the sign-off's proofs of
   those mutants did not settle in their time.
+
+Release 2.0's draws
+-------------------
+
+Release 2.0 rewrote the syndrome checker: one shared rotator behind a
+two-block queue, row blocks counted as they become final, and the chunk
+position kept one-hot in ``ptr_hot``. Its unit testbench covers every jump
+phase of a shortened codeword, but the mutant check runs only the top-level
+testbench. Both draws were run on release 2.0's RTL at 4 cores, and the
+``--seed 3`` draw missed the bar::
+
+    FAIL  mutants      1 of 2 items passed, 585 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+
+Five of its nine survivors, and two of the nine of ``--seed 2``, were in
+the checker. The cases held shortened codewords of 56, 60 and 356 words
+only, so the jump to the parity part came at chunk phases 0, 12 and 4 of
+16 (the phase is 3 (R − 56) mod 16). No F came near a limit above 80, and no word inside
+a codeword had a reliability sum near WEAK_LEVEL. Two cases were changed
+in ``model/gen_cases.py`` and written again with ``python3
+model/gen_cases.py``. The frames they held before keep their content, and
+the model did not change.
+
+- frames: thirteen frames of 421 to 435 words after frame 14, each with a
+  shortened codeword of R = 57 to 71 (but 60 and 68) at F = 64 beside a
+  clean full codeword, so that the run takes all 16 jump phases, then a
+  424-word frame that ends in an errored codeword before the loss of lock.
+- workload: frame 17 judged at CHECK_LIMIT 1200 with codewords at F = 1200
+  and 1201, and frame 18 with eight weak words in each codeword and six
+  words at reliability sum 48 whose eight-symbol part sums (5, 5, 5, 5, 14,
+  14) all have bit 2 set, or at 47 with part sums (9, 9, 9, 9, 8, 3) that
+  all have it clear. A part sum that is 4 off in any part moves such a
+  word across the level.
+
+The "before" draws ran with the RTL, testbench and cases of a36b480, and
+the "after" draws on c8a5629. Each after draw listed the same mutants as
+its before draw, and its mutant check took 6 to 7 minutes.
+
+=============  ==================  ====================  ==================  ====================
+Draw           All, before         Control, before       All, after          Control, after
+=============  ==================  ====================  ==================  ====================
+``--seed 2``   26 of 30            15 of 20              27 of 30            15 of 20
+``--seed 3``   23 of 30 (fail)     18 of 20              26 of 30            18 of 20
+default        29 of 30            19 of 20              30 of 30            19 of 20
+=============  ==================  ====================  ==================  ====================
+
+The new frames also catch the default draw's mutant 27, the queued block
+kept for a single cycle (``'!drop'`` stuck at 0 in ``queued_full``), at
+R = 62. Its only survivor left is control mutant 109, the stuck bank compare
+in the hold buffer's end-of-codeword logic that the specification explains
+("Verification"). The first errors of the caught mutants were::
+
+    --seed 3, 25:  ERROR 10553.559 ns: frames word 10883: verdict 34 (last word 10875) clean 0, expected 1
+    --seed 3, 29:  ERROR 12202.854 ns: frames word 12593: verdict 42 (last word 12585) clean 0, expected 1
+    --seed 3, 24:  ERROR 13012.069 ns: workload word 13432: verdict 32 (last word 13424) clean 0, expected 1
+    --seed 2, 16:  ERROR 12660.991 ns: workload word 13068: verdict 31 (last word 13060) clean 1, expected 0
+    default, 27:   ERROR 10964.436 ns: frames word 11309: verdict 36 (last word 11301) clean 0, expected 1
+
+Survivors of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ======  ==========================  ==============================================  =========================================
+Seed   Number  Place                       Change                                          Now
+=====  ======  ==========================  ==============================================  =========================================
+2      5       hold_buffer.sv:182          the cancel's READING compare reads FILL         row ``mutant_hold_cancel_reading``
+2      14      clock_mux.sv:19             sclk stuck at 0 into the wclk root mux          row ``mutant_test_mode_only``
+2      16      syndrome_count.sv:59        bit 3 of group 3's partial sum stuck at 0       caught, workload (F = 1201 at 1200)
+2      20      memory_clock_gate.sv:11     SE stuck at 1 (hold buffer, bank 1 slice 2)     row ``mutant_memory_clock_gate``
+2      97 c    syndrome_check.sv:85        reset lost from the hold of ``chunk_ptr``       row ``mutant_chunk_pointer_reset``
+2      104 c   hold_buffer.sv:181          verdict condition stuck at 0 at release end     row ``mutant_hold_verdict_read_done``
+2      105 c   sync_hunter.sv:369          last-word tag at PSBd word 3                    row ``mutant_cw_last_in_psbd``
+2      108 c   hold_buffer.sv:233          read register loaded after writes               row ``mutant_hold_read_after_write``
+2      109 c   snapshot_store.sv:210       reset lost from ``rd_stage[1]``                 row ``mutant_snapshot_read_stage_reset``
+3      0       syndrome_check.sv:465       ``mag_take`` stuck at 1                         row ``mutant_weak_count_between_codewords``
+3      13      clock_gate.sv:10            RESTORE_CFG register clock inverted             row ``mutant_restore_cfg_clock``
+3      17      reset_sync.sv:26            test-mode select of ``u_frst_sync_w`` stuck     row ``mutant_test_mode_only``
+3      20      memory_clock_gate.sv:11     clock inverted (hold buffer, bank 0 slice 1)    row ``mutant_memory_clock_gate``
+3      24      syndrome_check.sv:460       bit 2 of a part sum inverted, weak level        caught, workload (words at the level)
+3      25      syndrome_check.sv:114       ``at_block_start`` stuck at 0 in the close      caught, frames (phases 13 to 15)
+3      29      syndrome_check.sv:131       ``ptr_hot[11]`` stuck at 0 in ``ptr_below``     caught, frames (phase 11, R = 65)
+3      104 c   hold_buffer.sv:181          verdict condition inverted at release end       row ``mutant_hold_verdict_read_done``
+3      107 c   syndrome_check.sv:491       ``finish`` inverted as the load of the limit    row ``mutant_check_limit_after_last_word``
+=====  ======  ==========================  ==============================================  =========================================
+
+Seven rows are release 1.3's, which now also name release 2.0's numbers,
+since the hold buffer, hunter, registers, clock gates and reset
+synchronizers did not change. ``make unit-mutant-cases`` still fails on all
+four of its changes with release 2.0's RTL (4 min 10 s at 4 threads).
+
+Four rows are new. Mutant 97 moves ``chunk_ptr`` in the first cycle of a
+wclk reset, and mutant 0 lets the weak count add the words between
+codewords. The next codeword's first word loads both again, and the
+checker takes no word before it, so neither reaches a port. Mutant 109 of
+``--seed 2`` lets the snapshot store's first read stage take a read in the
+first cycle of a reset, which the next stage, held in reset, never passes
+on. Mutant 107 of ``--seed 3`` takes CHECK_LIMIT three cycles after a
+codeword's last word instead of at it. It shows at ``vrd_clean`` only with a
+CHECK_CFG write that lands in those cycles, and every case must give the
+same streams for any landing from w + 3 to w + 20, so no case can place one
+there. The 107 and 110 that the specification explains are other mutants,
+of the default draw of releases 1.0 and 1.1.
+
+The model takes CHECK_LIMIT and WEAK_LIMIT at its verdict, six cycles
+after the last aligned word, while the specification and the RTL take them
+at the last word. No case writes a limit in that span, so the cases do not
+show the difference.
+
+Bench time of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases grew from 79,693 to 87,121 words (frames 9,244 to 15,232,
+workload 12,400 to 13,840). The sign-off's sum of the eleven runs was
+2.92 s and 3.07 s in the before draws, and 3.30 s to 3.42 s after. One
+bench binary, run on both case sets in turn and taking the least of five
+runs each, gives 2.43 s before and 2.83 s after (frames +0.15 s, workload
++0.12 s). The other runs moved by up to 0.08 s with the machine's load.
+The limit is 40 s.
+
+``python3 tests/model/test_model.py`` passes (13 tests), and ``--only
+lock,design,bench,coverage`` passes (lines 99.9%, branches 99.0%).
+
+Not run or left open on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- gatesim was not run with the new cases, and neither was a whole
+  sign-off.
+- The four new rows rest on reading the RTL. The sign-off's proofs of
+  those mutants did not settle in their time.
+- The frames sweep puts each shortened codeword at F = 64, the default
+  limit. A change that lowers F there would not show, but every caught
+  change of the block placement raised it.
+- The syndrome checker's unit script still reads no RTL_DIR, so it has no
+  mutant case for the four checker rows.
