@@ -952,8 +952,8 @@ Run              What it covers
 ===============  ==================================================================
 workload         Sustained locked traffic with errored codewords and a restore;
                  prints ``FIGURE bits_per_cycle`` and ``FIGURE verdict_latency_cycles``
-frames           Frame lengths other than 4 + 360N, shortened codewords, length writes
-                 while locked, refused lengths
+frames           Frame lengths other than 4 + 360N, shortened codewords at every jump
+                 phase, length writes while locked, refused lengths
 hunt             Locking in every offset group, false patterns, presync failure
 lockloss         Loss by missed patterns, REHUNT in mid-codeword, a silent line,
                  single invalid words in a codeword and in the PSBd
@@ -970,35 +970,41 @@ reset_traffic    ``wrst_n`` in mid-traffic, then relock and the first access aft
 ===============  ==================================================================
 
 Unit testbenches under tests/unit cover the hunter at 16, 32 and 48
-offsets, the checker against the main and the second LDPC table, the
-memory units and the configuration path. The configuration testbench
-drives a snapshot store from the registers and places a loss of lock in
-the execute cycle of a LOSS_HOLD write and in the cycle after it. The
-memory testbench places a loss a cycle before, in and a cycle after the
-cycle of a run trigger.
+offsets, the checker against the main and the second LDPC table (every
+jump phase of a shortened codeword, failing counts at, above and below the
+limit, cuts while a block waits), the memory units and the configuration
+path. ``make unit-tests`` runs all four in CI at the design's own
+parameters, and ``make unit-tests-full`` adds the hunter at 32 and 48 in
+``make signoff``. Each is seen to fail on a mutant of its unit
+(tests/cases/unit_mutants, ``make unit-mutant-cases``). The configuration
+testbench drives a snapshot store from the registers and places a loss of
+lock in the execute cycle of a LOSS_HOLD write and in the cycle after it.
+The memory testbench places a loss a cycle before, in and a cycle after
+the cycle of a run trigger.
 
 The project's own checks cover what sign-off does not measure, each on a
 stage's netlist or DEF (``make own-checks CHECK_STAGE=...``): a scan shift
 simulation that flushes a pattern through all 16 chains, a four-state
 simulation in which no control output is X after both resets, the
 utilization, the hold-buffer share of cell area, the SLVT share, and the
-verdict latency of the netlist on the workload case. Each fails on a
+verdict latency of the RTL and the netlist on the workload and the hunt
+run, which locks at offset 0 first. Each fails on a
 spoiled input under tests/cases (``make own-check-cases``).
 
-Three mutants of release 1.0's draw survive, and no test at the ports can
-catch them. Release 1.1's draw, over the gated RTL, leaves the second and
-third of them (107 and 110); the first was not drawn. A clock gate's
-enable or test enable stuck at a constant changes only power or scan at
-the ports, so the top-level testbench cannot catch it; the memory unit
-testbench's ``gates`` run checks all 32 gated clocks of the hold buffer
-and snapshot store against their enables and ``test_mode``, and was seen
-to fail with an enable stuck at 1, a test enable stuck at 1 or at 0, and a
-gate on the wrong enable. A stuck bank compare in the hold buffer's end-of-codeword logic
-only changes lines that are overwritten before any release reads them; an
-inverted reset value of a hold-buffer macro's enable register only reads the
-macro during reset, and the next real read reloads its data register; and a
-stuck bit of the verdict-bank compare acts only on the bank number 3, which
-never occurs (the sign-off's proof of this one ran out of time).
+The sign-off's default draw on release 2.0's RTL catches 30 of 30 and 19
+of 20 control mutants; the survivor is control mutant 109, a stuck bank
+compare in the hold buffer's end-of-codeword logic, which only changes
+lines that are overwritten before any release reads them. The draws with
+``--seed 2`` and ``--seed 3`` catch 27 and 26 of 30. Every survivor of
+those draws that no case at the ports can show has a row in
+signoff/pending with its reason (runs/mutants_r13.rst): clock-gate
+enables and test enables, which change only power or scan at the ports
+(the memory unit testbench's ``gates`` run checks all 32 gated clocks of
+the hold buffer and snapshot store against their enables and
+``test_mode``), conditions that only reset's first cycle or a bank number
+that never occurs can reach, and a limit write landing in the three cycles
+after a codeword's last word, which no case may place because a case must
+give the same result for any landing of its writes.
 
 RTL freeze
 ----------
