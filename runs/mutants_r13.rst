@@ -155,7 +155,20 @@ mem_memory_gate_test_enable_high    ``clock edge count 1 at the end of cycle 8, 
 
 The target also failed, as it must, on a case that changes nothing, one
 that the unit passes (a changed comment), one with another message, and
-one for the syndrome checker, whose script reads no RTL_DIR yet.
+one for the syndrome checker while its script read no RTL_DIR. Commit
+efc6b50 then gave the syndrome checker's script RTL_DIR and a fifth case,
+run on its own in 1 min 1 s:
+
+==================================  ================================================================
+Case                                Message seen
+==================================  ================================================================
+syndrome_limit_exclusive            ``verdict 26 is errored, expected clean (shortened R=344, jump
+                                    phase 0, F=2)``
+==================================  ================================================================
+
+So each of the four unit testbenches is seen to fail on a mutant of its
+unit. Run r13's ``make unit-mutant-cases`` ran the first four, before
+efc6b50.
 
 Not run or left open
 --------------------
@@ -304,5 +317,5 @@ Not run or left open on release 2.0
 - The frames sweep puts each shortened codeword at F = 64, the default
   limit. A change that lowers F there would not show, but every caught
   change of the block placement raised it.
-- The syndrome checker's unit script still reads no RTL_DIR, so it has no
-  mutant case for the four checker rows.
+- The syndrome checker's unit mutant case (efc6b50) changes the verdict's
+  compare at the limit; no unit case mirrors the four checker rows.
