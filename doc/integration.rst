@@ -60,32 +60,33 @@ Placement
 
 The block is placed with its south edge against the north edge of the DSP
 block, which holds the equalizer and the LDPC decoder. The outline is frozen
-at a die of 276.264 x 173.340 um (47,888 um2) with the core 1.08 um inside
+at a die of 262.980 x 165.240 um (43,455 um2) with the core 1.08 um inside
 it on every side. The pins follow ``flow/pin_order.txt`` in seven groups,
 given here from west to east for the block in R0 (MY reverses them). Each
 lane i takes ``rx_soft[4i]`` to ``rx_soft[4i+3]`` and then ``dec_soft[4i]``
-to ``dec_soft[4i+3]``. Positions are pin centres in r8's DEF, the same as release 1.0's:
+to ``dec_soft[4i+3]``. Positions are pin centres in run r13's DEF:
 
 =====================  ==============================================  =====  ==========  ==========
 Group                  Pins                                            Count  From x, um  To x, um
 =====================  ==============================================  =====  ==========  ==========
-Taps and verdict       ``tap_coef[0:255]``, ``tap_valid``,             262    1.980       96.016
+Taps and verdict       ``tap_coef[0:255]``, ``tap_valid``,             262    1.980       91.408
                        ``tap_restored``, ``vrd_*``
-Lanes 0 to 23          ``rx_soft`` then ``dec_soft`` of each lane      192    96.348      165.136
-Line controls          ``rx_valid``, ``wclk``, ``dec_valid``,          5      165.516     166.956
+Lanes 0 to 23          ``rx_soft`` then ``dec_soft`` of each lane      192    91.740      157.200
+Line controls          ``rx_valid``, ``wclk``, ``dec_valid``,          5      157.548     158.892
                        ``dec_start``, ``dec_frame``
-Lanes 24 to 47         ``rx_soft`` then ``dec_soft`` of each lane      192    167.312     236.076
-Fabric stream          ``cfg_in_*``, ``cfg_out_*``                     68     236.432     260.556
-Clocks, resets, test   ``fclk``, ``wrst_n``, ``frst_n``, ``sclk``,     6      260.944     262.716
+Lanes 24 to 47         ``rx_soft`` then ``dec_soft`` of each lane      192    159.248     224.652
+Fabric stream          ``cfg_in_*``, ``cfg_out_*``                     68     225.040     247.980
+Clocks, resets, test   ``fclk``, ``wrst_n``, ``frst_n``, ``sclk``,     6      248.336     249.996
                        ``test_mode``, ``scan_en``
-Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     263.120     274.284
+Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     250.384     260.988
 =====================  ==============================================  =====  ==========  ==========
 
 The pins are spread evenly from 2.0 um inside each corner, a step of
-(276.264 − 2 x 2.0) / 756 = 0.360 um, and alternate between M5 and M7,
+(262.980 − 2 x 2.0) / 756 = 0.343 um, and alternate between M5 and M7,
 starting with ``tap_coef[0]`` on M5. Each is then moved to the nearest track
-of its layer (M5 every 48 nm, M7 every 64 nm), so in r8's DEF neighbours
-stand 0.308 to 0.412 um apart and pins on one layer 0.704 to 0.768 um apart.
+of its layer (M5 every 48 nm, M7 every 64 nm), so in run r13's DEF
+neighbours stand 0.292 to 0.396 um apart, and pins on one layer stand 0.672
+to 0.720 um apart on M5 and 0.640 to 0.704 um apart on M7.
 The shapes sit on the die edge and measure 0.024 x 0.084 um on M5 and
 0.032 x 0.070 um on M7. If the DSP block's pins repeat these positions and
 layers, every connection is a straight stub.
@@ -99,12 +100,12 @@ straps also cross.
 Supplies
 --------
 
-The supply pins are vertical M7 straps across the core, 26 for ``VSS`` and
-26 for ``VDD``, 0.544 um wide, each net at a 10.8 um pitch. The first
+The supply pins are vertical M7 straps across the core, 24 for ``VSS`` and
+24 for ``VDD``, 0.544 um wide, each net at a 10.8 um pitch. The first
 ``VSS`` strap is centred 2.0 um from the core's west edge, and each ``VDD``
-strap follows its ``VSS`` strap 0.544 um clear of it. In r8's DEF the ``VSS``
-centres lie at x = 3.080 + 10.8 k um and the ``VDD`` centres at
-x = 4.168 + 10.8 k um (k = 0 to 25), from y = 1.071 to 172.269 um.
+strap follows its ``VSS`` strap 0.544 um clear of it. In run r13's DEF the
+``VSS`` centres lie at x = 3.080 + 10.8 k um and the ``VDD`` centres at
+x = 4.168 + 10.8 k um (k = 0 to 23), from y = 1.071 to 164.169 um.
 
 The block's drop was measured with each M7 pin held at the supply over its
 whole length, so your grid must feed every strap along its length. Cross
@@ -121,15 +122,15 @@ limit is shared between them, and what the block uses is not available to
 the chip's grid. Sign-off counts each memory at its typical view's own power
 plus the specification's assumption of 2.0 mW for each 256x128 macro and
 1.0 mW for each snapshot macro, so the memory power and the drop that
-follows from it are estimates. Supply figures of run r8, on the workload at
+follows from it are estimates. Supply figures of run r13, on the workload at
 the typical corner and 0.70 V:
 
 =============================================  ================  ================  =====
 Figure                                         VDD               VSS               Limit
 =============================================  ================  ================  =====
-Static drop inside the block                   0.59% (4.1 mV)    0.54% (3.8 mV)    3%
-Left for the chip's grid up to the M7 pins     2.41% (16.9 mV)   2.46% (17.2 mV)
-Block power, of which memories (estimate)      49.3 mW, 26.9 mW
+Static drop inside the block                   0.62% (4.3 mV)    0.57% (4.0 mV)    3%
+Left for the chip's grid up to the M7 pins     2.38% (16.7 mV)   2.43% (17.0 mV)
+Block power, of which memories (estimate)      44.5 mW, 26.8 mW
 =============================================  ================  ================  =====
 
 Clocks
@@ -166,26 +167,25 @@ table. This must hold at SS and at FF, where the block's insertion differs,
 and any mismatch comes out of the budgets above. ``fclk`` needs no relation
 to ``wclk``, because the only paths between them are inside the
 configuration path, through two-stage synchronizers on Gray pointers.
-``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r8:
+``sclk`` is unused while ``test_mode`` is 0. Clock figures of run r13:
 
 ===================================================  ========  ============  =======
 Figure                                               SS        FF            Limit
 ===================================================  ========  ============  =======
-``wclk`` insertion at the latest sink                334.8 ps  202.3 ps      350 ps
-``wclk`` mean arrival, unscheduled registers         309.4 ps  183.8 ps
-``wclk`` mean register arrival, the port reference   312.8 ps  186.1 ps
-``fclk`` mean register arrival, the port reference   342.7 ps  199.5 ps
-``sclk`` mean register arrival, shift mode           368.4 ps  223.6 ps
-Unscheduled ``wclk`` skew                            39.7 ps   31.7 ps       80 ps
-``wclk`` port registers, farthest from the mean      14.0 ps                 48.2 ps
-Worst setup and hold slack, every mode               +21.8 ps  +8.7 ps       0
+``wclk`` insertion at the latest sink                331.0 ps  197.2 ps      350 ps
+``wclk`` mean arrival, unscheduled registers         314.0 ps  184.4 ps
+``wclk`` mean register arrival, the port reference   315.8 ps  185.8 ps
+``fclk`` mean register arrival, the port reference   347.7 ps  206.3 ps
+``sclk`` mean register arrival, shift mode           360.1 ps  214.7 ps
+Unscheduled ``wclk`` skew                            28.7 ps   22.3 ps       80 ps
+``wclk`` port registers, farthest from the mean      11.5 ps                 48.2 ps
+Worst setup and hold slack, every mode               +34.7 ps  +8.8 ps       0
 ===================================================  ========  ============  =======
 
 The port references above are the sign-off's, on its own extraction. The
 plain SDC files take theirs from the hand-off SPEF, and their headers give
-the mean and the register that stands for it (for ``wclk`` at SS 309.5 ps,
-with ``u_hold.g_bank[0].g_slice[2].wd_q[63]`` arriving 285.0 ps early and
-333.9 ps late).
+the mean and the register that stands for it (for ``wclk`` at SS 314.3 ps,
+with ``u_rx.word1_q[165]`` arriving 290.4 ps early and 338.2 ps late).
 
 Four groups of sinks are clocked off the unscheduled mean on purpose, to
 move slack inside the block. The memories are clocked early (S1, S2), each
@@ -194,15 +194,15 @@ accesses, and
 two register groups are planned on the mean and measured (S3, S4). No group
 is on a port path, so the offsets ask nothing of the chip, and the shortest
 clock-tree path in the models (the early memory clocks) is no reference for
-the budgets. Offsets of run r8, in ps:
+the budgets. Offsets of run r13, in ps:
 
 =====  =====================================  =====  ========  ==========  ==========
 Group  Sinks                                  Count  Plan, SS  Routed, SS  Routed, FF
 =====  =====================================  =====  ========  ==========  ==========
-S1     Hold-buffer memories                   9      −75       −79.5       −43.5
-S2     Snapshot memories                      2      −75       −68.7       −40.3
-S3     Syndrome checker staging and select    298    0         −8.6        −6.3
-S4     Hunter state and offset                8      0         −8.2        −7.7
+S1     Hold-buffer memories                   9      −75       −81.6       −42.8
+S2     Snapshot memories                      2      −75       −70.9       −40.0
+S3     Syndrome checker staging and select    274    0         −5.3        −3.6
+S4     Hunter state and offset                8      0         −6.4        −3.8
 =====  =====================================  =====  ========  ==========  ==========
 
 Resets
@@ -247,16 +247,16 @@ flip-flop (SDFH) on one of 16 chains, each within one clock domain. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold ``wclk``
 flip-flops and chain 15 the ``fclk`` side of the configuration FIFOs. SDFH
 has only an inverted output, so the data invert at every stage, and a chain
-inverts end to end when its length is odd. Chains of run r8:
+inverts end to end when its length is odd. Chains of run r13:
 
 ================================  ======  ==========  ============
 Chains                            Domain  Flip-flops  End to end
 ================================  ======  ==========  ============
-0, 3, 6, 9, 12                    wclk    670         Not inverted
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14  wclk    671         Inverted
+0, 1, 3, 5, 7, 9, 11, 13          wclk    662         Not inverted
+2, 4, 6, 8, 10, 12, 14            wclk    663         Inverted
 15                                fclk    274         Not inverted
 Synchronizers, on no chain                32
-Spare flip-flops, on no chain             48
+Spare flip-flops, on no chain             41
 ================================  ======  ==========  ============
 
 The chip's test controller must do the following:
@@ -297,17 +297,17 @@ flat timing within 5 ps, the hold margin that the block is repaired to.
 Ports that only ``set_max_delay -ignore_clock_latency`` bounds (the resets,
 the scan ports in the functional mode and every functional port in shift)
 are not compared, because a model's arcs carry the clock tree's latency
-that such a bound leaves out, and they read 110 to 390 ps later in the
-models than flat.
+that such a bound leaves out, and in run r13 they read 66 to 393 ps later
+in the models than flat.
 
 A flat timing session with the plain SDC reports some endpoints as
 unconstrained. In the functional mode these are the SI pins of the 16
 chains' first flip-flops, whose check ``scan_en`` at 0 turns off, and the
 first stages of the four reset synchronizers, which only ``set_max_delay``
 bounds (20). In shift they are the D pins fed by the functional inputs and
-the resets, whose check ``scan_en`` at 1 turns off (247). In both modes the
-48 spare flip-flops are reported as unclocked registers, because their
-clocks are tied low. Run r8's readback found exactly these, and the same
+the resets, whose check ``scan_en`` at 1 turns off (248). In both modes the
+41 spare flip-flops are reported as unclocked registers, because their
+clocks are tied low. Run r13's readback found exactly these, and the same
 under the committed constraints.
 
 To time shift mode flat in OpenSTA you must read the kit's clock gate
@@ -319,7 +319,7 @@ taken out (``flow/liberty_copies.tcl``).
 
 The memories have typical-only black-box views, so their timing at SS and
 FF is the typical view with a 10% derate, and their paths, power and IR
-drop are estimates. In run r8 the DRC deck ran on 101 of the die's 504
+drop are estimates. In run r13 the DRC deck ran on 92 of the die's 459
 windows, as sign-off does at this size. The kit has no LVS deck, so
 sign-off traced the metal and vias to the pins.
 
