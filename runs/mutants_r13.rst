@@ -319,3 +319,8 @@ Not run or left open on release 2.0
   change of the block placement raised it.
 - The syndrome checker's unit mutant case (efc6b50) changes the verdict's
   compare at the limit; no unit case mirrors the four checker rows.
+
+The cases added after the release lengthen the workload run, whose
+activity gives the sign-off's power. ``signoff run --only power`` on run
+r13's layout with these cases gave 44.8 mW against the 44.54 mW recorded
+for release 2.0 (0.6%, inside the record check's 2%).
