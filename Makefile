@@ -11,6 +11,16 @@ DESIGN_JSON ?= design.json
 # a build with them is never signed off
 SYNTH_PARAMETERS ?=
 SIGNOFF_CONFIG ?= signoff/fsync.toml
+# wclk period in ps of the constraints that synthesis and the layout read:
+# the faster grade's, the tighter of the two. Each sign-off configuration
+# sets its own for its modes (signoff/fsync.toml 964.5, fsync_1140.toml 876.8).
+WCLK_PERIOD_PS ?= 876.8
+export WCLK_PERIOD_PS
+# The line clock's and the faster grade's sign-off configurations
+SIGNOFF_LINE := signoff/fsync.toml
+SIGNOFF_GRADE := signoff/fsync_1140.toml
+GRADE_PERIOD_NS := 0.8768
+GRADE_DESIGN := designs/fsync_1140.json
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
@@ -37,7 +47,7 @@ all: place
 define stamp
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.new
-@echo "$(2) threads $(THREADS) kit $(FLOW_HOME)" >> $@.new
+@echo "$(2) threads $(THREADS) kit $(FLOW_HOME) wclk $(WCLK_PERIOD_PS)" >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -408,9 +418,11 @@ check-layout: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 equivalence: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@$(call equivalence,$(BUILD)/$(CHECK_STAGE)/$(TOP).v,$(BUILD)/equivalence/$(CHECK_STAGE))
 
+# Early sign-off of a placed DEF with both grades' configurations
 early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@echo "early sign-off: $(BUILD)/$(CHECK_STAGE)/$(TOP).def"
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_LINE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_GRADE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early_1140
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
@@ -438,14 +450,35 @@ model-test:
 	python3 model/ldpc_matrix.py --self-test
 	python3 tests/model/test_model.py
 
-function:
+# The grade's design description must be design.json at its period; the
+# grade's bench runs at that period
+.PHONY: grade-design check-grade-design
+grade-design:
+	python3 scripts/grade_design.py write $(GRADE_PERIOD_NS) $(GRADE_DESIGN)
+
+check-grade-design:
+	python3 scripts/grade_design.py check $(GRADE_PERIOD_NS) $(GRADE_DESIGN)
+
+function: check-grade-design
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_GRADE) --only design,bench --out $(BUILD)/signoff_function_1140
 
 # Skew groups of the placed netlist, at the slow and fast corners
 skew-analysis: $(BUILD)/place/$(TOP).odb
 	@$(call layout_corner,flow/skew_analysis.tcl,SS,$(BUILD)/place/skew_SS.log)
 	@$(call layout_corner,flow/skew_analysis.tcl,FF,$(BUILD)/place/skew_FF.log)
 	@grep -A5 '^# skew group' $(BUILD)/place/skew_SS.log $(BUILD)/place/skew_FF.log
+
+# Failing setup paths of a stage at the layout's wclk period, by class and
+# unit, and the register loops that no offset closes (GRADE_SPEF: the
+# parasitics of a routed stage, else placement estimates)
+.PHONY: grade-timing
+GRADE_STAGE ?= place
+GRADE_SPEF ?=
+grade-timing: $(BUILD)/$(GRADE_STAGE)/$(TOP).odb
+	@GRADE_STAGE=$(GRADE_STAGE) GRADE_SPEF=$(GRADE_SPEF) \
+	    $(call layout_corner,flow/grade_timing.tcl,SS,$(BUILD)/$(GRADE_STAGE)/grade_timing.log)
+	@grep -v '^\[' $(BUILD)/$(GRADE_STAGE)/grade_timing.log | sed -n '/^grade timing:/,$$p'
 
 # Memory clock gates put on a clock tree without them
 # Reads the tree stage of a build of release 1.0 (BUILD=that build folder)
@@ -499,7 +532,7 @@ unit-mutant-cases:
 ci: model-test function unit-tests ci-flow
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early floorplan_cases)
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early signoff_early_1140 floorplan_cases)
 	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_mutants)
 	rm -f $(addprefix $(BUILD)/,unit_hunt.log unit_synd.log unit_cfg.log unit_mem.log)
 

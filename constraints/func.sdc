@@ -1,7 +1,17 @@
 # Functional mode constraints (ps, fF)
 
+# wclk period
+# The block has two speed grades on one layout: the line clock (964.5 ps)
+# and the faster grade (876.8 ps). Each sign-off configuration sets
+# WCLK_PERIOD_PS for both modes, and make sets it for the layout, which is
+# built at the faster grade's. Every bound tied to a wclk period takes it;
+# the port budgets stay in ps, since the neighbours' delays at the pins do
+# not shrink with the clock.
+if {![info exists ::env(WCLK_PERIOD_PS)]} { error "func.sdc: WCLK_PERIOD_PS is not set" }
+set wclk_period $::env(WCLK_PERIOD_PS)
+
 # Clocks
-create_clock -name wclk -period 964.5 [get_ports wclk]
+create_clock -name wclk -period $wclk_period [get_ports wclk]
 create_clock -name fclk -period 1250 [get_ports fclk]
 set_clock_uncertainty -setup 29 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -61,8 +71,8 @@ set_output_delay {*}$fclk_ports -min 0 $cfg_outputs
 # arrived. Bound each direction to one wclk period, so that the bits of a
 # pointer arrive within one cycle of each other and an entry settles before
 # its pointer does, and drop hold, which the synchronizers absorb.
-set_max_delay 964.5 -ignore_clock_latency -from [get_clocks wclk] -to [get_clocks fclk]
-set_max_delay 964.5 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks wclk]
+set_max_delay $wclk_period -ignore_clock_latency -from [get_clocks wclk] -to [get_clocks fclk]
+set_max_delay $wclk_period -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks wclk]
 set_false_path -hold -from [get_clocks wclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks wclk]
 
@@ -72,7 +82,7 @@ set_false_path -hold -from [get_clocks fclk] -to [get_clocks wclk]
 # period and drop hold, because each synchronizer takes the reset on its
 # own clock edge.
 set resets [get_ports {wrst_n frst_n}]
-set_max_delay 964.5 -ignore_clock_latency -from $resets
+set_max_delay $wclk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
@@ -81,7 +91,7 @@ set_false_path -hold -from $resets
 # no path through them is left open, and drop their hold.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay 964.5 -ignore_clock_latency -from $scan_inputs
-set_max_delay 964.5 -ignore_clock_latency -to $scan_outputs
+set_max_delay $wclk_period -ignore_clock_latency -from $scan_inputs
+set_max_delay $wclk_period -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs

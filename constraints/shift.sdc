@@ -1,5 +1,11 @@
 # Scan shift mode constraints (ps, fF)
 
+# wclk period
+# Set for both modes by each grade's sign-off configuration and by make for
+# the layout (see func.sdc); it bounds the functional ports below.
+if {![info exists ::env(WCLK_PERIOD_PS)]} { error "shift.sdc: WCLK_PERIOD_PS is not set" }
+set wclk_period $::env(WCLK_PERIOD_PS)
+
 # Clocks
 # sclk reaches both clock roots through the clock muxes, so every scan
 # flip-flop of either domain shifts on it.
@@ -46,7 +52,7 @@ set_output_delay {*}$sclk_ports -min 0 $scan_outputs
 set functional_inputs [get_ports {rx_soft[*] rx_valid cfg_in_data[*] cfg_in_valid cfg_out_ready wrst_n frst_n}]
 set functional_outputs [get_ports {dec_soft[*] dec_valid dec_start dec_frame tap_coef[*] tap_valid tap_restored
     vrd_valid vrd_clean vrd_ffe_hold vrd_locked cfg_in_ready cfg_out_data[*] cfg_out_valid}]
-set_max_delay 964.5 -ignore_clock_latency -from $functional_inputs
-set_max_delay 964.5 -ignore_clock_latency -to $functional_outputs
+set_max_delay $wclk_period -ignore_clock_latency -from $functional_inputs
+set_max_delay $wclk_period -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs

@@ -18,14 +18,17 @@ synth = "$build/synth/fsync.v"
 def = "$build/$stage/fsync.def"
 gds = "$build/$stage/fsync.gds"
 
-# modes
+# modes: both take this grade's wclk period, which bounds the crossings,
+# resets and scan ports in func and the functional ports in shift
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { WCLK_PERIOD_PS = "876.8" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { WCLK_PERIOD_PS = "876.8" }
 
 # memories: the kit gives views; the snapshot macros ship no model and the
 # hold-buffer model ORs writes, so all three use the project's models
