@@ -571,12 +571,22 @@ measure-slvt: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 # verdict comes a cycle later
 LATENCY_RUNS = workload hunt
 
+# Each run is measured at both grades' wclk periods, the two side by side
+LATENCY_PERIODS = 0.9645 0.8768
+
 measure-latency: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	@mkdir -p $(OWN_OUT)
 	@for run in $(LATENCY_RUNS); do \
-	    python3 scripts/measure.py latency --rtl --run $$run --out $(OWN_OUT)/latency_rtl_$$run \
-	        --simulate "$(SIMULATE)" || exit 1; \
-	    python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --run $$run --out $(OWN_OUT)/latency_$$run \
-	        --simulate "$(SIMULATE)" || exit 1; \
+	    pids=""; for period in $(LATENCY_PERIODS); do \
+	    ( python3 scripts/measure.py latency --rtl --run $$run --period-ns $$period --out $(OWN_OUT)/latency_rtl_$${run}_$$period \
+	        --simulate "$(SIMULATE)" > $(OWN_OUT)/latency_rtl_$${run}_$$period.log 2>&1 && \
+	      python3 scripts/measure.py latency --netlist $(STAGE_NETLIST) --run $$run --period-ns $$period \
+	        --out $(OWN_OUT)/latency_$${run}_$$period --simulate "$(SIMULATE)" > $(OWN_OUT)/latency_$${run}_$$period.log 2>&1 ) & \
+	    pids="$$pids $$!"; done; \
+	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    for period in $(LATENCY_PERIODS); do cat $(OWN_OUT)/latency_rtl_$${run}_$$period.log; \
+	        test -f $(OWN_OUT)/latency_$${run}_$$period.log && cat $(OWN_OUT)/latency_$${run}_$$period.log; done; \
+	    test $$status -eq 0 || { echo "measure latency: FAIL $$run"; exit 1; }; \
 	done
 
 # Cells and cell area by unit, of the synthesized netlist and of a stage

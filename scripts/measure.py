@@ -264,8 +264,12 @@ def latency(args):
         instances = netlist_sim.netlist_instances(netlist)
         filelist = netlist_sim.write_filelist(netlist, instances, args.out, args.kit_models, FLOP_DELAY_NS, testbench)
     log = os.path.join(args.out, f"{args.run}.log")
+    plusargs = runs[0].split()
+    if args.period_ns is not None:
+        plusargs.append(f"+period_ns={args.period_ns}")
+        say(f"wclk period {args.period_ns} ns")
     status, lines = netlist_sim.simulate(args.simulate, filelist, f"{bench['top']} latency_probe", log,
-                                         runs[0].split(), args.timeout, say)
+                                         plusargs, args.timeout, say)
     for line in lines:
         if line.startswith(("FIGURE", "BENCH", "ERROR")) or "workload done" in line:
             print(line, flush=True)
@@ -286,7 +290,10 @@ def latency(args):
     if value < 0:
         raise MeasureError("the bench saw no verdict")
     source = "RTL" if args.rtl else "netlist"
-    say(f"verdict_latency_cycles {value} ({args.run} run, {source}), limit at most {LATENCY_LIMIT_CYCLES}")
+    clock = ""
+    if args.period_ns is not None:
+        clock = f", wclk {args.period_ns} ns, {value * args.period_ns:.2f} ns"
+    say(f"verdict_latency_cycles {value} ({args.run} run, {source}{clock}), limit at most {LATENCY_LIMIT_CYCLES}")
     if value > LATENCY_LIMIT_CYCLES:
         raise MeasureError(f"verdict latency {value} cycles is over {LATENCY_LIMIT_CYCLES}")
 
@@ -312,6 +319,7 @@ def main():
     source.add_argument("--netlist")
     source.add_argument("--rtl", action="store_true", help="the RTL of design.json")
     command.add_argument("--run", default="workload", help="the bench run (+test=RUN)")
+    command.add_argument("--period-ns", type=float, help="wclk period of the run (default: the bench's own)")
     command.add_argument("--out", required=True, help="work folder")
     command.add_argument("--edit", help="sed script applied to a copy of the netlist first")
     command.add_argument("--kit-models", help="folder of the kit's RVT cell models")
