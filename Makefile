@@ -747,7 +747,8 @@ signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	@$(MAKE) --no-print-directory unit-tests-full unit-mutant-cases
 	@$(MAKE) --no-print-directory eco-cases function-eco-cases eco-start-cases
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_LINE) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_GRADE) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_1140 $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
 	@$(MAKE) --no-print-directory handoff-spare-cases
@@ -757,14 +758,22 @@ signoff: gds handoff
 # parasitics, and compared with the sign-off's own reports. It reads
 # build/final and build/signoff_full and rebuilds nothing, so run it after
 # the sign-off. A session counts only if its log ends with a verdict.
+# Each grade is reported from its own sign-off run, under its own wclk
+# period: signoff_full and timing_report for the line clock, signoff_1140 and
+# timing_report_1140 for the faster grade.
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+TIMING_GRADES := line:964.5:signoff_full:timing_report grade:876.8:signoff_1140:timing_report_1140
 .PHONY: timing-report
 timing-report:
-	@mkdir -p $(BUILD)/timing_report
-	@for run in $(TIMING_RUNS); do \
-	    mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/timing_report/$$run.log; \
-	    TIMING_MODE=$$mode $(call layout_corner,flow/timing_report.tcl,$$corner,$$log); \
-	    grep -q '^timing report: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
+	@for grade in $(TIMING_GRADES); do \
+	    period=$$(echo $$grade | cut -d: -f2); run_dir=$(BUILD)/$$(echo $$grade | cut -d: -f3); \
+	    out=$(BUILD)/$$(echo $$grade | cut -d: -f4); mkdir -p $$out; \
+	    echo "timing report: wclk $$period ps, sign-off run $$run_dir"; \
+	    for run in $(TIMING_RUNS); do \
+	        mode=$${run%_*}; corner=$${run#*_}; log=$$out/$$run.log; \
+	        WCLK_PERIOD_PS=$$period TIMING_SIGNOFF=$$run_dir TIMING_OUT=$$out TIMING_MODE=$$mode \
+	            $(call layout_corner,flow/timing_report.tcl,$$corner,$$log); \
+	        grep -q '^timing report: PASS' $$log || { echo "$$log: no verdict"; exit 1; }; \
+	    done; \
+	    cat $(foreach run,$(TIMING_RUNS),$$out/$(run).txt) $(foreach run,func_SS func_FF,$$out/$(run)_memory_clocks.txt); \
 	done
-	@cat $(foreach run,$(TIMING_RUNS),$(BUILD)/timing_report/$(run).txt) \
-	    $(foreach run,func_SS func_FF,$(BUILD)/timing_report/$(run)_memory_clocks.txt)

@@ -106,7 +106,11 @@ foreach scene {SS FF} {
             lassign [arrival $pin $scene] early late
             set time [expr {($early + $late) / 2}]
             lappend mids $time
-            if {$scene eq "SS" && $time > $latest_ss} { set latest_ss $time }
+            if {$scene eq "SS" && $time > $latest_ss} {
+                set latest_ss $time
+                set latest_pin [get_full_name $pin]
+                set latest_group $group
+            }
             if {$scene eq "FF" && $time > $latest_ff} { set latest_ff $time }
         }
         dict set mid $scene $group [mean $mids]
@@ -167,6 +171,7 @@ set limits [list \
         [verdict [expr {$latest_ss <= $insertion_limit}]]] \
     [list "Unscheduled skew" [format %.1f $skew_ss] [format %.1f $skew_ff] $unscheduled_skew_limit \
         [verdict [expr {$skew_ss <= $unscheduled_skew_limit && $skew_ff <= $unscheduled_skew_limit}]]]]
+puts [format "latest wclk sink at SS: %s (%s), %.1f ps" $latest_pin $latest_group $latest_ss]
 if {$latest_ss > $insertion_limit} {
     lappend failures [format "FAIL insertion: latest wclk sink at %.1f ps at SS, over %d ps" $latest_ss $insertion_limit]
 }

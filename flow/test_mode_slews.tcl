@@ -65,6 +65,28 @@ foreach cell $repeaters {
 }
 puts "test mode slews: $stage: $enables test enables, [llength $channels] channel buffers, [llength $repeaters] repeaters"
 
+# Find every other clock gate's test enable, by unit
+# test_mode reaches the SE pin of every clock gate in the block; outside the
+# hold buffer the placer alone buffers it, so each unit's branch is given
+# with its worst pin.
+set branches {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $cell]
+    if {[string match u_hold*u_icg $name]} continue
+    set pin [pin_named $cell SE]
+    set unit [expr {[regexp {^(u_[A-Za-z0-9_]+)[.]} $name -> found] ? $found : "top"}]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $branches $unit]} { dict set branches $unit [list 0 0.0 ""] }
+    lassign [dict get $branches $unit] count unit_worst unit_pin
+    incr count
+    if {$slew > $unit_worst} {
+        set unit_worst $slew
+        set unit_pin [get_full_name $pin]
+    }
+    dict set branches $unit [list $count $unit_worst $unit_pin]
+}
+if {![dict size $branches]} { error "found no clock gate outside the hold buffer" }
+
 # Worst slew of the block
 sta::redirect_string_begin
 report_check_types -max_slew
@@ -95,6 +117,16 @@ dict for {role entry} $worst {
     puts $table [format "Worst at a %s: %.1f ps at %s" $role [lindex $entry 1] [lindex $entry 0]]
     puts [format "test mode slews: %s: worst at a %s %.1f ps at %s" $stage $role [lindex $entry 1] [lindex $entry 0]]
 }
+puts $table "\nTest enables of the other clock gates, by unit, at SS (ps)\n"
+puts $table "==============  =====  =====  $rule"
+puts $table [format "%-14s  %5s  %5s  %-64s" Unit Gates Worst "Worst pin"]
+puts $table "==============  =====  =====  $rule"
+dict for {unit entry} $branches {
+    lassign $entry count unit_worst unit_pin
+    puts $table [format "%-14s  %5d  %5.1f  %-64s" $unit $count $unit_worst $unit_pin]
+    puts [format "test mode slews: %s: %s test enables, %d gates, worst %.1f ps at %s" $stage $unit $count $unit_worst $unit_pin]
+}
+puts $table "==============  =====  =====  $rule\n"
 puts $table [format "Worst of the block: %.1f ps at %s (limit %.0f ps)" $worst_slew $worst_pin $limit]
 puts [format "test mode slews: %s: worst of the block %.1f ps at %s (limit %.0f ps)" $stage $worst_slew $worst_pin $limit]
 close $table

@@ -19,13 +19,14 @@ foreach file [list $def $spef $sdc] {
     if {![file readable $file]} { error "cannot read $file" }
 }
 set out $build/timing_report
+if {[info exists ::env(TIMING_OUT)] && $::env(TIMING_OUT) ne ""} { set out $::env(TIMING_OUT) }
 set name ${mode}_$corner
 file mkdir $out
 foreach file [list $out/$name.txt $out/$name.rst $out/${name}_setup_paths.rst $out/${name}_hold_paths.rst \
     $out/${name}_setup_classes.rst $out/${name}_hold_classes.rst $out/${name}_memory_clocks.txt] {
     file delete $file
 }
-puts "timing report: $mode at $corner, $spef"
+puts "timing report: $mode at $corner, wclk $::env(WCLK_PERIOD_PS) ps, sign-off run $signoff, $spef"
 
 # Gather the corner's libraries
 switch -- $corner {
@@ -151,7 +152,8 @@ proc write_file {path text} {
 }
 
 # Write the summary line and the comparison
-set summary [format "%s %s setup %s ps hold %s ps" $mode $corner [ps [dict get $worst setup]] [ps [dict get $worst hold]]]
+set summary [format "%s %s wclk %s ps: setup %s ps hold %s ps" $mode $corner $::env(WCLK_PERIOD_PS) \
+    [ps [dict get $worst setup]] [ps [dict get $worst hold]]]
 write_file $out/$name.txt $summary
 write_file $out/$name.rst [join [list \
     "Worst slack in $mode mode at $corner, against the sign-off's own reports. Times in ps." "" \
