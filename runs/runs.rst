@@ -61,8 +61,17 @@ p4     49125ec+  16              placement     +22.8     0         not run     n
 r13    5e2c7c6   16              routed,       +34.7     0         +8.8 (FF)   0          0      8,181.4       release 2.0 content: clean checkout,
                                  sign-off                                                                      SIGNOFF PASS, 51,505 instances;
                                                                                                                signoff_r13
+f1     6a594fe+  16              routed, at    −53.0     −4,892    +8.8 (FF)   0          not    8,181.4       release 2.0 at 876.8 ps: 279
+                                 876.8 ps,                                                      run                 endpoints fail in five classes,
+                                 timing only                                                                   no loop; see grade_f1
+f2     6a594fe+  16              placement,    −64.9     not run   not run     not run    not    7,834.8       p4 at 876.8 ps: 270 endpoints, the
+                                 at 876.8 ps                                                    run                 hunter's scorers worst; grade_f1
+b1     6a594fe   16              tree stage,   +15.5     0         +5.3 (FF)   not run    not    7,889.7       2.0's RTL built at 876.8 ps: latest
+                                 at 876.8 ps                                                    run                 sink 353.4 ps, over 350; grade_f1
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
+f1 and f2 (marked +) timed the layout and placement of r13 with the
+constraints and scripts of 6a594fe. b1's area is the placement stage's.
 c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the
 recovered checker, with the flow of 9f4fa10 and an outline derived for
 each netlist and set by hand in scratch builds. p4 (marked +) is the
