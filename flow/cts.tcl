@@ -194,9 +194,10 @@ estimate_parasitics -placement
 
 # Delay the register tree behind its root
 # The far end of the memory row cannot be clocked much before 220 ps, so
-# the registers' tree starts behind delay buffers and their mean moves
-# later by as much. The memories then hang on the root ahead of them, and
-# a memory subtree that still comes late adds one more buffer here.
+# the registers' tree can start behind delay buffers (clock_root_delay of
+# them), and their mean moves later by as much. The memories then hang on
+# the root ahead of them, and a memory subtree that still comes late adds
+# one more buffer here.
 set root_location [lmap value [iterm_xy [[$block findInst [dict get $clock_roots wclk]] findITerm Y]] { microns $value }]
 proc delay_tree_root {} {
     set loads {}

@@ -117,7 +117,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 24
-set clock_root_delay 1
+# The register tree hangs on the root with no delay buffer ahead of it: at
+# 876.8 ps one BUFx2 put the latest sink at 353.4 ps, and without it the
+# memories still reach their offset at about 230 ps.
+set clock_root_delay 0
 # Each scheduled group is taken off the wclk tree before it is built and
 # joined to a tree net within "reach" microns where the planned arrival
 # falls. A memory's leaf is its own clock gate, moved to its clock pin;
