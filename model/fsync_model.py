@@ -152,6 +152,8 @@ class Codeword:
         self.aborted = False
         self.w_last = None
         self.cut_word = None
+        self.check_limit = None
+        self.weak_limit = None
 
 
 class Release:
@@ -478,6 +480,9 @@ class FsyncModel:
         if not self.valid[self._index(word)] or (offset and not self.valid[self._index(word + 1)]):
             codeword.invalid = True
         if tags["cw_last"]:
+            # Hold the limits of the last word, as the checker loads them when it takes that word
+            codeword.check_limit = self.regs.check_limit
+            codeword.weak_limit = self.regs.weak_limit
             codeword.w_last = word + 1 if offset else word
             self.codeword = None
             self._at(cycle + 6, lambda c, cw=codeword: self._verdict(c, cw))
@@ -498,7 +503,7 @@ class FsyncModel:
             words = len(codeword.words)
             bits = (np.array(codeword.words, dtype=np.uint8) >> 3).reshape(-1) & 1
             failing = self.table.failing_checks(bits, words)
-            clean = (failing <= regs.check_limit and codeword.weak <= regs.weak_limit
+            clean = (failing <= codeword.check_limit and codeword.weak <= codeword.weak_limit
                      and not codeword.invalid)
         if codeword.aborted:
             self.result.aborted[len(self.result.vrd)] = codeword.cut_word

@@ -158,6 +158,46 @@ def test_loss_clears_run_at_loss_hold():
         assert len(result.find("restore")) == restores, "RESTORE_CFG 0x%04x" % settings
 
 
+def limit_case():
+    case = gen_cases.Case("limits", 6, "F = 80 in frame 2 and 12 weak words in frame 3")
+    frames = case.frames_from(100, 7, [364] * 5, {2: {"codewords": [("failing", 80)]},
+                                                  3: {"codewords": [("weak", 12)]}})
+    case.end(frames[-1].end + 2 * 364 + 60, invalid_from=frames[-1].end + 1)
+    return case, frames
+
+
+def judge_limit_write(frame_number, header, data, name):
+    case, frames = limit_case()
+    valid, soft = case.line()
+    length = (gen_cases.CFG_LAND, (1 << 31) | fm.FRAME_LEN, 364)
+    result = fm.FsyncModel(valid, soft, [length], scored_offsets=SCORED_OFFSETS).run()
+    w_last = frames[frame_number].end
+    assert [f["clean"] for _, f in result.find("verdict", w_last=w_last)] == [False], \
+        "%s: the codeword must be errored at the reset limits" % name
+
+    # The last word is on dec_soft 3 cycles after it is on rx_soft, and the checker loads the limits
+    # there, so a write executed up to the cycle before counts and a later one waits for the next codeword.
+    taken = w_last + 3
+    assert any(cycle == taken for cycle, _, _, _, _ in result.dec), "%s: no aligned word in cycle %d" % (name, taken)
+    for land in range(taken - 6, taken + 6):
+        run = fm.FsyncModel(valid, soft, [length, (land, header, data)], scored_offsets=SCORED_OFFSETS).run()
+        verdict = run.find("verdict", w_last=w_last)
+        assert len(verdict) == 1 and verdict[0][0] == w_last + 8, verdict
+        clean, want = verdict[0][1]["clean"], land < taken
+        print("  %s write %+d cycles from the take: %s" % (name, land - taken, "clean" if clean else "errored"))
+        assert clean == want, ("%s write executed %+d cycles from the last word's take, verdict %d cycles later: "
+                               "%s, expected %s" % (name, land - taken, w_last + 8 - land,
+                                                    "clean" if clean else "errored", "clean" if want else "errored"))
+
+
+def test_check_limit_taken_with_last_word():
+    judge_limit_write(2, (1 << 31) | fm.CHECK_CFG, 100, "CHECK_LIMIT")
+
+
+def test_weak_limit_taken_with_last_word():
+    judge_limit_write(3, (1 << 31) | fm.WEAK_CFG, 48 | (16 << 16), "WEAK_LIMIT")
+
+
 def test_tap_update_matches_rule():
     result, _ = run_small()
     model = result.model
