@@ -944,8 +944,10 @@ The reference model (model/fsync_model.py) runs the block word by word and
 gives the expected aligned words, verdicts, tap sets and responses of each
 case; model/gen_cases.py writes the cases into tests/cases/ and checks each
 one for every landing of its configuration writes from 3 to 20 words after
-they are sent. The self-checking testbench (tb/fsync_tb.sv) has eleven runs,
-``losshold`` among them since release 1.3:
+they are sent. Like the checker, the model takes CHECK_LIMIT and WEAK_LIMIT
+with a codeword's last word, so a write that lands between the last word
+and the verdict applies from the next codeword. The self-checking testbench
+(tb/fsync_tb.sv) has eleven runs, ``losshold`` among them since release 1.3:
 
 ===============  ==================================================================
 Run              What it covers
@@ -1001,10 +1003,14 @@ signoff/pending with its reason (runs/mutants_r13.rst): clock-gate
 enables and test enables, which change only power or scan at the ports
 (the memory unit testbench's ``gates`` run checks all 32 gated clocks of
 the hold buffer and snapshot store against their enables and
-``test_mode``), conditions that only reset's first cycle or a bank number
-that never occurs can reach, and a limit write landing in the three cycles
-after a codeword's last word, which no case may place because a case must
-give the same result for any landing of its writes.
+``test_mode``), and conditions that only reset's first cycle or a bank
+number that never occurs can reach. A limit write landing in the three
+cycles after a codeword's last word also has a row, because none of the
+cases places one. Since the model takes the limits with the last word, a
+case can place one. A CHECK_CFG write sent at a codeword's last input word
+gives the same streams for every landing, and the testbench can land it
+inside those three cycles, where the mutant judges the codeword by the new
+limit.
 
 RTL freeze
 ----------
