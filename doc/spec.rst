@@ -530,6 +530,43 @@ Synthesis reads LVT, RVT and SLVT and puts RVT on paths with slack, so the
 placed netlist of p3 is 65% RVT, 26% LVT and 9% SLVT cells. SLVT is kept
 under 20% of cells against the specification's 25%.
 
+Faster grade
+~~~~~~~~~~~~
+
+The faster grade runs ``wclk`` at 876.8 ps (1.1405 GHz), 87.7 ps shorter,
+with the same uncertainty, derates and port budgets in ps, since the
+equalizer's, decoder's and fabric's own delays at the pins do not shrink
+with the clock. Release 2.0 timed at that period (runs f1 on its routed
+layout and f2 on its placement, with ideal clocks) fails setup at SS on
+these classes, slack in ps:
+
+=====================  ==========  ============  ===========  ============
+Class and unit         Routed      Routed worst  Placed       Placed worst
+                       endpoints                 endpoints
+=====================  ==========  ============  ===========  ============
+Ports, input capture   26          −51.8         11           −36.5
+Hunter scorers         244         −50.5         244          −64.9
+Tap engine             12          −22.4         0
+Weak flag              1           −16.2         1            −32.2
+Syndrome count         7           −12.2         14           −29.0
+=====================  ==========  ============  ===========  ============
+
+Memories, the hunter's decision loop, the configuration path, clock gate
+enables and crossings keep positive slack. The worst path,
+``rx_soft[146]`` to ``u_rx.part_q[6][4]``, ends at the pin register, so it
+cannot take a stage: a stage there would make the window's weak flags a
+cycle late, or move ``dec_soft``. Its fix is a smaller sum at the pins with
+the rest of the adder tree behind the register, where the weak flag
+already reads −17.2 ps from ``u_rx.part_q`` to ``u_hunt.weak1_q``, so that
+path needs a shorter structure too. No register loop fails: for every
+failing pair of registers the slacks of the two arcs add up to at least
+zero, and an offset, which moves slack from one arc to the other, is
+therefore not excluded. The hunter's decision loop through S4 keeps
+334.6 ps at 876.8 ps on the placement. The closure's area, about 345 um2
+between 2.0's 53.19% and the 54% limit, is still to be shared out among
+these classes once their RTL changes are sized. The skew analysis of f2
+is in the run record (runs/grade_f1.rst).
+
 Clock-skew schedule
 ~~~~~~~~~~~~~~~~~~~
 
@@ -620,6 +657,15 @@ release 1.1 each memory's clock gate stands in place of its leaf buffer
 register tree. Its release run r7 reached 304.6 ps with the latest sink at
 334.6 ps and 49.1 ps of unscheduled skew, and offsets of S1 −79.1 ps, S2
 −80.3 ps, S3 −0.3 ps and S4 +1.0 ps.
+
+At the faster grade's 876.8 ps, release 2.0's RTL built by the flow (run
+b1) put the unscheduled mean at 323.2 ps and the latest sink at 353.4 ps,
+over the limit, so the register tree now hangs on the root with no
+BUFx2 ahead of it: on the same placement (run x2) the mean came at
+305.0 ps, the latest sink at 336.0 ps, and the memories still reached
+S1 −81.7 ps and S2 −73.1 ps with 773 hold cells. Moving S1 and S2 to
+−50 ps instead (run x1) clocked the memories 38 ps later against their
+inputs and took 2,028 hold cells, so the plan keeps −75 ps.
 
 Fast-corner hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~
