@@ -7,8 +7,10 @@ it. No requirement was eased to fix one. Findings R15 to R18 come from a
 second reading of the plan, P1 to P3 from the review of release 1.1's
 power recovery (clock gates on the memories), E1 to E3 from the review
 of release 1.2's ECO path (spare cells and a metal-only change), F1 to F5
-from the review of release 1.3's change of function, and G1 to G5 from
-the review of release 2.0's plan (area recovery and a new outline).
+from the review of release 1.3's change of function, G1 to G5 from
+the review of release 2.0's plan (area recovery and a new outline), and H1
+to H5 from the review of release 3.0's plan (the faster grade). Where an H
+finding's coverage has not run yet, its row says so.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +341,48 @@ the review of release 2.0's plan (area recovery and a new outline).
        placement stage.
      - The run record's slew at those pins and the sign-off's electrical
        check
+   * - H1
+     - Port budgets given as shares of the period would have eased 390,
+       430 and 480 ps by 35 to 44 ps at 876.8 ps, though the neighbours'
+       delays at the pins do not shrink with the clock.
+     - Serious
+     - The grade's limits keep the same budgets in ps as the line clock,
+       and the constraints keep them outside the period variable.
+     - The grade's ``timing`` port items and ``sdc`` check: passed on
+       release 2.0's layout in run f1 (24 of 24 ``sdc`` items)
+   * - H2
+     - The worst path ends at the pin register, so "register at the pin"
+       cannot fix it, and a stage there moves the window's weak flags or
+       ``dec_soft`` against the locked bench.
+     - Serious
+     - Smaller sums at the pins with the rest of the adder tree behind the
+       register, or a listed later capture clock within port skew.
+     - The locked bench and the grade's setup at SS; the RTL change has not
+       landed, and run f1 still fails at −53.0 ps on this path
+   * - H3
+     - ``shift.sdc`` bounds the functional ports at 964.5 ps, so the grade's
+       ``sdc`` check would fail on its longest ``set_max_delay`` whatever
+       ``func`` gives.
+     - Serious
+     - One period variable in every wclk bound of both modes, set by each
+       configuration.
+     - The grade's ``sdc`` check in CI's early sign-off and in run f1
+       (``max_delays_ns=0.8768``)
+   * - H4
+     - The bench and the power workload run at the line clock unless told
+       otherwise, so the grade's power and IR drop would be judged on the
+       wrong activity or fail.
+     - Serious
+     - The grade's configuration names a design description with wclk at
+       876.8 ps, from which the sign-off takes the bench's period.
+     - The grade's ``bench`` check in CI (passes at 876.8 ps); its
+       ``power`` and ``ir`` checks have not run on a 3.0 layout yet
+   * - H5
+     - A fallback to a new outline would fail the locked die-area goal, the
+       floorplan check and the pin readback, and change the chip's
+       floorplan, which this release exists to avoid.
+     - Serious
+     - No new outline: the closure shares about 345 um2 of cell area by
+       class, and a miss is listed.
+     - The own utilization check and the readback against release 2.0's
+       pins; neither has run on a 3.0 layout yet

@@ -68,10 +68,15 @@ f2     6a594fe+  16              placement,    −64.9     not run   not run    
                                  at 876.8 ps                                                    run                 hunter's scorers worst; grade_f1
 b1     6a594fe   16              tree stage,   +15.5     0         +5.3 (FF)   not run    not    7,889.7       2.0's RTL built at 876.8 ps: latest
                                  at 876.8 ps                                                    run                 sink 353.4 ps, over 350; grade_f1
+x1     6a594fe+  16              tree stage,   +3.8      0         +5.2 (FF)   not run    not    7,889.7       b1's placement, S1 and S2 at -50,
+                                 at 876.8 ps                                                    run                 no root delay: 2,028 hold cells
+x2     6a594fe+  16              tree stage,   +15.5     0         +5.8 (FF)   not run    not    7,889.7       b1's placement, no root delay:
+                                 at 876.8 ps                                                    run                 latest sink 336.0 ps; 22e1818
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 f1 and f2 (marked +) timed the layout and placement of r13 with the
-constraints and scripts of 6a594fe. b1's area is the placement stage's.
+constraints and scripts of 6a594fe. b1's area is the placement stage's. x1 and x2 (marked +) ran the tree
+stage alone on b1's placement with the settings that their rows give.
 c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the
 recovered checker, with the flow of 9f4fa10 and an outline derived for
 each netlist and set by hand in scratch builds. p4 (marked +) is the
