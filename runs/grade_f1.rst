@@ -78,3 +78,25 @@ stage stopped at the offset table: the latest wclk sink came at 353.4 ps at
 SS, over 350 ps, with the unscheduled mean at 323.2 ps (r13's tree stage:
 314.2 ps, latest 332.1 ps), and S1's table offset (−86.3 ps) was 4.4 ps
 from the stage's own figure, over the 3 ps tolerance. b1 was not routed.
+
+x1, x2: the tree's root at 876.8 ps
+-----------------------------------
+
+Runs x1 and x2 ran the tree stage alone on b1's placement. x1, with the
+register tree on the root and S1 and S2 planned at −50 ps, reached the
+latest sink at 325.6 ps but clocked the memories 38 ps later against their
+inputs, and hold repair took 2,028 cells (158.7 um2). x2, with the register
+tree on the root and the plan's −75 ps, reached 336.0 ps with the
+unscheduled mean at 305.0 ps, S1 −81.7 and S2 −73.1 ps, and 773 hold
+cells; commit 22e1818 takes that setting. x2 was then routed (0 router
+violations, 0 antenna violations), and the sign-off's slack check of the
+routed stage with the grade's configuration (``--only slack``, before fill
+and the final views) passed all 36 items::
+
+    PASS  slack        36 of 36 items passed, 649 s
+    figures: period_ns=0.8768 setup_slack_ns=0.025059 hold_slack_ns=0.006105
+
+So release 2.0's RTL, synthesized and laid out at 876.8 ps, met setup by
++25.1 ps at SS and hold by +6.1 ps at FF in both modes, from the flow's
+repair alone. No other check ran on x2: its utilization, SLVT share, port
+skew, slews, power and the line clock's sign-off were not measured.

@@ -72,6 +72,9 @@ x1     6a594fe+  16              tree stage,   +3.8      0         +5.2 (FF)   n
                                  at 876.8 ps                                                    run                 no root delay: 2,028 hold cells
 x2     6a594fe+  16              tree stage,   +15.5     0         +5.8 (FF)   not run    not    7,889.7       b1's placement, no root delay:
                                  at 876.8 ps                                                    run                 latest sink 336.0 ps; 22e1818
+x2r    6a594fe+  16              routed, at    +25.1     0         +6.1 (FF)   0          0      not run       x2 routed: the grade's slack check
+                                 876.8 ps,                                                                     passes on 2.0's RTL; grade_f1
+                                 slack only
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 f1 and f2 (marked +) timed the layout and placement of r13 with the
