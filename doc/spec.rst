@@ -565,7 +565,10 @@ therefore not excluded. The hunter's decision loop through S4 keeps
 334.6 ps at 876.8 ps on the placement. The closure's area, about 345 um2
 between 2.0's 53.19% and the 54% limit, is still to be shared out among
 these classes once their RTL changes are sized. The skew analysis of f2
-is in the run record (runs/grade_f1.rst).
+is in the run record (runs/grade_f1.rst). Built and laid out at
+876.8 ps without any RTL change (run x2), release 2.0's RTL met the
+grade's setup by +25.1 ps at SS after the flow's repair, so the RTL
+changes are to be judged by the margin and area they give back.
 
 Clock-skew schedule
 ~~~~~~~~~~~~~~~~~~~
