@@ -421,8 +421,11 @@ equivalence: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 # Early sign-off of a placed DEF with both grades' configurations
 early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@echo "early sign-off: $(BUILD)/$(CHECK_STAGE)/$(TOP).def"
-	signoff run $(SIGNOFF_LINE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early
-	signoff run $(SIGNOFF_GRADE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early_1140
+	@echo "early sign-off: both configurations side by side, the faster grade's log in $(BUILD)/signoff_early_1140.log"
+	@signoff run $(SIGNOFF_GRADE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early_1140 \
+	    > $(BUILD)/signoff_early_1140.log 2>&1 & grade=$$!; \
+	status=0; signoff run $(SIGNOFF_LINE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early || status=1; \
+	wait $$grade || status=1; cat $(BUILD)/signoff_early_1140.log; exit $$status
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
@@ -460,8 +463,12 @@ check-grade-design:
 	python3 scripts/grade_design.py check $(GRADE_PERIOD_NS) $(GRADE_DESIGN)
 
 function: check-grade-design
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-	signoff run $(SIGNOFF_GRADE) --only design,bench --out $(BUILD)/signoff_function_1140
+	@echo "function: the faster grade's bench beside the line clock's run, its log in $(BUILD)/signoff_function_1140.log"
+	@mkdir -p $(BUILD)
+	@signoff run $(SIGNOFF_GRADE) --only design,bench --out $(BUILD)/signoff_function_1140 \
+	    > $(BUILD)/signoff_function_1140.log 2>&1 & grade=$$!; \
+	status=0; signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function || status=1; \
+	wait $$grade || status=1; cat $(BUILD)/signoff_function_1140.log; exit $$status
 
 # Skew groups of the placed netlist, at the slow and fast corners
 skew-analysis: $(BUILD)/place/$(TOP).odb
