@@ -556,7 +556,7 @@ def case_workload():
 
 def case_frames():
     case = Case("frames", 13, "Frame lengths that are not 4 + 360 N, FRAME_LEN writes while locked, "
-                "and a shortened codeword at every jump phase")
+                "and a shortened codeword at every jump phase, CHECK_LIMIT lowered at its last word")
     case.write(0, fm.FRAME_LEN, 720, "L = 720 (R = 356)")
     # offset 29 is in group 1, so the hunt matches frame 1 and locks at frame 2
     lengths = [720, 720, 720, 720, 720, 424, 780, 780, 364, 424, 424, 424, 720, 720, 424]
@@ -604,9 +604,21 @@ def case_frames():
     late = len(case.requests)
     case.write(frames[11].window - 22, fm.FRAME_LEN, 720, "lands just before frame 11, L = 720 from frame 12")
     case.write(frames[13].window - 22, fm.FRAME_LEN, 424, "lands just before frame 13, L = 424 from frame 14")
+
+    # Lower CHECK_LIMIT at the last input word of each shortened codeword and raise it again in the
+    # next frame. Every landing from w + 3 on comes after the checker has taken the limit, so the
+    # codeword stays clean at F = 64, but the testbench lands some of these writes in the cycles
+    # before the verdict compares F with the held limit, which a held limit loaded late would show.
+    sweep_writes = []
     for number in range(sweep, len(lengths)):
-        case.write(frames[number - 1].window + 100, fm.FRAME_LEN, lengths[number],
-                   "L = %d from frame %d" % (lengths[number], number))
+        sweep_writes.append((frames[number - 1].window + 100, fm.FRAME_LEN, lengths[number],
+                             "L = %d from frame %d" % (lengths[number], number)))
+    for number in range(sweep, sweep + len(jump)):
+        sweep_writes.append((frames[number].end, fm.CHECK_CFG, 63, "CHECK_LIMIT = 63 at the last word"))
+        sweep_writes.append((frames[number].end + 150, fm.CHECK_CFG, 64, "CHECK_LIMIT = 64 again"))
+    for item in sorted(sweep_writes):
+        case.write(*item)
+    lowered = [number for number, request in enumerate(case.requests) if request[3].endswith("at the last word")]
     case.write(frames[-1].window + 200, fm.SYNC_CFG, 0x00011020, "LOSS_COUNT = 1 for the end of the run")
     case.end(frames[-1].end + 60, invalid_from=frames[-1].end + 1)
 
@@ -633,6 +645,9 @@ def case_frames():
                lambda r: [(v["words"], v["failing"], v["clean"]) for v in verdicts(r)[before + 1:before + 2 * len(jump):2]]
                == [(words, 64, True) for words in jump]
                and all(v["words"] == 360 and v["clean"] for v in verdicts(r)[before:before + 2 * len(jump):2]))
+    case.check("CHECK_LIMIT 63 written at the last word of each of the %d shortened codewords is accepted"
+               % len(jump),
+               lambda r: len(lowered) == len(jump) and all(status_of(number)(r)[0] == fm.OK for number in lowered))
     case.check("the shortened codewords take all 16 jump phases",
                lambda r: {3 * (v["words"] - 56) % 16 for v in verdicts(r) if v["words"] < 360} == set(range(16)))
     case.check("the last frame ends in an errored codeword and a missed pattern",
