@@ -955,7 +955,8 @@ Run              What it covers
 workload         Sustained locked traffic with errored codewords and a restore;
                  prints ``FIGURE bits_per_cycle`` and ``FIGURE verdict_latency_cycles``
 frames           Frame lengths other than 4 + 360N, shortened codewords at every jump
-                 phase, length writes while locked, refused lengths
+                 phase, length writes while locked, refused lengths, CHECK_LIMIT
+                 lowered at the last word of each shortened codeword
 hunt             Locking in every offset group, false patterns, presync failure
 lockloss         Loss by missed patterns, REHUNT in mid-codeword, a silent line,
                  single invalid words in a codeword and in the PSBd
@@ -1004,13 +1005,13 @@ enables and test enables, which change only power or scan at the ports
 (the memory unit testbench's ``gates`` run checks all 32 gated clocks of
 the hold buffer and snapshot store against their enables and
 ``test_mode``), and conditions that only reset's first cycle or a bank
-number that never occurs can reach. A limit write landing in the three
-cycles after a codeword's last word also has a row, because none of the
-cases places one. Since the model takes the limits with the last word, a
-case can place one. A CHECK_CFG write sent at a codeword's last input word
-gives the same streams for every landing, and the testbench can land it
-inside those three cycles, where the mutant judges the codeword by the new
-limit.
+number that never occurs can reach. The frames run lowers CHECK_LIMIT at
+the last input word of each shortened codeword, which stays clean for every
+landing, and the testbench lands some of these writes before the verdict
+reads the held limit, so the mutant that loads the limits after the last
+word (``--seed 3``, mutant 107) fails the run and has no row. A WEAK_CFG
+write of the same kind always lands after the weak limit is read, so none
+is made.
 
 RTL freeze
 ----------
