@@ -634,9 +634,9 @@ own-check-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb $(BUILD)/stitch/$(TOP).odb
 # Each mode and corner has its timing model written in a session of its
 # own, so the fast view never takes the slow corner's delays. The plain
 # constraints are written by the timer, one single-threaded session for
-# each mode and corner, all four at once. Logs and working files go to
-# handoff_work.
-.PHONY: handoff handoff-readback handoff-cases
+# each grade, mode and corner, THREADS at a time. Logs and working files go
+# to handoff_work.
+.PHONY: handoff handoff-readback handoff-cases outline-reference
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 STA ?= sta
@@ -644,56 +644,102 @@ OPENROAD ?= openroad
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= SS FF
 
-# $(call each_session,COMMAND): COMMAND once for each mode and corner, with
-# $$mode and $$corner set, all at once; fails if any of them fails
+# Speed grades
+# Each grade is its sign-off configuration's name and its wclk period (ps),
+# and has plain SDC of each mode and corner. The timing models hold arcs,
+# not the period, so one set serves every grade. It is written at
+# WCLK_PERIOD_PS, and the functional model at MODEL_CHECK_CORNER is written
+# again at each other grade's period and compared with it.
+HANDOFF_GRADES ?= fsync:964.5 fsync_1140:876.8
+grade_name = $(firstword $(subst :, ,$(1)))
+grade_period = $(lastword $(subst :, ,$(1)))
+HANDOFF_GRADE_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(call grade_name,$(grade)))
+MODEL_GRADE = $(firstword $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(WCLK_PERIOD_PS),$(call grade_period,$(grade))),$(call grade_name,$(grade)))))
+MODEL_OTHER_GRADES = $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(WCLK_PERIOD_PS),$(call grade_period,$(grade))),,$(grade)))
+MODEL_CHECK_CORNER ?= FF
+MODEL_CHECKS = $(HANDOFF_WORK)/model_check
+MODEL_CHECK_LIB = $(TOP)_$(MODEL_CHECK_CORNER).lib
+
+# Outline and pins of release 2.0, which every hand-off must keep.
+# make outline-reference writes the table from the released final DEF.
+OUTLINE_RELEASE = 2.0
+OUTLINE_REFERENCE = flow/release_$(OUTLINE_RELEASE)_outline.csv
+
+# $(call each_session,COMMAND): COMMAND once for each grade, mode and
+# corner, with $$grade, $$period, $$mode and $$corner set, THREADS at a
+# time; fails if any of them fails
 define each_session
-pids=""; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-    ( $(1) ) & pids="$$pids $$!"; done; done; \
-status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+pids=""; status=0; \
+for entry in $(HANDOFF_GRADES); do grade=$${entry%%:*}; period=$${entry#*:}; \
+    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+        ( $(1) ) & pids="$$pids $$!"; \
+        if [ $$(echo $$pids | wc -w) -ge $(THREADS) ]; then \
+            for pid in $$pids; do wait $$pid || status=1; done; pids=""; fi; \
+    done; done; \
+done; \
+for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
 endef
 
 handoff: SKEW_STAGE = final
 handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@python3 scripts/handoff_tables.py grades --grades "$(HANDOFF_GRADES)" --model-period $(WCLK_PERIOD_PS)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(MODEL_CHECKS)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_STEP=model HANDOFF_GRADE=$(MODEL_GRADE) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/model_$${mode}_$${corner}.log); done; done
+	@for entry in $(MODEL_OTHER_GRADES); do grade=$${entry%%:*}; period=$${entry#*:}; \
+	    HANDOFF_STEP=model HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=func \
+	    HANDOFF_CORNER=$(MODEL_CHECK_CORNER) HANDOFF_MODEL_DIR=$(MODEL_CHECKS)/$$grade \
+	    $(call layout,flow/handoff.tcl,$(MODEL_CHECKS)/model_$$grade.log); \
+	    python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
+	        --against $(MODEL_CHECKS)/$$grade/$(MODEL_CHECK_LIB) --grade $$grade --period $$period \
+	        --summary $(MODEL_CHECKS)/$$grade.json || exit 1; done
 	@$(call each_session,BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    nice $(STA) -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${mode}_$${corner}.log; exit 1; })
+	    HANDOFF_STEP=sdc HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    nice $(STA) -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$${grade}_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${grade}_$${mode}_$${corner}.log; exit 1; })
 	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
 	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
-	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF)
-	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(HANDOFF_WORK)/sdc_*.log
+	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF) \
+	    --grades "$(HANDOFF_GRADES)" --model-period $(WCLK_PERIOD_PS) \
+	    --model-checks $(foreach grade,$(MODEL_OTHER_GRADES),$(MODEL_CHECKS)/$(call grade_name,$(grade)).json)
+	@python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) --def $(BUILD)/final/$(TOP).def \
+	    --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/$(TOP)_pins.csv --top $(TOP)
+	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(MODEL_CHECKS)/model_*.log $(HANDOFF_WORK)/sdc_*.log
+
+outline-reference: $(BUILD)/final/$(TOP).odb
+	@python3 scripts/handoff_tables.py outline-reference --def $(BUILD)/final/$(TOP).def --recorded $(RELEASE_SHA) \
+	    --release $(OUTLINE_RELEASE) --out $(OUTLINE_REFERENCE)
 
 # Readback of the views, as an integrator reads them
 # The block is timed flat from the hand-off netlist and parasitics by the
 # timer, and as its timing model in a wrapper by OpenROAD, which reads the
-# LEF, in each mode and corner with the plain constraints alone. A session
-# that fails leaves no results, and the verdict then fails.
+# LEF, with each grade's plain constraints alone in each mode and corner,
+# one session for each, without WCLK_PERIOD_PS. A session that fails leaves
+# no results, and the verdict then fails.
 # HANDOFF_SDC_EDIT names a sed script that spoils a copy of the constraints.
 READBACK ?= $(BUILD)/handoff_readback
 HANDOFF_SDC_EDIT ?=
-READBACK_ENV = BUILD_DIR=$(BUILD) READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) \
-    HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
+READBACK_ENV = env -u WCLK_PERIOD_PS BUILD_DIR=$(BUILD) READBACK_GRADE=$$grade READBACK_MODE=$$mode \
+    READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
 
 handoff-readback:
 	@test -f $(HANDOFF)/MANIFEST.rst || { echo "handoff-readback: no views in $(HANDOFF), run make handoff"; exit 1; }
 	@rm -rf $(READBACK) && mkdir -p $(READBACK)
-	@echo "handoff readback: flat sessions ($(HANDOFF_MODES) at $(HANDOFF_CORNERS))"
+	@echo "handoff readback: flat sessions ($(HANDOFF_GRADE_NAMES) in $(HANDOFF_MODES) at $(HANDOFF_CORNERS))"
 	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=flat \
-	    nice $(STA) -no_splash -exit flow/readback.tcl > $(READBACK)/flat_$${mode}_$${corner}.log 2>&1) || true
+	    nice $(STA) -no_splash -exit flow/readback.tcl > $(READBACK)/flat_$${grade}_$${mode}_$${corner}.log 2>&1) || true
 	@echo "handoff readback: model sessions"
 	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=model \
-	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${mode}_$${corner}.log 2>&1) || true
+	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${grade}_$${mode}_$${corner}.log 2>&1) || true
 	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --top $(TOP) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
-	    --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
+	    --top $(TOP) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) --outline $(OUTLINE_REFERENCE) \
+	    --grades "$(HANDOFF_GRADE_NAMES)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
 # Each sed script in tests/cases/handoff spoils a copy of the plain
 # constraints, and the readback must fail on it, with the message that its
-# "# expect:" line gives. Cases run in the functional mode at SS alone.
+# "# expect:" line gives. Cases run in the functional mode at SS alone, for
+# every grade.
 handoff-cases:
 	@for edit in tests/cases/handoff/*.sed; do \
 	    case=$$(basename $$edit .sed); log=$(BUILD)/handoff_cases/$$case.log; mkdir -p $(BUILD)/handoff_cases; \
@@ -705,6 +751,68 @@ handoff-cases:
 	    grep -q "^FAIL.*$$expect" $$log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
 	done
 	@echo "handoff cases: every spoiled copy failed"
+
+# $(call spoiled_cases,FOLDER,COMMAND,VERDICT): COMMAND once for each sed
+# script in tests/cases/FOLDER, with $$edit set to the script, $$kind to the
+# word of its "# spoils:" line and $$dir to a folder of its own under
+# $(BUILD)/handoff_cases/FOLDER. Each must fail with VERDICT and with the
+# message that the script's "# expect:" line gives.
+define spoiled_cases
+for edit in tests/cases/$(1)/*.sed; do \
+    dir=$(BUILD)/handoff_cases/$(1)/$$(basename $$edit .sed); rm -rf $$dir; mkdir -p $$dir; \
+    kind=$$(sed -n 's/^# spoils: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
+    status=0; $(2) > $$dir/case.log 2>&1 || status=$$?; \
+    grep '^FAIL' $$dir/case.log | grep -e "$$expect" | head -n 2; \
+    if [ $$status -ne 1 ] || ! grep -q '^$(3)' $$dir/case.log; then \
+        echo "$$edit: the check did not fail on it"; tail -n 3 $$dir/case.log; exit 1; fi; \
+    grep -q "^FAIL.*$$expect" $$dir/case.log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
+done
+endef
+
+# Spoiled outlines and models
+# Each script in tests/cases/outline spoils a copy of the final DEF, the
+# hand-off LEF or the pin table, as its "# spoils:" line says, and the
+# comparison with release 2.0's outline must fail on it. Each script in
+# tests/cases/models spoils a copy of the model written at the first other
+# grade's period, and the comparison of the models must fail on it. The
+# hand-off folder is only read.
+.PHONY: handoff-outline-cases handoff-model-cases
+handoff-cases: handoff-outline-cases handoff-model-cases
+OUTLINE_CHECK = python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) \
+    --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/$(TOP)_pins.csv --top $(TOP)
+MODEL_CASE_GRADE = $(firstword $(MODEL_OTHER_GRADES))
+MODEL_CHECK = python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
+    --against $(MODEL_CHECKS)/$(call grade_name,$(MODEL_CASE_GRADE))/$(MODEL_CHECK_LIB) \
+    --grade $(call grade_name,$(MODEL_CASE_GRADE)) --period $(call grade_period,$(MODEL_CASE_GRADE))
+
+handoff-outline-cases:
+	@test -f $(HANDOFF)/$(TOP).lef || { echo "handoff-outline-cases: no LEF in $(HANDOFF), run make handoff"; exit 1; }
+	@$(OUTLINE_CHECK)
+	@$(call spoiled_cases,outline,$(OUTLINE_CHECK) --$$kind-edit $$edit --out $$dir,handoff outline: FAIL)
+	@echo "handoff outline cases: every spoiled copy failed"
+
+# The grade check must fail on a period that the grade's sign-off
+# configuration does not set
+.PHONY: handoff-grade-cases
+handoff-cases: handoff-grade-cases
+GRADE_CASE = $(call grade_name,$(firstword $(HANDOFF_GRADES))):1.0 $(wordlist 2,$(words $(HANDOFF_GRADES)),$(HANDOFF_GRADES))
+
+handoff-grade-cases:
+	@mkdir -p $(BUILD)/handoff_cases
+	@status=0; python3 scripts/handoff_tables.py grades --grades "$(GRADE_CASE)" --model-period $(WCLK_PERIOD_PS) \
+	    > $(BUILD)/handoff_cases/grades.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(BUILD)/handoff_cases/grades.log | head -n 1; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL grade .* sets WCLK_PERIOD_PS to .*, not 1.0$$' $(BUILD)/handoff_cases/grades.log; then \
+	    echo "handoff-grade-cases: the grade check did not fail on '$(GRADE_CASE)'"; exit 1; fi
+	@echo "handoff grade cases: the wrong period failed"
+
+handoff-model-cases:
+	@test -n "$(MODEL_CASE_GRADE)" || { echo "handoff-model-cases: no grade but the models' own in HANDOFF_GRADES"; exit 1; }
+	@test -f $(MODEL_CHECKS)/$(call grade_name,$(MODEL_CASE_GRADE))/$(MODEL_CHECK_LIB) || \
+	    { echo "handoff-model-cases: no compared model in $(MODEL_CHECKS), run make handoff"; exit 1; }
+	@$(MODEL_CHECK)
+	@$(call spoiled_cases,models,$(MODEL_CHECK) --edit $$edit --out $$dir,handoff models: FAIL)
+	@echo "handoff model cases: every spoiled copy failed"
 
 # Spoiled spare maps
 # Each sed script in tests/cases/spares spoils a copy of the spare map, or
@@ -741,7 +849,8 @@ SIGNOFF_FLAGS ?=
 # Rebuilds the layout to GDS and the hand-off views with the offset table,
 # runs the project's own checks on the final stage, the full unit
 # testbenches and their mutant cases, the spoiled change lists and the
-# whole sign-off, then reports the margins and reads the views back.
+# whole sign-off, then reports the margins, reads the views back and runs
+# the spoiled spare maps, outlines, models and grades.
 .PHONY: signoff
 signoff: gds handoff
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
@@ -750,7 +859,7 @@ signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
-	@$(MAKE) --no-print-directory handoff-spare-cases
+	@$(MAKE) --no-print-directory handoff-spare-cases handoff-outline-cases handoff-model-cases handoff-grade-cases
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's

@@ -5,11 +5,12 @@ package require json
 set view $::env(READBACK_VIEW)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
+set grade $::env(READBACK_GRADE)
 set out $::env(READBACK_OUT)
 set handoff $::env(BUILD_DIR)/handoff
 set platform $::env(FLOW_HOME)/platforms/asap7
 set design fsync
-set session ${view}_${mode}_$corner
+set session ${view}_${grade}_${mode}_$corner
 puts "readback: $session"
 
 # Kit libraries of this corner
@@ -67,8 +68,8 @@ if {$view eq "flat"} {
     link_design ${design}_top
 }
 
-# Read the plain constraints, or a spoiled copy of them
-set sdc $handoff/${design}_${mode}_$corner.sdc
+# Read the grade's plain constraints, or a spoiled copy of them
+set sdc $handoff/${grade}_${mode}_$corner.sdc
 if {[info exists ::env(HANDOFF_SDC_EDIT)] && $::env(HANDOFF_SDC_EDIT) ne ""} {
     exec sed -f $::env(HANDOFF_SDC_EDIT) $sdc > $out/$session.sdc
     set sdc $out/$session.sdc

@@ -5,10 +5,14 @@ import argparse
 import csv
 import filecmp
 import hashlib
+import itertools
+import json
 import math
 import re
 import subprocess
 import sys
+import tomllib
+from decimal import Decimal
 from pathlib import Path
 
 SCRIPT = "scripts/handoff_tables.py"
@@ -30,6 +34,15 @@ TOLERANCE_PS = 5.0
 PLAIN_TOLERANCE_PS = 0.01
 
 SPARE_COLUMNS = ["spare", "cell", "x_um", "y_um", "orientation", "cluster", "used_by"]
+
+# Timing models written at two grades' periods may differ by this much in
+# the file's units (ps, fF), or by this fraction of the value.
+MODEL_TOLERANCE = Decimal("0.01")
+MODEL_RELATIVE = Decimal("1e-4")
+
+OUTLINE_COLUMNS = ["kind", "name", "layer", "x_um", "y_um"]
+# Outline places are compared to half a database unit (um)
+OUTLINE_TOLERANCE_UM = 0.0005
 
 
 def say(text):
@@ -94,6 +107,24 @@ def def_pins(path):
             "y": (y + sign_y * (y0 + y1) / 2) / units,
         })
     return pins
+
+
+# Die of the routed DEF (um)
+def def_die(path):
+    units = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                corners = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if len(corners) != 2 or not units:
+                    raise SystemExit(f"handoff tables: the die of {path} is no rectangle, or comes before its UNITS")
+                (x0, y0), (x1, y1) = corners
+                return tuple(int(value) / units for value in (x0, y0, x1, y1))
+            elif line.startswith("COMPONENTS"):
+                break
+    raise SystemExit(f"handoff tables: no DIEAREA in {path}")
 
 
 def write_pins(def_path, out, top):
@@ -267,19 +298,127 @@ def write_offsets(skew_path, out, top):
     say(f"{len(groups) - 1} scheduled groups in {path}")
 
 
+# Speed grades: the sign-off configuration's name and wclk period (ps) of each
+def parse_grades(text):
+    grades = {}
+    for entry in text.split():
+        name, _, period = entry.partition(":")
+        try:
+            float(period)
+        except ValueError:
+            raise SystemExit(f"handoff tables: grade '{entry}' is not NAME:PERIOD_PS")
+        if name in grades:
+            raise SystemExit(f"handoff tables: grade {name} is given twice in '{text}'")
+        grades[name] = period
+    if not grades:
+        raise SystemExit("handoff tables: no grades given")
+    return grades
+
+
+def check_grades(args):
+    grades = parse_grades(args.grades)
+    failures = 0
+
+    def problem(text):
+        nonlocal failures
+        failures += 1
+        fail(text)
+
+    for name, period in grades.items():
+        config = Path(args.configs) / f"{name}.toml"
+        if not config.is_file():
+            problem(f"grade {name}: no sign-off configuration {config}")
+            continue
+        with open(config, "rb") as file:
+            modes = tomllib.load(file).get("mode", [])
+        if not modes:
+            problem(f"grade {name}: {config} has no modes")
+        for mode in modes:
+            found = mode.get("vars", {}).get("WCLK_PERIOD_PS")
+            if found is None or float(found) != float(period):
+                problem(f"grade {name}: {config} sets WCLK_PERIOD_PS to {found} in mode {mode.get('name')}, not {period}")
+        say(f"grade {name}: {len(modes)} modes of {config} read")
+    if args.model_period not in grades.values():
+        problem(f"the models' wclk period, {args.model_period} ps, is no grade's")
+    if failures:
+        print(f"handoff grades: FAIL ({failures} problems)")
+        sys.exit(1)
+    print(f"handoff grades: PASS ({', '.join(f'{name} at {period} ps' for name, period in grades.items())})")
+
+
+# Timing models of two grades
+# The models hold arcs, not the period, so a model written at another
+# grade's period must match the hand-off's in every word and, within the
+# tolerance, in every number.
+NUMBER = re.compile(r"(-?(?:\d+\.\d*|\.\d+|\d+)(?:[eE][-+]?\d+)?)")
+
+
+def compare_models(args):
+    model = Path(args.model)
+    other = Path(args.against)
+    if args.edit:
+        other = spoiled_copy(other, args.edit, Path(args.out))
+    model_text, other_text = model.read_text(), other.read_text()
+    ours, theirs = NUMBER.split(model_text), NUMBER.split(other_text)
+    complete = len(ours) == len(theirs)
+    if not complete:
+        fail(f"models: {other.name} and {model} hold different numbers of values")
+    line = 1
+    values = differing = 0
+    lines, misses = set(), []
+    largest, largest_relative = Decimal(0), Decimal(0)
+    for index, (mine, their) in enumerate(zip(ours, theirs)):
+        if index % 2 == 0 and mine != their:
+            same = next(at for at, (a, b) in enumerate(zip(mine + "\0", their + "\1")) if a != b)
+            line += mine[:same].count("\n")
+            fail(f"models: {other.name} differs from {model} in its text at line {line}: "
+                 f"'{other_text.splitlines()[line - 1].strip()}' against '{model_text.splitlines()[line - 1].strip()}'")
+            complete = False
+            break
+        if index % 2 == 1:
+            values += 1
+            gap = abs(Decimal(mine) - Decimal(their))
+            if gap:
+                differing += 1
+                lines.add(line)
+                relative = gap / max(abs(Decimal(mine)), abs(Decimal(their)))
+                largest = max(largest, gap)
+                largest_relative = max(largest_relative, relative)
+                if gap > MODEL_TOLERANCE and relative > MODEL_RELATIVE:
+                    misses.append(f"line {line}: {their} against {mine}")
+        line += mine.count("\n")
+    if misses:
+        counted = f"{len(misses)} values of {other.name} at {args.period} ps differ" if len(misses) > 1 else \
+            f"1 value of {other.name} at {args.period} ps differs"
+        fail(f"models: {counted} from {model} by more than "
+             f"{MODEL_TOLERANCE} or {MODEL_RELATIVE} relative, such as {', '.join(misses[:3])}")
+    summary = {"grade": args.grade, "period_ps": args.period, "model": model.name, "values": values,
+               "differing": differing, "lines": len(lines), "largest": str(largest),
+               "largest_relative": f"{largest_relative:.1e}", "verdict": "PASS" if complete and not misses else "FAIL"}
+    if args.summary:
+        Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
+    figures = (f"{differing} of {values} values differ, on {len(lines)} lines, by at most {largest} "
+               f"or {largest_relative:.1e} relative")
+    if summary["verdict"] == "FAIL":
+        print(f"handoff models: FAIL ({other} against {model}: {figures})")
+        sys.exit(1)
+    print(f"handoff models: PASS ({model.name} at grade {args.grade}'s {args.period} ps against the hand-off's: {figures})")
+
+
 # What each hand-off file is
-def describe(name, top):
-    corner = re.fullmatch(rf"{top}_(func|shift)_(SS|FF)\.sdc", name)
-    if corner:
-        mode = {"func": "functional", "shift": "scan shift"}[corner.group(1)]
-        return (f"Constraints of the {mode} mode at {corner.group(2)}, plain SDC with the port budgets' clock "
-                f"reference written in as numbers (generated by flow/handoff.tcl)")
+def describe(name, top, grades):
+    corner = re.fullmatch(rf"(\w+)_(func|shift)_(SS|FF)\.sdc", name)
+    if corner and corner.group(1) in grades:
+        grade = corner.group(1)
+        mode = {"func": "functional", "shift": "scan shift"}[corner.group(2)]
+        return (f"Constraints of grade {grade} (wclk {grades[grade]} ps), {mode} mode at {corner.group(3)}, plain SDC "
+                f"with the port budgets' clock reference written in as numbers (generated by flow/handoff.tcl)")
     table = {
         f"{top}.gds": "Layout, the routed block with the kit's cells merged and the memories as black boxes",
         f"{top}.lef": "Abstract for placement and routing at the top (generated by the layout tool)",
         f"{top}.v": "Routed netlist without taps and fillers (generated by the layout tool)",
         f"{top}.spef": "Parasitics of the routed netlist (generated by the layout tool)",
-        f"{top}_SS.lib": "Timing model of the functional mode at SS, written without the input driving cells (generated by the layout tool)",
+        f"{top}_SS.lib": "Timing model of the functional mode at SS for every grade, written without the input driving cells (generated by the layout tool)",
         f"{top}_FF.lib": "Timing model of the functional mode at FF, likewise (generated by the layout tool)",
         f"{top}_shift_SS.lib": "Timing model of the scan shift mode at SS, likewise (generated by the layout tool)",
         f"{top}_shift_FF.lib": "Timing model of the scan shift mode at FF, likewise (generated by the layout tool)",
@@ -292,11 +431,33 @@ def describe(name, top):
     return table[name]
 
 
-def write_manifest(out, top):
+# The models' note: written at one grade's period, compared at every other
+def models_note(grades, model_period, check_paths):
+    model_grade = next(name for name, period in grades.items() if float(period) == float(model_period))
+    checks = {}
+    for path in check_paths:
+        summary = json.loads(Path(path).read_text())
+        if summary["verdict"] != "PASS":
+            raise SystemExit(f"handoff tables: the model comparison in {path} failed")
+        checks[summary["grade"]] = summary
+    unchecked = [name for name in grades if name != model_grade and name not in checks]
+    if unchecked:
+        raise SystemExit(f"handoff tables: no model comparison at grade {', '.join(unchecked)}")
+    lines = [f"The timing models serve every grade. They were written with grade {model_grade}'s constraints "
+             f"(wclk {grades[model_grade]} ps), and they hold arcs, not the period."]
+    for name, check in checks.items():
+        lines.append(f"Written again with grade {name}'s constraints (wclk {check['period_ps']} ps), {check['model']} "
+                     f"differed from it in {check['differing']} of {check['values']} values, on {check['lines']} lines, "
+                     f"by at most {check['largest']} (ps or fF) or {check['largest_relative']} relative. That is within "
+                     f"the comparison's bound of {MODEL_TOLERANCE} or {MODEL_RELATIVE} relative, so only in rounding.")
+    return lines
+
+
+def write_manifest(out, top, grades, model_lines):
     expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.spef", f"{top}_SS.lib", f"{top}_FF.lib",
-                f"{top}_shift_SS.lib", f"{top}_shift_FF.lib",
-                f"{top}_func_SS.sdc", f"{top}_func_FF.sdc", f"{top}_shift_SS.sdc", f"{top}_shift_FF.sdc",
-                f"{top}_pins.csv", f"{top}_offsets.csv", f"{top}_spares.csv"]
+                f"{top}_shift_SS.lib", f"{top}_shift_FF.lib"]
+    expected += [f"{grade}_{mode}_{corner}.sdc" for grade in grades for mode in ("func", "shift") for corner in ("SS", "FF")]
+    expected += [f"{top}_pins.csv", f"{top}_offsets.csv", f"{top}_spares.csv"]
     present = sorted(path.name for path in out.iterdir() if path.name != "MANIFEST.rst")
     missing = [name for name in expected if name not in present]
     extra = [name for name in present if name not in expected]
@@ -305,14 +466,17 @@ def write_manifest(out, top):
     rows = []
     for name in expected:
         digest = hashlib.sha256((out / name).read_bytes()).hexdigest()
-        rows.append((name, describe(name, top), digest))
+        rows.append((name, describe(name, top, grades), digest))
     width = max(len(row[0]) for row in rows) + 4
     text_width = max(len(row[1]) for row in rows)
     rule = f"{'=' * width}  {'=' * text_width}  {'=' * 64}"
     lines = [f"Hand-off views of {top}", "=" * (len(top) + 18), "",
              f"Generated by {SCRIPT}. Do not edit.", "",
+             "Each speed grade has its own SDC of each mode and corner, named after its sign-off configuration: "
+             + ", ".join(f"{name} (wclk {period} ps)" for name, period in grades.items()) + ".",
              "Read each SDC only at its own corner: its port delays hold that corner's mean clock arrival.",
              "Time the block with the Liberty model of the same corner, and the flat netlist with the SPEF.", "",
+             *model_lines, "",
              rule, f"{'File':<{width}}  {'Contents':<{text_width}}  sha256", rule]
     for name, text, digest in rows:
         quoted = f"``{name}``"
@@ -327,7 +491,8 @@ def views(args):
     write_pins(Path(args.def_file), out, args.top)
     write_offsets(Path(args.skew_table), out, args.top)
     write_spares(Path(args.def_file), args.spares_used, out, args.top)
-    write_manifest(out, args.top)
+    grades = parse_grades(args.grades)
+    write_manifest(out, args.top, grades, models_note(grades, args.model_period, args.model_checks))
 
 
 # Readback verdict
@@ -414,6 +579,153 @@ def compare_spares(table_path, def_path, lef_paths, problem):
     say(f"{len(table)} spares in the spare table against {len(spares)} in the DEF, {used} used in the DEF")
 
 
+# Outline and pins of a released layout
+def write_outline_reference(args):
+    def_path = Path(args.def_file)
+    digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
+    recorded = [line.split()[0] for line in open(args.recorded) if line.strip() and not line.startswith("#")]
+    if recorded != [digest]:
+        raise SystemExit(f"handoff tables: {def_path} has sha256 {digest}, not the one recorded in {args.recorded}")
+    x0, y0, x1, y1 = def_die(def_path)
+    pins = sorted(def_pins(def_path), key=lambda pin: (pin["x"], pin["y"]))
+    with open(args.out, "w", newline="") as file:
+        file.write(f"# Generated by {SCRIPT} outline-reference from release {args.release}'s routed DEF "
+                   f"({def_path.name}, sha256 {digest}). Do not edit.\n")
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(OUTLINE_COLUMNS)
+        writer.writerow(["die", "lower_left", "", f"{x0:.3f}", f"{y0:.3f}"])
+        writer.writerow(["die", "upper_right", "", f"{x1:.3f}", f"{y1:.3f}"])
+        for pin in pins:
+            writer.writerow(["pin", pin["pin"], pin["layer"], f"{pin['x']:.3f}", f"{pin['y']:.3f}"])
+    say(f"release {args.release}: die and {len(pins)} pins in {args.out}")
+
+
+def read_outline_reference(path):
+    with open(path) as file:
+        reader = csv.DictReader(line for line in file if not line.startswith("#"))
+        if reader.fieldnames != OUTLINE_COLUMNS:
+            raise SystemExit(f"handoff tables: {path} has the columns {reader.fieldnames}, not {OUTLINE_COLUMNS}")
+        rows = list(reader)
+    corners = {row["name"]: (float(row["x_um"]), float(row["y_um"])) for row in rows if row["kind"] == "die"}
+    if set(corners) != {"lower_left", "upper_right"}:
+        raise SystemExit(f"handoff tables: {path} lacks a die corner")
+    die = (*corners["lower_left"], *corners["upper_right"])
+    pins = {row["name"]: (row["layer"], float(row["x_um"]), float(row["y_um"])) for row in rows if row["kind"] == "pin"}
+    if not pins:
+        raise SystemExit(f"handoff tables: no pins in {path}")
+    return die, pins
+
+
+def lef_outline(path, top):
+    """Die and signal pins of the block's macro, with the ORIGIN applied (um)."""
+    size, origin = None, (0.0, 0.0)
+    pins, shapes = {}, {}
+    inside = False
+    pin = layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == top
+        elif not inside:
+            continue
+        elif words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "ORIGIN":
+            origin = (float(words[1]), float(words[2]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            shapes[pin] = []
+        elif pin and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+            del shapes[pin]
+            pin = None
+        elif pin and words[0] == "LAYER":
+            layer = words[1]
+        elif pin and words[0] == "RECT":
+            shapes[pin].append((layer, *(float(value) for value in words[1:5])))
+        elif words[0] == "END" and words[1:] == [pin]:
+            pin = None
+        elif words[0] == "END" and words[1:] == [top]:
+            inside = False
+    if size is None:
+        raise SystemExit(f"handoff tables: no macro {top} with a SIZE in {path}")
+    for name, rects in shapes.items():
+        if not rects:
+            raise SystemExit(f"handoff tables: pin {name} of {path} has no shape")
+        layers = "+".join(sorted({rect[0] for rect in rects}))
+        x = (min(rect[1] for rect in rects) + max(rect[3] for rect in rects)) / 2 + origin[0]
+        y = (min(rect[2] for rect in rects) + max(rect[4] for rect in rects)) / 2 + origin[1]
+        pins[name.replace("\\", "")] = (layers, x, y)
+    return (0.0, 0.0, *size), pins
+
+
+def compare_outline(reference_path, def_path, lef_path, table_path, top, problem):
+    """Die, pin layers and pin places of the DEF, LEF and pin table against the reference."""
+    die, pins = read_outline_reference(reference_path)
+    lef_die, lef_pins_found = lef_outline(lef_path, top)
+    # The LEF counts from the die's lower left corner
+    lef_die = (lef_die[0] + die[0], lef_die[1] + die[1], lef_die[2] + die[0], lef_die[3] + die[1])
+    lef_pins_found = {name: (layer, x + die[0], y + die[1]) for name, (layer, x, y) in lef_pins_found.items()}
+    with open(table_path) as file:
+        table = {row["pin"]: (row["layer"], float(row["x_um"]), float(row["y_um"]))
+                 for row in csv.DictReader(line for line in file if not line.startswith("#"))}
+    sources = [
+        (f"DEF ({Path(def_path).name})", def_die(def_path),
+         {pin["pin"]: (pin["layer"], pin["x"], pin["y"]) for pin in def_pins(def_path)}),
+        (f"LEF ({Path(lef_path).name})", lef_die, lef_pins_found),
+        (f"pin table ({Path(table_path).name})", None, table),
+    ]
+
+    def box(corners):
+        return f"({corners[0]:.3f}, {corners[1]:.3f}) to ({corners[2]:.3f}, {corners[3]:.3f}) um"
+
+    for label, found_die, found in sources:
+        if found_die is not None and any(abs(a - b) > OUTLINE_TOLERANCE_UM for a, b in zip(found_die, die)):
+            problem(f"outline: the die of the {label} is {box(found_die)}, the reference's {box(die)}")
+        for names, where in ((sorted(set(pins) - set(found)), f"missing from the {label}"),
+                             (sorted(set(found) - set(pins)), f"in the {label} but not in the reference")):
+            if names:
+                problem(f"outline: {pins_counted(len(names))} {where}, such as {', '.join(names[:3])}")
+        moved, relayered = [], []
+        for name in sorted(set(pins) & set(found)):
+            (layer, x, y), (found_layer, found_x, found_y) = pins[name], found[name]
+            if found_layer != layer:
+                relayered.append(f"{name} on {found_layer}, not {layer}")
+            if abs(found_x - x) > OUTLINE_TOLERANCE_UM or abs(found_y - y) > OUTLINE_TOLERANCE_UM:
+                moved.append(f"{name} at ({found_x:.3f}, {found_y:.3f}), not ({x:.3f}, {y:.3f})")
+        if relayered:
+            problem(f"outline: {pins_counted(len(relayered))} of the {label} on another layer than the reference's, "
+                    f"such as {', '.join(relayered[:3])}")
+        if moved:
+            problem(f"outline: {pins_counted(len(moved))} of the {label} moved from the reference's place, "
+                    f"such as {', '.join(moved[:3])}")
+    say(f"outline: die {box(die)} and {len(pins)} pins of {reference_path} checked in the DEF, LEF and pin table")
+
+
+def pins_counted(count):
+    return f"{count} pin" if count == 1 else f"{count} pins"
+
+
+def check_outline(args):
+    files = {"def": Path(args.def_file), "lef": Path(args.lef), "table": Path(args.table)}
+    for kind, edit in (("def", args.def_edit), ("lef", args.lef_edit), ("table", args.table_edit)):
+        if edit:
+            files[kind] = spoiled_copy(files[kind], edit, Path(args.out))
+    failures = 0
+
+    def problem(text):
+        nonlocal failures
+        failures += 1
+        fail(text)
+
+    compare_outline(args.reference, files["def"], files["lef"], files["table"], args.top, problem)
+    if failures:
+        print(f"handoff outline: FAIL ({failures} problems against {args.reference})")
+        sys.exit(1)
+    print(f"handoff outline: PASS (the outline and pins of {args.reference})")
+
+
 # Copy a file through a sed script into a folder of its own
 # The copy must stand apart from the file, which writing it would otherwise
 # empty before sed reads it.
@@ -477,132 +789,140 @@ def readback(args):
     # Spare table against the DEF
     compare_spares(handoff / f"{top}_spares.csv", args.def_file, args.lef, problem)
 
+    # Outline and pins against the released ones
+    compare_outline(args.outline, args.def_file, handoff / f"{top}.lef", handoff / f"{top}_pins.csv", top, problem)
+
     rows_out = []
     notes = {"bound pins": 0, "untimed ports": set(), "shared gaps": set()}
-    for mode in args.modes.split():
-        for corner in args.corners.split():
-            committed = {}
-            committed_gaps = set()
-            with open(work / f"committed_{mode}_{corner}.tsv") as file:
-                for line in file:
-                    fields = line.rstrip("\n").split("\t")
-                    if fields[0] == "port":
-                        committed[fields[1]] = (value(fields[2]), value(fields[3]))
-                    elif fields[0] == "gap":
-                        committed_gaps.add((re.sub(r"\d+", "N", fields[1]), fields[2]))
-            sessions = {}
-            for view in ("flat", "model"):
-                session = f"{view}_{mode}_{corner}"
-                log = folder / f"{session}.log"
-                text = log.read_text() if log.exists() else ""
-                if "readback: reading constraints" in text:
-                    reading = text.split("readback: reading constraints", 1)[1]
-                    for line in reading.split("readback: constraints read", 1)[0].splitlines():
-                        if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line):
-                            # Quote the command that an error names by file and line
-                            place = re.search(r"(\S+\.sdc),? (?:line )?(\d+)", line)
-                            quoted = ""
-                            if place and (folder / Path(place.group(1)).name).exists():
-                                commands = (folder / Path(place.group(1)).name).read_text().splitlines()
-                                if int(place.group(2)) <= len(commands):
-                                    quoted = f" ({commands[int(place.group(2)) - 1].strip()})"
-                            problem(f"{session}: reading the constraints: {line.strip()}{quoted}")
-                try:
-                    rows = read_session(folder / f"{session}.tsv")
-                except (OSError, ValueError) as error:
-                    tail = text.splitlines()[-3:] if text else ["no log"]
-                    problem(f"{session}: no results ({error}); log ends: {' | '.join(tail)}")
-                    continue
-                sessions[view] = rows
-
-            # Gaps and untimed ports
-            # The model's pins of ports that set_max_delay alone bounds show as
-            # unconstrained endpoints, as their hold is a false path; the flat
-            # session names those ports. A gap or an untimed port that the
-            # timer finds under the committed constraints as well is listed,
-            # not judged.
-            bound = {row[1] for row in sessions.get("flat", []) if row[0] == "undelayed"}
-            for view, rows in sessions.items():
-                session = f"{view}_{mode}_{corner}"
-                for row in rows:
-                    if row[0] == "gap":
-                        pin = row[2].removeprefix("u_block/")
-                        if view == "model" and "unconstrained endpoints" in row[1] and pin in bound:
-                            notes["bound pins"] += 1
-                        elif view == "flat" and (re.sub(r"\d+", "N", row[1]), row[2]) in committed_gaps:
-                            notes["shared gaps"].add((mode, corner, row[2]))
-                        else:
-                            problem(f"{session}: check_setup: {row[1]} {row[2]}")
-                    elif row[0] == "port" and row[3] == "free" and value(row[4]) == math.inf:
-                        if committed.get(row[1], (0, 0))[0] == math.inf:
-                            notes["untimed ports"].add((mode, row[1]))
-                        else:
-                            problem(f"{session}: port {row[1]} is unconstrained")
-            if len(sessions) < 2:
+    grades = args.grades.split()
+    for grade, mode, corner in itertools.product(grades, args.modes.split(), args.corners.split()):
+        committed = {}
+        committed_gaps = set()
+        committed_path = work / f"committed_{grade}_{mode}_{corner}.tsv"
+        if not committed_path.exists():
+            problem(f"{grade} {mode} {corner}: no committed slacks in {committed_path}, run make handoff")
+            continue
+        with open(committed_path) as file:
+            for line in file:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "port":
+                    committed[fields[1]] = (value(fields[2]), value(fields[3]))
+                elif fields[0] == "gap":
+                    committed_gaps.add((re.sub(r"\d+", "N", fields[1]), fields[2]))
+        sessions = {}
+        for view in ("flat", "model"):
+            session = f"{view}_{grade}_{mode}_{corner}"
+            log = folder / f"{session}.log"
+            text = log.read_text() if log.exists() else ""
+            if "readback: reading constraints" in text:
+                reading = text.split("readback: reading constraints", 1)[1]
+                for line in reading.split("readback: constraints read", 1)[0].splitlines():
+                    if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line):
+                        # Quote the command that an error names by file and line
+                        place = re.search(r"(\S+\.sdc),? (?:line )?(\d+)", line)
+                        quoted = ""
+                        if place and (folder / Path(place.group(1)).name).exists():
+                            commands = (folder / Path(place.group(1)).name).read_text().splitlines()
+                            if int(place.group(2)) <= len(commands):
+                                quoted = f" ({commands[int(place.group(2)) - 1].strip()})"
+                        problem(f"{session}: reading the constraints: {line.strip()}{quoted}")
+            try:
+                rows = read_session(folder / f"{session}.tsv")
+            except (OSError, ValueError) as error:
+                tail = text.splitlines()[-3:] if text else ["no log"]
+                problem(f"{session}: no results ({error}); log ends: {' | '.join(tail)}")
                 continue
+            sessions[view] = rows
 
-            # Plain constraints against the committed ones, flat
-            worst = 0.0
-            for row in sessions["flat"]:
-                if row[0] != "port":
-                    continue
-                if row[1] not in committed:
-                    problem(f"flat_{mode}_{corner}: port {row[1]} has no committed slack")
-                    continue
-                for mine, theirs in zip((value(row[4]), value(row[5])), committed[row[1]]):
-                    if math.isinf(mine) or math.isinf(theirs):
-                        if mine != theirs:
-                            problem(f"flat_{mode}_{corner}: port {row[1]} slack {mine} under the plain SDC, {theirs} under the committed one")
-                        continue
-                    worst = max(worst, abs(mine - theirs))
-                    if abs(mine - theirs) > PLAIN_TOLERANCE_PS:
-                        problem(f"flat_{mode}_{corner}: port {row[1]} slack {mine:.3f} ps under the plain SDC, {theirs:.3f} ps under the committed one")
-            say(f"{mode} {corner}: plain and committed constraints give port slacks within {worst:.3f} ps")
+        # Gaps and untimed ports
+        # The model's pins of ports that set_max_delay alone bounds show as
+        # unconstrained endpoints, as their hold is a false path; the flat
+        # session names those ports. A gap or an untimed port that the
+        # timer finds under the committed constraints as well is listed,
+        # not judged.
+        bound = {row[1] for row in sessions.get("flat", []) if row[0] == "undelayed"}
+        for view, rows in sessions.items():
+            session = f"{view}_{grade}_{mode}_{corner}"
+            for row in rows:
+                if row[0] == "gap":
+                    pin = row[2].removeprefix("u_block/")
+                    if view == "model" and "unconstrained endpoints" in row[1] and pin in bound:
+                        notes["bound pins"] += 1
+                    elif view == "flat" and (re.sub(r"\d+", "N", row[1]), row[2]) in committed_gaps:
+                        notes["shared gaps"].add((grade, mode, corner, row[2]))
+                    else:
+                        problem(f"{session}: check_setup: {row[1]} {row[2]}")
+                elif row[0] == "port" and row[3] == "free" and value(row[4]) == math.inf:
+                    if committed.get(row[1], (0, 0))[0] == math.inf:
+                        notes["untimed ports"].add((grade, mode, row[1]))
+                    else:
+                        problem(f"{session}: port {row[1]} is unconstrained")
+        if len(sessions) < 2:
+            continue
 
-            # Model against flat at the sampled ports
-            found = {view: {(row[1], row[2]): (row[3], row[4]) for row in rows if row[0] == "sample"}
-                     for view, rows in sessions.items()}
-            for key in sorted(set(found["flat"]) | set(found["model"]), key=lambda key: (interface_of(key[0]), key)):
-                port, check = key
-                flat, kind = found["flat"].get(key, ("none", "none"))
-                model = found["model"].get(key, ("none", "none"))[0]
-                interface = interface_of(port)
-                if flat == "none" and model == "none":
+        # Plain constraints against the committed ones, flat
+        worst = 0.0
+        for row in sessions["flat"]:
+            if row[0] != "port":
+                continue
+            if row[1] not in committed:
+                problem(f"flat_{grade}_{mode}_{corner}: port {row[1]} has no committed slack")
+                continue
+            for mine, theirs in zip((value(row[4]), value(row[5])), committed[row[1]]):
+                if math.isinf(mine) or math.isinf(theirs):
+                    if mine != theirs:
+                        problem(f"flat_{grade}_{mode}_{corner}: port {row[1]} slack {mine} under the plain SDC, {theirs} under the committed one")
                     continue
-                if flat == "none" and committed.get(port, (0, 0))[0] == math.inf:
-                    rows_out.append((mode, corner, interface, port, check, "untimed", f"{float(model):.1f}", "", "untimed"))
-                    continue
-                if "none" in (flat, model):
-                    problem(f"{mode} {corner} {port} {check}: flat {flat}, model {model}")
-                    rows_out.append((mode, corner, interface, port, check, flat, model, "", "FAIL"))
-                    continue
-                difference = float(model) - float(flat)
-                # A port that only set_max_delay -ignore_clock_latency bounds is
-                # listed, not judged: the model's arcs start at its clock pin and
-                # so carry the tree's latency, which the bound leaves out.
-                if kind == "path_delay":
-                    verdict = "bound"
-                elif abs(difference) <= TOLERANCE_PS:
-                    verdict = "PASS"
-                else:
-                    verdict = "FAIL"
-                    problem(f"{mode} {corner} {port} {check}: model {float(model):.1f} ps, flat {float(flat):.1f} ps, "
-                            f"{difference:+.1f} ps, over {TOLERANCE_PS:.0f} ps")
-                rows_out.append((mode, corner, interface, port, check, f"{float(flat):.1f}", f"{float(model):.1f}",
-                                 f"{difference:+.1f}", verdict))
+                worst = max(worst, abs(mine - theirs))
+                if abs(mine - theirs) > PLAIN_TOLERANCE_PS:
+                    problem(f"flat_{grade}_{mode}_{corner}: port {row[1]} slack {mine:.3f} ps under the plain SDC, {theirs:.3f} ps under the committed one")
+        say(f"{grade} {mode} {corner}: plain and committed constraints give port slacks within {worst:.3f} ps")
+
+        # Model against flat at the sampled ports
+        found = {view: {(row[1], row[2]): (row[3], row[4]) for row in rows if row[0] == "sample"}
+                 for view, rows in sessions.items()}
+        for key in sorted(set(found["flat"]) | set(found["model"]), key=lambda key: (interface_of(key[0]), key)):
+            port, check = key
+            flat, kind = found["flat"].get(key, ("none", "none"))
+            model = found["model"].get(key, ("none", "none"))[0]
+            interface = interface_of(port)
+            if flat == "none" and model == "none":
+                continue
+            if flat == "none" and committed.get(port, (0, 0))[0] == math.inf:
+                rows_out.append((grade, mode, corner, interface, port, check, "untimed", f"{float(model):.1f}", "", "untimed"))
+                continue
+            if "none" in (flat, model):
+                problem(f"{grade} {mode} {corner} {port} {check}: flat {flat}, model {model}")
+                rows_out.append((grade, mode, corner, interface, port, check, flat, model, "", "FAIL"))
+                continue
+            difference = float(model) - float(flat)
+            # A port that only set_max_delay -ignore_clock_latency bounds is
+            # listed, not judged: the model's arcs start at its clock pin and
+            # so carry the tree's latency, which the bound leaves out.
+            if kind == "path_delay":
+                verdict = "bound"
+            elif abs(difference) <= TOLERANCE_PS:
+                verdict = "PASS"
+            else:
+                verdict = "FAIL"
+                problem(f"{grade} {mode} {corner} {port} {check}: model {float(model):.1f} ps, flat {float(flat):.1f} ps, "
+                        f"{difference:+.1f} ps, over {TOLERANCE_PS:.0f} ps")
+            rows_out.append((grade, mode, corner, interface, port, check, f"{float(flat):.1f}", f"{float(model):.1f}",
+                             f"{difference:+.1f}", verdict))
     say(f"{notes['bound pins']} model pins of ports bound by set_max_delay alone have no clocked check")
-    for mode in args.modes.split():
-        for corner in args.corners.split():
-            shared = sorted(pin for each_mode, each_corner, pin in notes["shared gaps"] if (each_mode, each_corner) == (mode, corner))
-            if shared:
-                say(f"{mode} {corner}: {len(shared)} endpoints untimed under the committed constraints too, "
-                    f"such as {', '.join(shared[:3])}")
-        untimed = sorted(port for each_mode, port in notes["untimed ports"] if each_mode == mode)
-        if untimed:
-            say(f"{mode}: {len(untimed)} ports untimed under the committed constraints too: {', '.join(untimed[:8])}"
-                + (" and more" if len(untimed) > 8 else ""))
+    for grade in grades:
+        for mode in args.modes.split():
+            for corner in args.corners.split():
+                shared = sorted(pin for *key, pin in notes["shared gaps"] if key == [grade, mode, corner])
+                if shared:
+                    say(f"{grade} {mode} {corner}: {len(shared)} endpoints untimed under the committed constraints too, "
+                        f"such as {', '.join(shared[:3])}")
+            untimed = sorted(port for *key, port in notes["untimed ports"] if key == [grade, mode])
+            if untimed:
+                say(f"{grade} {mode}: {len(untimed)} ports untimed under the committed constraints too: "
+                    f"{', '.join(untimed[:8])}" + (" and more" if len(untimed) > 8 else ""))
 
-    headers = ("Mode", "Corner", "Interface", "Port", "Check", "Flat, ps", "Model, ps", "Difference", "Result")
+    headers = ("Grade", "Mode", "Corner", "Interface", "Port", "Check", "Flat, ps", "Model, ps", "Difference", "Result")
     widths = [max(len(headers[index]), *(len(row[index]) for row in rows_out)) if rows_out else len(headers[index])
               for index in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
@@ -632,6 +952,36 @@ def main():
     tables.add_argument("--top", required=True)
     tables.add_argument("--out", required=True)
     tables.add_argument("--spares-used", help="the spares that the ECO used; without it no spare is used")
+    tables.add_argument("--grades", required=True, help="NAME:PERIOD_PS of each speed grade")
+    tables.add_argument("--model-period", required=True, help="the wclk period (ps) that the models were written at")
+    tables.add_argument("--model-checks", nargs="*", default=[], help="summaries of the model comparisons")
+    grade_check = commands.add_parser("grades")
+    grade_check.add_argument("--grades", required=True, help="NAME:PERIOD_PS of each speed grade")
+    grade_check.add_argument("--configs", default="signoff", help="folder of the sign-off configurations")
+    grade_check.add_argument("--model-period", required=True, help="the wclk period (ps) that the models are written at")
+    model_check = commands.add_parser("models")
+    model_check.add_argument("--model", required=True, help="the hand-off's model")
+    model_check.add_argument("--against", required=True, help="the same model written at another grade's period")
+    model_check.add_argument("--grade", required=True)
+    model_check.add_argument("--period", required=True, help="the other grade's wclk period (ps)")
+    model_check.add_argument("--summary", help="JSON file for the comparison's figures")
+    model_check.add_argument("--edit", help="sed script applied to a copy of the other model first")
+    model_check.add_argument("--out", help="folder for the edited copy")
+    reference = commands.add_parser("outline-reference")
+    reference.add_argument("--def", dest="def_file", required=True, help="the released final DEF")
+    reference.add_argument("--recorded", required=True, help="the release's recorded DEF checksum")
+    reference.add_argument("--release", required=True)
+    reference.add_argument("--out", required=True)
+    outline = commands.add_parser("outline")
+    outline.add_argument("--reference", required=True, help="the released outline and pins")
+    outline.add_argument("--def", dest="def_file", required=True)
+    outline.add_argument("--lef", required=True, help="the hand-off's LEF")
+    outline.add_argument("--table", required=True, help="the hand-off's pin table")
+    outline.add_argument("--top", required=True)
+    outline.add_argument("--def-edit", help="sed script applied to a copy of the DEF first")
+    outline.add_argument("--lef-edit", help="sed script applied to a copy of the LEF first")
+    outline.add_argument("--table-edit", help="sed script applied to a copy of the pin table first")
+    outline.add_argument("--out", help="folder for the edited copies")
     check = commands.add_parser("readback")
     check.add_argument("--dir", required=True)
     check.add_argument("--handoff", required=True)
@@ -639,6 +989,8 @@ def main():
     check.add_argument("--top", required=True)
     check.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the views were written from")
     check.add_argument("--lef", nargs="+", required=True, help="the cells' LEF views, for the spares' input pins")
+    check.add_argument("--outline", required=True, help="the released outline and pins")
+    check.add_argument("--grades", required=True, help="names of the speed grades")
     check.add_argument("--modes", default="func shift")
     check.add_argument("--corners", default="SS FF")
     spare_check = commands.add_parser("spares")
@@ -649,9 +1001,11 @@ def main():
     spare_check.add_argument("--def-edit", help="sed script applied to a copy of the DEF first")
     spare_check.add_argument("--out", help="folder for the edited copies")
     args = parser.parse_args()
-    if args.command == "spares" and (args.edit or args.def_edit) and not args.out:
-        parser.error("--edit and --def-edit need --out")
-    {"views": views, "readback": readback, "spares": check_spares}[args.command](args)
+    edits = {"spares": ("edit", "def_edit"), "models": ("edit",), "outline": ("def_edit", "lef_edit", "table_edit")}
+    if any(getattr(args, name) for name in edits.get(args.command, ())) and not args.out:
+        parser.error("an edit needs --out")
+    {"views": views, "readback": readback, "spares": check_spares, "grades": check_grades, "models": compare_models,
+     "outline-reference": write_outline_reference, "outline": check_outline}[args.command](args)
 
 
 if __name__ == "__main__":
