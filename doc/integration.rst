@@ -27,16 +27,17 @@ GDS              ``fsync.gds``               Routed layout with fill, with the t
                                              for them
 LEF              ``fsync.lef``               Outline, signal and supply pins, and M1 to M7 blocked
                                              over the whole die
-Liberty          ``fsync_SS.lib``,           Timing models of the functional mode at SS and FF
-                 ``fsync_FF.lib``
-Liberty, shift   ``fsync_shift_SS.lib``,     Timing models of the scan shift mode at SS and FF
-                 ``fsync_shift_FF.lib``
+Liberty          ``fsync_SS.lib``,           Timing models of the functional mode at SS and FF,
+                 ``fsync_FF.lib``            for both speed grades
+Liberty, shift   ``fsync_shift_SS.lib``,     Timing models of the scan shift mode at SS and FF,
+                 ``fsync_shift_FF.lib``      for both speed grades
 Netlist          ``fsync.v``                 Routed netlist, without taps and fillers
 SPEF             ``fsync.spef``              Extracted parasitics of the routed block
-SDC              ``fsync_func_SS.sdc``,      Functional and shift constraints as plain SDC (ps, fF),
-                 ``fsync_func_FF.sdc``,      one file for each corner
+SDC              ``fsync_func_SS.sdc``,      Functional and shift constraints of the line clock as
+                 ``fsync_func_FF.sdc``,      plain SDC (ps, fF), one file for each corner
                  ``fsync_shift_SS.sdc``,
                  ``fsync_shift_FF.sdc``
+SDC              ``fsync_1140_*.sdc``        The same four files for the faster speed grade
 Pin table        ``fsync_pins.csv``          Index from west to east, pin, interface, lane,
                                              direction, layer and centre of every signal pin
 Offset table     ``fsync_offsets.csv``       Planned and routed offset of each scheduled group at
@@ -54,6 +55,38 @@ budgets from the mean clock arrival at the domain's registers, through the
 register nearest that mean; the plain files write that register's early and
 late arrival into every input and output delay, and their header says which
 register and which mean each number stands for.
+
+Speed grades
+------------
+
+The one layout is signed off at two speed grades: the line clock, with
+``wclk`` at 964.5 ps, and a faster grade at 876.8 ps (1.1405 GHz). Each
+grade is named after its sign-off configuration, and the hand-off has plain
+SDC of each mode and corner for each of them:
+
+==============  ========  =========================================================
+Grade           ``wclk``  Plain SDC
+==============  ========  =========================================================
+``fsync``       964.5 ps  ``fsync_func_SS.sdc``, ``fsync_func_FF.sdc``,
+                          ``fsync_shift_SS.sdc``, ``fsync_shift_FF.sdc``
+``fsync_1140``  876.8 ps  ``fsync_1140_func_SS.sdc``, ``fsync_1140_func_FF.sdc``,
+                          ``fsync_1140_shift_SS.sdc``, ``fsync_1140_shift_FF.sdc``
+==============  ========  =========================================================
+
+The two sets differ only in the ``wclk`` period and in the bounds that are
+tied to it, which are the ``set_max_delay`` of the crossings, the resets
+and the scan ports in the functional mode and of the functional ports in
+shift. The port budgets are the same number of ps in both. Each file's
+header names its grade and period, and you read the files of the grade
+that your chip runs at.
+
+One set of timing models serves both grades, because a model holds the
+block's arcs and not the clock period. The models are written with the
+faster grade's constraints. ``make handoff`` writes the functional model at
+FF once more with the line clock's and fails if any value differs by more
+than 0.01 (ps or fF) and by more than 1e-4 of the value. On release 2.0's
+layout 3 of 152,527 values differed, each by 0.01 or less in the last
+printed digit. ``MANIFEST.rst`` gives the comparison of each set.
 
 Placement
 ---------
@@ -291,14 +324,16 @@ than the block is.
 
 ``make handoff-readback`` reads the set back as you would, with no project
 script: flat from ``fsync.v``, ``fsync.spef`` and the plain SDC, and as the
-model in a wrapper with the LEF. At both ends of every bus and at every
+model in a wrapper with the LEF, once with each grade's SDC. At both ends of every bus and at every
 other port, the models' setup, hold and clock-to-output times agree with
 flat timing within 5 ps, the hold margin that the block is repaired to.
 Ports that only ``set_max_delay -ignore_clock_latency`` bounds (the resets,
 the scan ports in the functional mode and every functional port in shift)
 are not compared, because a model's arcs carry the clock tree's latency
 that such a bound leaves out, and in run r13 they read 66 to 393 ps later
-in the models than flat.
+in the models than flat. The readback also holds the die and the layer and
+centre of every pin, in the LEF, the final DEF and the pin table, to
+release 2.0's, which ``flow/release_2.0_outline.csv`` lists.
 
 A flat timing session with the plain SDC reports some endpoints as
 unconstrained. In the functional mode these are the SI pins of the 16
