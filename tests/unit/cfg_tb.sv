@@ -172,6 +172,7 @@ module cfg_tb;
     logic [2:0]   loss_count;
     logic [11:0]  check_limit;
     logic [8:0]   weak_level;
+    logic [9:0]   weak_offset;
     logic [8:0]   weak_limit;
     logic [7:0]   run_length;
     logic [5:0]   look_back;
@@ -205,6 +206,7 @@ module cfg_tb;
         .loss_count     (loss_count),
         .check_limit    (check_limit),
         .weak_level     (weak_level),
+        .weak_offset    (weak_offset),
         .weak_limit     (weak_limit),
         .run_length     (run_length),
         .look_back      (look_back),
@@ -272,6 +274,23 @@ module cfg_tb;
 
     always @(posedge wclk_root) begin
         if (!wrst_in_w && store_restored) store_restores++;
+    end
+
+    // The weak compare's offset is 512 - WEAK_LEVEL in every cycle once reset
+    logic weak_reset_seen = 1'b0;
+    int   weak_offset_cycles = 0;
+    int   weak_offset_moved = 0;
+
+    always @(posedge wclk_root) begin
+        if (wrst_in_w) begin
+            weak_reset_seen <= 1'b1;
+        end else if (weak_reset_seen) begin
+            weak_offset_cycles++;
+            if (weak_level != 9'd48) weak_offset_moved++;
+            if (weak_offset !== 10'd512 - {1'b0, weak_level}) begin
+                fail($sformatf("weak_offset %0d with WEAK_LEVEL %0d", weak_offset, weak_level));
+            end
+        end
     end
 
     // Status codes and register addresses
@@ -1415,6 +1434,9 @@ module cfg_tb;
             $display("cfg_tb: cover %-40s %0d", name, coverage_hits[name]);
             if (coverage_hits[name] == 0) fail({"coverage point not reached: ", name});
         end
+        $display("cfg_tb: weak_offset checked in %0d wclk cycles, %0d of them away from the reset WEAK_LEVEL",
+                 weak_offset_cycles, weak_offset_moved);
+        if (weak_offset_moved == 0) fail("WEAK_LEVEL never left its reset value");
         if (stop_rise_max > 3) fail("stop rose later than 3 fclk cycles after a reset fell");
         if (errors != 0) $fatal(1, "cfg_tb: FAIL with %0d errors", errors);
         $display("cfg_tb: PASS");
