@@ -535,12 +535,18 @@ unit-tests-full:
 unit-mutant-cases:
 	@$(UNIT_RUN) mutants
 
+# The input capture against release 2.0's, side by side from reset on drawn
+# inputs, every output compared in every cycle (RX_CYCLES, SEED)
+.PHONY: rx-compare
+rx-compare:
+	@BUILD_DIR=$(abspath $(BUILD))/unit_rx UNIT_JOBS=$(THREADS) tests/unit/run_rx_compare.sh
+
 # Continuous integration: the test command
 ci: model-test function unit-tests ci-flow
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early signoff_early_1140 floorplan_cases)
-	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_mutants)
+	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_rx unit_mutants)
 	rm -f $(addprefix $(BUILD)/,unit_hunt.log unit_synd.log unit_cfg.log unit_mem.log)
 
 # Own checks
