@@ -511,6 +511,15 @@ Total                    50,000    64,835        72,791        43,583        51,
 Cell area, um2                     8,712.6       10,212.4      6,741.9       8,181.4
 =======================  ========  ============  ============  ============  ============
 
+For the faster grade the input capture registers 16 partial sums of 5
+bits in place of 8 of 6 (32 flip-flops more), and the configuration adds
+the 10 flip-flops of ``weak_offset`` ("Timing plan"). Built at 876.8 ps, the
+input capture has 1,538 cells (266.6 um2) synthesized and 1,478 placed
+(312.6 um2), against 1,471 and 1,446 (254.5 and 300.2 um2) for release
+2.0's RTL at the same period, and the configuration 3,648 and 3,605 cells
+against 3,617 and 3,612. The placed block grows by 8.4 um2 of cell area, to
+7,898.1 um2.
+
 The hunter's estimate is for 32 offsets, and at 16 it takes about 9,000
 cells. Release 2.0's syndrome checker is 1.4 times its estimate, for its
 2,432 check flip-flops and the queue, rotator and count around them. The
@@ -540,7 +549,7 @@ with the clock. Release 2.0 timed at that period (runs f1 on its routed
 layout and f2 on its placement, with ideal clocks) fails setup at SS on
 these classes, slack in ps:
 
-=====================  ==========  ============  ===========  ============
+=====================  ==========  ============  ===========  =====
 Class and unit         Routed      Routed worst  Placed       Placed worst
                        endpoints                 endpoints
 =====================  ==========  ============  ===========  ============
@@ -569,6 +578,47 @@ is in the run record (runs/grade_f1.rst). Built and laid out at
 876.8 ps without any RTL change (run x2), release 2.0's RTL met the
 grade's setup by +25.1 ps at SS after the flow's repair, so the RTL
 changes are to be judged by the margin and area they give back.
+=======
+Input capture
+~~~~~~~~~~~~~
+
+The soft inputs arrive 390 ps after the mean clock, and the registers at
+the pins are clocked 50 to 80 ps ahead of the mean and take hold buffers,
+so little more than one adder level fits in front of them. The input
+capture therefore registers the magnitude sum of each group of three lanes
+(16 sums of 5 bits) beside the input register, and the rest of the
+reliability sum follows in the next cycle, in the cycle of release 2.0's
+weak flag. The compare with WEAK_LEVEL is one more term of that sum, so the
+tree ends in a single carry. ``cfg_regs`` keeps 512 − WEAK_LEVEL in a
+register of its own (``weak_offset``), loaded by the same write and reset
+as WEAK_LEVEL but clocked without the register file's clock gate, and bit 9
+of the 16 sums plus this offset is set exactly when the word's reliability
+sum reaches WEAK_LEVEL. Release 2.0 registered sums of six lanes, which at
+876.8 ps missed the input budget by 51.8 ps on its routed layout.
+
+Both versions of the RTL were built at 876.8 ps and timed at SS after
+placement (ideal clocks) and after the tree stage (propagated clocks, hold
+repair), slacks in ps:
+
+====================================================  ==========  ==========  ==========  ==========
+Path                                                  2.0 placed  New placed  2.0 tree    New tree
+====================================================  ==========  ==========  ==========  ==========
+``rx_soft`` to the partial sums                       +18.3       +123.2      −21.8       +21.8
+Partial sums to the weak flags                        +108.7      +62.1       +22.8       +43.2
+WEAK_LEVEL or its offset to the weak flags            +119.1      +35.6       +5.9        +36.1
+``rx_soft`` and ``rx_valid`` to the input register    +164.7      +163.4      +90.4       +121.1
+``rx_valid`` to the invalid flag                      +236.7      +231.8      +217.3      +228.2
+====================================================  ==========  ==========  ==========  ==========
+
+Synthesis sizes the tree behind the register to its own estimate, so that
+slack moves from build to build (from +51.5 to +194.3 ps in three
+placements of sums of three and four lanes), while the margin at the pins
+follows the depth at the pins. At the tree stage the input paths lose
+40 to 100 ps to the early clock and the hold buffers of the pin registers.
+Neither tree passed the flow's skew table (release 2.0's build reached
+353.4 ps at its latest sink, and the new build's S1 offset read −86.8 ps
+against the −82.3 ps that the tree stage logged), so the tree columns
+rest on trees that the flow would have to build again.
 
 Clock-skew schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -1033,6 +1083,14 @@ testbench drives a snapshot store from the registers and places a loss of
 lock in the execute cycle of a LOSS_HOLD write and in the cycle after it.
 The memory testbench places a loss a cycle before, in and a cycle after
 the cycle of a run trigger.
+
+The input capture is compared cycle for cycle with release 2.0's
+(``make rx-compare``, tests/unit/run_rx_compare.sh): both modules run side
+by side from reset on drawn words, with WEAK_LEVEL often set at and one
+above the level of the word just taken, and every output is compared in
+every cycle, 4,000,000 cycles by default (``RX_CYCLES``, ``SEED``). The
+configuration testbench checks ``weak_offset`` against WEAK_LEVEL in every
+cycle after reset.
 
 The project's own checks cover what sign-off does not measure, each on a
 stage's netlist or DEF (``make own-checks CHECK_STAGE=...``): a scan shift
