@@ -93,6 +93,16 @@ The 48 offsets fall into G = ceil(48 / SCORED_OFFSETS) groups: group g holds
 offsets g × SCORED_OFFSETS to min(48, (g + 1) × SCORED_OFFSETS) − 1. The hunter
 scores one group per window position.
 
+The current group selects the 63 + SCORED_OFFSETS window symbols that its
+offsets read, once for all scorers, and each scorer sums its 64 costs in two
+register stages: eight partial sums of eight symbols, then the total against
+SYNC_THRESHOLD. The group register is one-hot, so each bit selects only its
+own group's symbols. At 16 offsets one bit would still reach 395 multiplexer
+inputs (79 symbols of five bits) ahead of the partial sums' adder trees, so
+each slice of eight symbols reads a copy of its own. The copies load in the
+same cycles and from the same values as the group register, so they always
+equal it: 10 copies of 3 bits at 16 offsets.
+
 States
 ~~~~~~
 
@@ -521,7 +531,12 @@ against 3,617 and 3,612. The placed block grows by 8.4 um2 of cell area, to
 7,898.1 um2.
 
 The hunter's estimate is for 32 offsets, and at 16 it takes about 9,000
-cells. Release 2.0's syndrome checker is 1.4 times its estimate, for its
+cells. For the faster grade it holds 30 more flip-flops, the copies of its
+group register ("Offset groups"). Built at 876.8 ps, the hunter took 9,550
+cells (1,383.3 um2) after synthesis and 9,416 (1,463.9 um2) after
+placement, against 9,207 (1,355.6 um2) and 9,095 (1,433.1 um2) for release
+2.0's RTL in the same flow, and the placed block 7,926.8 um2 against
+7,889.7 um2. Release 2.0's syndrome checker is 1.4 times its estimate, for its
 2,432 check flip-flops and the queue, rotator and count around them. The
 hold buffer is about 2,800 over, and its 2,304 write and read data
 flip-flops (128 bits of each at each of the nine macros) are the reason.
