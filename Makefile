@@ -541,6 +541,16 @@ unit-mutant-cases:
 rx-compare:
 	@BUILD_DIR=$(abspath $(BUILD))/unit_rx UNIT_JOBS=$(THREADS) tests/unit/run_rx_compare.sh
 
+# The hunter against release 2.0's hunter, side by side from reset on random
+# legal input, every output compared in every cycle (2,000,000 cycles for
+# each seed at 16, 32 and 48 scored offsets). HUNTER_DIFF_RTL runs it on
+# another copy of rtl/.
+.PHONY: hunter-diff
+HUNTER_DIFF_RTL ?= $(CURDIR)/rtl
+hunter-diff:
+	@BUILD_DIR=$(abspath $(BUILD))/hunter_diff RTL_DIR=$(HUNTER_DIFF_RTL) UNIT_JOBS=$(THREADS) \
+	    tests/equivalence/run_hunter_diff.sh
+
 # Continuous integration: the test command
 ci: model-test function unit-tests ci-flow
 

@@ -1107,6 +1107,14 @@ every cycle, 4,000,000 cycles by default (``RX_CYCLES``, ``SEED``). The
 configuration testbench checks ``weak_offset`` against WEAK_LEVEL in every
 cycle after reset.
 
+``make hunter-diff`` runs the hunter beside release 2.0's hunter, taken
+from the release commit, from reset on random legal input: planted sync
+patterns at every offset, errored patterns, invalid words, weak levels,
+REHUNT pulses, resets and new settings every 20,000 cycles. Every output
+is compared in every cycle, for 2,000,000 cycles of each of two seeds at
+16, 32 and 48 offsets, and the run fails unless each group found a
+pattern and a lock, a loss and a REHUNT took place.
+
 The project's own checks cover what sign-off does not measure, each on a
 stage's netlist or DEF (``make own-checks CHECK_STAGE=...``): a scan shift
 simulation that flushes a pattern through all 16 chains, a four-state
