@@ -39,6 +39,11 @@ BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)
 GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equivalence.sh $(1) $(2)
 endef
 
+# $(call hunter_equivalence,RTL,OUT): the hunter of RTL against release 2.0's, from reset
+define hunter_equivalence
+RTL_DIR=$(1) THREADS=$(THREADS) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/hunter_equivalence.sh $(2)
+endef
+
 # $(call layout_corner,SCRIPT,CORNER,LOG): a layout script at one corner
 define layout_corner
 BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SKEW_CORNER=$(2) \
