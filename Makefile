@@ -551,6 +551,11 @@ hunter-diff:
 	@BUILD_DIR=$(abspath $(BUILD))/hunter_diff RTL_DIR=$(HUNTER_DIFF_RTL) UNIT_JOBS=$(THREADS) \
 	    tests/equivalence/run_hunter_diff.sh
 
+# The same pair proved equal from reset by the equivalence check (tools/)
+.PHONY: hunter-equivalence
+hunter-equivalence:
+	@$(call hunter_equivalence,$(HUNTER_DIFF_RTL),$(BUILD)/hunter_equivalence)
+
 # Continuous integration: the test command
 ci: model-test function unit-tests ci-flow
 

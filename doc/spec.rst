@@ -1114,6 +1114,8 @@ REHUNT pulses, resets and new settings every 20,000 cycles. Every output
 is compared in every cycle, for 2,000,000 cycles of each of two seeds at
 16, 32 and 48 offsets, and the run fails unless each group found a
 pattern and a lock, a loss and a REHUNT took place.
+``make hunter-equivalence`` proves the same pair equal from reset at 16
+offsets, with the registers that no reset sets starting alike in both.
 
 The project's own checks cover what sign-off does not measure, each on a
 stage's netlist or DEF (``make own-checks CHECK_STAGE=...``): a scan shift
