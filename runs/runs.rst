@@ -53,28 +53,30 @@ t1     0219ec3   16              routed base,  +25.2     0         +6.1 (FF)   0
 t2     83cbef2   16              routed base,  +12.0     0         +6.9 (FF)   0          0      10,128.4      test_mode buffered by channel: 145.2
                                  flow figures                                                                  ps there; see test_mode_t1
 c16    949b36d+  16              tree stage,   +15.1     0         +6.8 (FF)   not run    not    8,052.2       recovered checker: 49,909 instances
-                                 flow figures                                                   run                 after the tree; see size_c1
+                                 flow figures                                             run                       after the tree; see size_c1
 c32    949b36d+  32              tree stage,   +18.6     0         +6.0 (FF)   not run    not    9,142.0       57,083 instances: 16 stays; see
-                                 flow figures                                                   run                 size_c1
+                                 flow figures                                             run                       size_c1
 p4     49125ec+  16              placement     +22.8     0         not run     not run    not    7,834.8       skew analysis of release 2.0: plan
-                                                                                                run                 unchanged; see the specification
+                                                                                          run                       unchanged; see the specification
 r13    5e2c7c6   16              routed,       +34.7     0         +8.8 (FF)   0          0      8,181.4       release 2.0 content: clean checkout,
                                  sign-off                                                                      SIGNOFF PASS, 51,505 instances;
                                                                                                                signoff_r13
 f1     6a594fe+  16              routed, at    −53.0     −4,892    +8.8 (FF)   0          not    8,181.4       release 2.0 at 876.8 ps: 279
-                                 876.8 ps,                                                      run                 endpoints fail in five classes,
+                                 876.8 ps,                                                run                       endpoints fail in five classes,
                                  timing only                                                                   no loop; see grade_f1
 f2     6a594fe+  16              placement,    −64.9     not run   not run     not run    not    7,834.8       p4 at 876.8 ps: 270 endpoints, the
-                                 at 876.8 ps                                                    run                 hunter's scorers worst; grade_f1
+                                 at 876.8 ps                                              run                       hunter's scorers worst; grade_f1
 b1     6a594fe   16              tree stage,   +15.5     0         +5.3 (FF)   not run    not    7,889.7       2.0's RTL built at 876.8 ps: latest
-                                 at 876.8 ps                                                    run                 sink 353.4 ps, over 350; grade_f1
+                                 at 876.8 ps                                              run                       sink 353.4 ps, over 350; grade_f1
 x1     6a594fe+  16              tree stage,   +3.8      0         +5.2 (FF)   not run    not    7,889.7       b1's placement, S1 and S2 at -50,
-                                 at 876.8 ps                                                    run                 no root delay: 2,028 hold cells
+                                 at 876.8 ps                                              run                       no root delay: 2,028 hold cells
 x2     6a594fe+  16              tree stage,   +15.5     0         +5.8 (FF)   not run    not    7,889.7       b1's placement, no root delay:
-                                 at 876.8 ps                                                    run                 latest sink 336.0 ps; 22e1818
+                                 at 876.8 ps                                              run                       latest sink 336.0 ps; 22e1818
 x2r    6a594fe+  16              routed, at    +25.1     0         +6.1 (FF)   0          0      not run       x2 routed: the grade's slack check
                                  876.8 ps,                                                                     passes on 2.0's RTL; grade_f1
                                  slack only
+h1     e9652f5   16              routed,       +10.4     0         +6.1        0          0      8,333.2       group copies in the hunter at 876.8
+                                 flow figures                                                                  ps; see hunter_h1
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 f1 and f2 (marked +) timed the layout and placement of r13 with the
@@ -82,7 +84,8 @@ constraints and scripts of 6a594fe. b1's area is the placement stage's. x1 and x
 stage alone on b1's placement with the settings that their rows give.
 c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the
 recovered checker, with the flow of 9f4fa10 and an outline derived for
-each netlist and set by hand in scratch builds. p4 (marked +) is the
+each netlist and set by hand in scratch builds. h1 is timed at 876.8 ps,
+with the flow's own extraction and hold at the flow's corners. p4 (marked +) is the
 placement stage of the build on 49125ec with the frozen outline, whose
 routed layout r13 signed off from a clean checkout. Areas are standard cells without taps or macros. t1 and t2 give the
 layout flow's own figures of the base stage, and only the sign-off's
