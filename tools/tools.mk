@@ -44,6 +44,11 @@ define hunter_equivalence
 RTL_DIR=$(1) THREADS=$(THREADS) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/hunter_equivalence.sh $(2)
 endef
 
+# $(UNIT_EQUIVALENCE) TOP OUT GOLDEN_DIR CANDIDATE_DIR FILE...: one unit's
+# sources against an older copy of them, from a reset
+UNIT_EQUIVALENCE = env FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+    tools/unit_equivalence.sh
+
 # $(call layout_corner,SCRIPT,CORNER,LOG): a layout script at one corner
 define layout_corner
 BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) SKEW_CORNER=$(2) \
