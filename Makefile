@@ -556,12 +556,24 @@ hunter-diff:
 hunter-equivalence:
 	@$(call hunter_equivalence,$(HUNTER_DIFF_RTL),$(BUILD)/hunter_equivalence)
 
+# Equivalence of the reworked units with release 2.0's, from a reset, at
+# every port and in every cycle. UNIT_EQUIVALENCE_EDIT names a sed script
+# with a "# file:" line that spoils a copy of one source first, and the
+# check must then fail.
+.PHONY: unit-equivalence
+UNIT_EQUIVALENCE_REFERENCE ?= 95365ad
+UNIT_EQUIVALENCE_EDIT ?=
+
+unit-equivalence:
+	@BUILD=$(BUILD) REFERENCE=$(UNIT_EQUIVALENCE_REFERENCE) EDIT=$(UNIT_EQUIVALENCE_EDIT) \
+	    UNIT_EQUIVALENCE="$(UNIT_EQUIVALENCE)" tests/equivalence/run_units.sh
+
 # Continuous integration: the test command
 ci: model-test function unit-tests ci-flow
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early signoff_early_1140 floorplan_cases)
-	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_rx unit_mutants)
+	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_rx unit_mutants unit_equivalence hunter_diff hunter_equivalence)
 	rm -f $(addprefix $(BUILD)/,unit_hunt.log unit_synd.log unit_cfg.log unit_mem.log)
 
 # Own checks

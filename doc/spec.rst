@@ -1117,6 +1117,16 @@ pattern and a lock, a loss and a REHUNT took place.
 ``make hunter-equivalence`` proves the same pair equal from reset at 16
 offsets, with the registers that no reset sets starting alike in both.
 
+A unit that is reworked for timing must keep release 2.0's behaviour at
+its ports in every cycle. ``make unit-equivalence`` proves the syndrome
+checker and the tap engine sequentially equivalent to their sources at
+release 2.0 (commit 95365ad), from a reset held for two cycles with
+``test_mode`` at 0, with registers free so that a copied register needs no
+partner (tests/equivalence). With ``UNIT_EQUIVALENCE_EDIT`` naming a sed
+script, a spoiled copy is checked instead, and the check must fail. The
+syndrome checker's unit mutant case gives a counterexample in about three
+minutes.
+
 The project's own checks cover what sign-off does not measure, each on a
 stage's netlist or DEF (``make own-checks CHECK_STAGE=...``): a scan shift
 simulation that flushes a pattern through all 16 chains, a four-state
