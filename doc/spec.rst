@@ -218,13 +218,16 @@ apart, and the queue holds one block besides the one being rotated. Each
 row block is counted in the two cycles after its last circulant, 128
 checks a cycle, into a running total, so after the last word only row
 block 9 remains, whose one evaluable circulant in column block 67 has
-shift 0. Only the 2,432 evaluable checks are stored, each row block behind
-a clock gate that opens in the cycles that add to it. The schedule rests on
-the table's shape, which the RTL reads from the matrix package and checks
-at elaboration, and on every codeword that ends with its last word having
-its full length (360 words, or R words with R from 56 to 360 for a
-shortened one), which the shifter and the registers guarantee; a
-simulation assertion stops on any other.
+shift 0. The one-hot count select that picks the 128 checks is held in two
+equal registers, one for each half of them, which load the same value in
+the same cycles, so each select bit drives 64 checks. Only the 2,432
+evaluable checks are stored, each row block behind a clock gate that opens
+in the cycles that add to it. The schedule rests on the table's shape,
+which the RTL reads from the matrix package and checks at elaboration, and
+on every codeword that ends with its last word having its full length (360
+words, or R words with R from 56 to 360 for a shortened one), which the
+shifter and the registers guarantee; a simulation assertion stops on any
+other.
 
 A codeword is clean when all of these hold, and errored otherwise:
 
@@ -542,6 +545,11 @@ hold buffer is about 2,800 over, and its 2,304 write and read data
 flip-flops (128 bits of each at each of the nine macros) are the reason.
 The tap engine is about 800 over (20%), for its 768 agreement terms and
 64 twelve-input counts. No other unit is over its estimate.
+
+For the faster grade the syndrome checker adds 19 flip-flops, the second
+copy of the count select. Synthesized at 876.8 ps, it has 15,781 cells and
+2,455.2 um2, against 15,673 cells and 2,438.9 um2 for release 2.0's RTL in
+the same flow. The tap engine is unchanged.
 
 Timing plan
 -----------
