@@ -572,7 +572,7 @@ with the clock. Release 2.0 timed at that period (runs f1 on its routed
 layout and f2 on its placement, with ideal clocks) fails setup at SS on
 these classes, slack in ps:
 
-=====================  ==========  ============  ===========  =====
+=====================  ==========  ============  ===========  ============
 Class and unit         Routed      Routed worst  Placed       Placed worst
                        endpoints                 endpoints
 =====================  ==========  ============  ===========  ============
@@ -601,7 +601,7 @@ is in the run record (runs/grade_f1.rst). Built and laid out at
 876.8 ps without any RTL change (run x2), release 2.0's RTL met the
 grade's setup by +25.1 ps at SS after the flow's repair, so the RTL
 changes are to be judged by the margin and area they give back.
-=======
+
 Input capture
 ~~~~~~~~~~~~~
 
