@@ -183,6 +183,21 @@ foreach {clock root} $clock_roots {
         -buffer_name clksclk_$clock -net_name clksclk_${clock}_net \
         -location [list [expr {($x + [lindex $sclk_at 0]) / 2}] [expr {($y + [lindex $sclk_at 1]) / 2 + 1.0}]]]]
 }
+
+# Move the muxes' select inverters beside them
+# The inverters stay where placement left them, near the test_mode pin, so
+# after the move each drives its mux's A2 over about 150 um of wire, which
+# the routed layout timed at 344 ps of slew. The test_mode net into them is
+# repaired with the other signal nets.
+foreach {clock root} $clock_roots {
+    set mux [$block findInst $root]
+    set inverter [[net_driver [[$mux findITerm A2] getNet]] getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} { error "$root: A2 is not driven by an inverter" }
+    lassign [$mux getLocation] x y
+    $inverter setLocation $x $y
+    puts "clock mux $root: select inverter [$inverter getName] moved beside it"
+}
+
 set_mode shift
 define_scene shift_SS -mode shift -liberty $slow_libs
 define_scene shift_FF -mode shift -liberty $fast_libs
