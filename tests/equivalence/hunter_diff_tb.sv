@@ -42,7 +42,7 @@ module hunter_diff_tb;
         .rst          (rst),
         .rx_soft      (rx_soft),
         .rx_valid     (rx_valid),
-        .weak_level   (weak_level),
+        .weak_offset  (10'd512 - {1'b0, weak_level}),
         .win_word0    (win_word0),
         .win_word1    (win_word1),
         .win_word2    (win_word2),
