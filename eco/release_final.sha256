@@ -1,2 +1,2 @@
 # Checksum of the released final DEF, written by scripts/release_checksum.py. Do not edit.
-898fbac66d4c982a506ab45206726b394a6099beac2bd31e084f30677f52b9ac  fsync.def
+f1b1461fef87013c57d1e95713f65c3a9443f96dce47cc3f9a38df4d42a45a66  fsync.def
