@@ -416,6 +416,40 @@ Take every view from release 2.0's hand-off: the LEF and the pin table
 change with the outline, and the GDS, netlist, SPEF, timing models, plain
 constraints, offset table and spare map are those of the new layout.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's block closed for the faster grade. The one
+layout is signed off at both clocks ("Speed grades"), and you take the
+same views for either grade, except the plain SDC:
+
+============================================  =================================================
+View                                          Clock
+============================================  =================================================
+GDS, LEF, netlist, SPEF, pin table,           Both grades (one layout)
+offset table, spare map
+Timing models (``fsync_*.lib``)               Written at 876.8 ps, checked against a model
+                                              written at 964.5 ps, and valid at both
+``fsync_func_*.sdc``, ``fsync_shift_*.sdc``   Line clock, ``wclk`` 964.5 ps
+``fsync_1140_*.sdc``                          Faster grade, ``wclk`` 876.8 ps
+============================================  =================================================
+
+The die, the core, the pin order, every pin's layer and place and the
+supply pins are release 2.0's, so the chip's floorplan does not change.
+``make signoff`` reads the hand-off's LEF back and compares each pin and the
+die with a table made from release 2.0's layout (flow/release_2.0_outline.csv).
+Software sees release 2.0's registers, with ID 0x46530002, and the ports
+behave as in release 2.0 in every cycle. The verdict leaves the pins as
+many cycles after a codeword's last input word as before:
+
+===============================  ======  ==================  ==================
+Case                             Cycles  At 964.5 ps         At 876.8 ps
+===============================  ======  ==================  ==================
+Workload (codewords at offsets   8       7.72 ns             7.01 ns
+other than 0)
+Sync pattern at offset 0         9       8.68 ns             7.89 ns
+===============================  ======  ==================  ==================
+
 Open items
 ----------
 

@@ -498,31 +498,31 @@ rows of their own. Memories are left out, and the placed total is the
 instance count that the sign-off's placement check gives. The estimate is
 the plan's share of 50,000 instances at 32 offsets. Release 1.3's netlists
 were counted in run m1 (on the netlists of run r11), release 2.0's in run
-r13:
+r13 and release 3.0's, built at 876.8 ps, in run r14:
 
-=======================  ========  ============  ============  ============  ============
-Unit                     Estimate  1.3           1.3           2.0           2.0
-                                   synthesized   placed        synthesized   placed
-=======================  ========  ============  ============  ============  ============
-Input capture            1,500     1,470         1,467         1,470         1,453
-Hunter (16 offsets)      22,500    9,376         9,252         8,948         8,843
-Shifter                  2,500     1,712         1,720         1,707         1,706
-Syndrome checker         11,000    36,581        36,623        15,733        15,725
-Hold buffer              3,000     5,905         5,795         5,847         5,706
-Tap engine               4,000     4,767         4,712         4,879         4,738
-Snapshot store           1,000     1,333         1,289         1,339         1,350
-Configuration            3,500     3,645         3,663         3,614         3,571
-Top and wrappers         1,000     46            30            46            28
-Clock tree                                       552                         468
-Hold repair                                      2,003                       2,312
-Setup and slew repair                            3,782                       3,851
-Port buffers                                     753                         751
-Scan enable tree                                 286                         257
-Spare cells                                      864                         738
-test_mode buffers                                                            8
-Total                    50,000    64,835        72,791        43,583        51,505
-Cell area, um2                     8,712.6       10,212.4      6,741.9       8,181.4
-=======================  ========  ============  ============  ============  ============
+=======================  ========  ============  ============  ============  ============  ============  ============
+Unit                     Estimate  1.3           1.3           2.0           2.0           3.0           3.0
+                                   synthesized   placed        synthesized   placed        synthesized   placed
+=======================  ========  ============  ============  ============  ============  ============  ============
+Input capture            1,500     1,470         1,467         1,470         1,453         1,538         1,483
+Hunter (16 offsets)      22,500    9,376         9,252         8,948         8,843         9,731         9,534
+Shifter                  2,500     1,712         1,720         1,707         1,706         1,714         1,709
+Syndrome checker         11,000    36,581        36,623        15,733        15,725        15,809        16,182
+Hold buffer              3,000     5,905         5,795         5,847         5,706         5,898         5,807
+Tap engine               4,000     4,767         4,712         4,879         4,738         5,304         5,279
+Snapshot store           1,000     1,333         1,289         1,339         1,350         1,334         1,344
+Configuration            3,500     3,645         3,663         3,614         3,571         3,681         3,661
+Top and wrappers         1,000     46            30            46            28            46            28
+Clock tree                                       552                         468                         413
+Hold repair                                      2,003                       2,312                       2,640
+Setup and slew repair                            3,782                       3,851                       3,433
+Port buffers                                     753                         751                         726
+Scan enable tree                                 286                         257                         239
+Spare cells                                      864                         738                         702
+test_mode buffers                                                            8                           8
+Total                    50,000    64,835        72,791        43,583        51,505        45,055        53,188
+Cell area, um2                     8,712.6       10,212.4      6,741.9       8,181.4       6,884.7       8,416.6
+=======================  ========  ============  ============  ============  ============  ============  ============
 
 For the faster grade the input capture registers 16 partial sums of 5
 bits in place of 8 of 6 (32 flip-flops more), and the configuration adds
@@ -594,10 +594,34 @@ path needs a shorter structure too. No register loop fails: for every
 failing pair of registers the slacks of the two arcs add up to at least
 zero, and an offset, which moves slack from one arc to the other, is
 therefore not excluded. The hunter's decision loop through S4 keeps
-334.6 ps at 876.8 ps on the placement. The closure's area, about 345 um2
-between 2.0's 53.19% and the 54% limit, is still to be shared out among
-these classes once their RTL changes are sized. The skew analysis of f2
-is in the run record (runs/grade_f1.rst). Built and laid out at
+334.6 ps at 876.8 ps on the placement. The skew analysis of f2 is in the
+run record (runs/grade_f1.rst).
+
+The outline stays release 2.0's, whose routed layout uses 53.19% of the
+core against a limit of 54%, so the closure has about 345 um2 of cell area
+for every added register, upsizing, SLVT swap and repair. It is shared out
+by class below. The shares were set on the placement of the frozen RTL,
+each class's growth with a margin, and the used column is release 3.0's
+routed layout less release 2.0's (runs r14 and r13, ``make unit-cells``),
+in um2:
+
+==========================================================  =======  =======
+Class                                                       Share    Used
+==========================================================  =======  =======
+Ports and weak flag (input capture, ``weak_offset``)        60       +49.7
+Hunter scorers (group copies, upsizing)                     110      +98.5
+Syndrome count (second count select, upsizing)              60       +53.3
+Tap engine (upsizing)                                       60       +52.6
+Other units                                                 20       +11.4
+Layout (tree, hold and setup repair, port buffers, spares)  35       −30.3
+Total                                                       345      +235.2
+==========================================================  =======  =======
+
+The tap engine keeps release 2.0's RTL. Its failing paths in run f1 came
+from a netlist synthesized for 964.5 ps, and built at 876.8 ps it closes
+by sizing alone. A shorter structure would need registers on the hold
+buffer's release word (``u_hold.rel_word``), and it was not made, since
+sizing closes the path. Built and laid out at
 876.8 ps without any RTL change (run x2), release 2.0's RTL met the
 grade's setup by +25.1 ps at SS after the flow's repair, so the RTL
 changes are to be judged by the margin and area they give back.
@@ -742,6 +766,29 @@ BUFx2 ahead of it: on the same placement (run x2) the mean came at
 S1 −81.7 ps and S2 −73.1 ps with 773 hold cells. Moving S1 and S2 to
 −50 ps instead (run x1) clocked the memories 38 ps later against their
 inputs and took 2,028 hold cells, so the plan keeps −75 ps.
+
+Release 3.0's frozen netlist was analysed the same way at 876.8 ps on its
+own placement (run p5, the placement stage of the build that run r14
+signed off), in ps:
+
+=====  ============================  =======  ========  =========  =======  ========
+Group  Sinks                         Setup    Setup     Setup      Hold in  Hold out
+                                     in, SS   out, SS   loop, SS   FF       FF
+=====  ============================  =======  ========  =========  =======  ========
+S1     9 hold-buffer macro clocks    540.4    510.7     none       −5.9     186.8
+S2     2 snapshot macro clocks       540.2    361.1     none       −4.8     215.4
+S3     274 staging and shift-select  139.3    129.2     637.8      37.0     9.8
+S4     8 hunter state and offset     232.9    150.8     259.2      65.0     22.6
+=====  ============================  =======  ========  =========  =======  ========
+
+The plan stays as it was. Hold into the memories is about −5 ps at FF on
+1,542 inputs, which S1 and S2 at −75 ps (about −41 ps at FF) turn into
+about +36 ps, while the paths out of them keep over 360 ps at SS. Both
+sides of S3 and S4 keep over 129 ps at SS, so an offset there would spend
+insertion delay, and for an early S3 the 9.8 ps of hold out of the group
+at FF, for nothing. The loops through S3 and S4 keep 637.8 and 259.2 ps
+at 876.8 ps, and no register loop of the block fails at that period
+(``make grade-timing`` on the same placement: 0 failing endpoints).
 
 Fast-corner hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1189,6 +1236,27 @@ parallel count made the block 72,791 instances against the planned 50,000
 ("Size"). The reason is that size report (run m1). The checker keeps its
 cycles, so the model and every case are unchanged. The outline was then
 derived once more from this netlist ("Floorplan").
+
+Release 3.0 is the faster speed grade, and its RTL is frozen at commit
+a470080. The reason is the timing of release 2.0 at 876.8 ps (runs f1 and
+f2, "Faster grade"). Three units changed, each with release 2.0's cycles at
+every port, so the model, the cases and the locked testbench are unchanged:
+
+- The input capture registers sums of three lanes at the pins, and the
+  compare with WEAK_LEVEL is a term of the sum, with 512 − WEAK_LEVEL held
+  in ``cfg_regs`` ("Input capture").
+- The hunter's slices of eight span symbols each select their group from
+  a copy of the group register ("Offset groups").
+- The syndrome checker's upper 64 checks of a slice take their count
+  select from a second copy of it.
+
+The hunter is proved equal to release 2.0's from reset
+(``make hunter-equivalence``) and compared in simulation at 16, 32 and 48
+offsets (``make hunter-diff``). The syndrome checker and the tap engine
+are proved equal to release 2.0's (``make unit-equivalence``). The input
+capture is compared with release 2.0's in simulation only
+(``make rx-compare``), since its proof did not finish within 900 s. The
+outline is release 2.0's.
 
 Open items
 ----------
