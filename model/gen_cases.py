@@ -51,6 +51,23 @@ def part_errors(scorer, part, light=True):
     return flips
 
 
+def lane_magnitudes(sums, lanes=3):
+    """Magnitudes of consecutive groups of lanes that sum to the given totals, as even as they can be."""
+    magnitudes = []
+    for total in sums:
+        if not 0 <= total <= 7 * lanes:
+            raise ScenarioError("%d lanes cannot sum to %d" % (lanes, total))
+        low, high = divmod(total, lanes)
+        magnitudes += [low + 1] * high + [low] * (lanes - high)
+    return np.array(magnitudes, dtype=np.uint8)
+
+
+def running_sums(magnitudes, start, lanes=3):
+    """The running sum ahead of each group of lanes, from start."""
+    totals = magnitudes.reshape(-1, lanes).sum(axis=1)
+    return [start + int(totals[:group].sum()) for group in range(len(totals))]
+
+
 def part_magnitudes(total):
     """Eight magnitudes that sum to total, as even as they can be."""
     if not 0 <= total <= 56:
@@ -690,6 +707,7 @@ def case_hunt():
     case.word_magnitudes(below_level + 1, [1, 1, 1, 1, 0, 0] * 2 + [2, 2, 1, 1, 1, 1] * 2
                          + [1, 1, 1, 1, 0, 0] * 2 + [2, 2, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1])
     hunt_from = loss + 3
+    second_below = loss + 18
     frames, loss = segment(loss + 20, 47, 3)
 
     # Frames 0 and 1 of that segment pass while groups 0 and 1 are searched, so their codewords can
@@ -744,6 +762,17 @@ def case_hunt():
         case.write(window + 12, fm.CTRL, 1, "REHUNT in presync")
         threshold_copies.append((window, scorer))
         window += 48
+
+    # A second exact copy in the offset-47 gap, beside another word of reliability sum 47. Its
+    # three-lane sums leave bits 0 to 2 clear in every running sum of the weak compare (from
+    # 512 - WEAK_LEVEL) wherever the first word has them set, so a stuck-at-1 bit there makes one
+    # of the two words strong. It is placed last so that the rest of the line keeps its content.
+    case.pattern(second_below, 5)
+    second_magnitudes = lane_magnitudes([0] * 13 + [16, 11, 20])
+    case.word_magnitudes(second_below + 1, second_magnitudes)
+    weak_offset = 512 - fm.Registers().weak_level
+    first_sums = running_sums(case.mag[fm.LANES * (below_level + 1):fm.LANES * (below_level + 2)], weak_offset)
+    second_sums = running_sums(second_magnitudes, weak_offset)
     case.end(window + 60, invalid_from=window + 1)
 
     case.check("locks at offsets 0, 47, 15, 32, 16, 33, 36, 31 in that order", lambda r: locks(r) == expected_locks)
@@ -757,6 +786,11 @@ def case_hunt():
     case.check("the exact copy beside a word of reliability sum 47 is ignored",
                lambda r: case.word_sum(below_level + 1) == 47 and not r.find("presync", window=below_level)
                and r.model.score_at(below_level, 5) == 0)
+    case.check("the second exact copy beside a word of reliability sum 47 is ignored, and bits 0 to 2 of "
+               "every running sum of the weak compare are clear in one of the two words",
+               lambda r: case.word_sum(second_below + 1) == 47 and not r.find("presync", window=second_below)
+               and r.model.score_at(second_below, 5) == 0
+               and all(~(first & second) & 7 == 7 for first, second in zip(first_sums, second_sums)))
     case.check("the score-33 pattern with a magnitude-7 mismatch at symbol 55 is a miss at offset 36",
                lambda r: r.find("miss", window=late_miss, offset=36, score=33)
                and r.find("loss", window=late_miss, cause="misses"))
