@@ -11,6 +11,7 @@ from collections import Counter
 # Targets of the specification
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 1.0
+REPAIR_NAME = re.compile(r"(rebuffer|split|wire|max_length|max_cap|load_slew|gate_clone|clone)\d")
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.02
 SCAN_CHAINS = 16
@@ -261,6 +262,7 @@ def check_utilization(design, masters, sites, settings, stage, report):
     cells = 0.0
     sinks = 0
     placed_spares = 0.0
+    repaired = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None or master["size"] is None:
@@ -276,6 +278,8 @@ def check_utilization(design, masters, sites, settings, stage, report):
             sinks += 1
         elif not component["master"].startswith("TAPCELL"):
             cells += area
+            if REPAIR_NAME.match(name):
+                repaired += area
             if re.match(r"(DFF|SDF)", component["master"]):
                 sinks += 1
 
@@ -297,8 +301,10 @@ def check_utilization(design, masters, sites, settings, stage, report):
         spare_text = f"spare allowance {spares:.1f} um2 for {settings['spare_clusters']} clusters"
     else:
         spare_text = f"spares placed {placed_spares:.1f} um2"
+    # Timing-driven global placement already buffers, so only the rest of
+    # the repair share is still to come.
     if position < STAGES.index("place"):
-        growth += cells * float(settings["repair_allowance"])
+        growth += max(0.0, (cells - repaired) * float(settings["repair_allowance"]) - repaired)
     if position < STAGES.index("cts"):
         buffer = masters["BUFx4_ASAP7_75t_L"]["size"]
         growth += cells * float(settings["hold_allowance"])
@@ -307,7 +313,8 @@ def check_utilization(design, masters, sites, settings, stage, report):
     planned = 100 * (used + growth) / core_area
     report.item("utilization", abs(planned - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
                 f"{utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core at {stage}, "
-                f"{planned:.2f}% with the allowances of the later stages, {spare_text} (target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE:g})")
+                f"{planned:.2f}% with the allowances of the later stages, {spare_text}, "
+                f"{repaired:.1f} um2 of repair buffers already placed (target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE:g})")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     report.item("aspect ratio", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
                 f"{aspect:.3f} (target {ASPECT_RATIO:g})")
