@@ -789,6 +789,12 @@ insertion delay, and for an early S3 the 9.8 ps of hold out of the group
 at FF, for nothing. The loops through S3 and S4 keep 637.8 and 259.2 ps
 at 876.8 ps, and no register loop of the block fails at that period
 (``make grade-timing`` on the same placement: 0 failing endpoints).
+Routed (run r14, extracted wires), the groups reached S1 −71.2 ps, S2
+−68.5 ps, S3 −6.2 ps and S4 −7.4 ps at SS, the latest sink 323.4 ps, which
+keeps 26.6 ps to the 350 ps limit against release 2.0's 19.0 ps, and
+unscheduled skew 52.5 ps. The register tree hangs on the root, so the
+unscheduled mean came earlier and the memories' offsets came about 10 ps
+short of the plan, within its 20 ps.
 
 Fast-corner hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -997,6 +1003,29 @@ with their test enable on ``test_mode``, on the scorers, the tap engine, the
 snapshot store, the hold buffer's data registers and the register file.
 Each macro's gate (``memory_clock_gate``) has its test enable on
 ``test_mode`` too, so that every macro is clocked in shift.
+
+The placement stage gives ``test_mode`` one buffer in each hold-buffer
+channel, and the tree stage puts each clock mux's select inverter beside
+its mux, which the tree builder moves into the middle of its tree. The
+other clock gates' test enables take the placer's buffering. On release
+3.0's routed layout (``make test-mode-slews SLEW_STAGE=base``, the timer
+at SS on the flow's extraction) the worst slew at a test enable is, by
+unit:
+
+=========================  =====  ===========
+Unit                       Gates  Worst, ps
+=========================  =====  ===========
+Hold buffer (channels)     30     177.5
+Configuration              19     207.3
+Hunter                     2      132.8
+Snapshot store             3      211.5
+Syndrome checker           11     176.8
+Tap engine                 1      34.7
+=========================  =====  ===========
+
+None of them is the block's worst slew (302.2 ps at a scan enable buffer's
+input in the same timer), so no further buffering was added. Before the
+select inverters were moved, the wclk mux's select reached 344.1 ps.
 
 ECO
 ---
