@@ -7,14 +7,17 @@ lanes at the pins and folds the weak compare into the sum through
 the hunter gives each slice of eight span symbols its own copy of the
 group register, and the syndrome checker drives the upper half of each
 counted slice from a second copy of the count select. The sign-off's
-``--seed 2`` and ``--seed 3`` draws were run again on this RTL, since a
-draw repeats by seed only while the mutated files stay the same.
+``--seed 2`` and ``--seed 3`` draws and its default draw were run again on
+this RTL, since a draw repeats by seed only while the mutated files stay
+the same.
 
 The ``--seed 2`` draw passed as it was, with 27 of 30 and 15 of 20, and
 its eight survivors are release 2.0's survivors with the same numbers. The
 ``--seed 3`` draw caught 25 of 30 and missed the bar of 26. Five of its
 six survivors are release 2.0's as well. The new one is mutant 5 in the
-input capture, and a case in the hunt run now catches it.
+input capture, and a case in the hunt run now catches it. The default
+draw missed one mutant of the input capture before that case, and the
+same case catches it as well.
 
 The draws
 ---------
@@ -37,7 +40,7 @@ Draw           All, before         Control, before       All, after          Con
 =============  ==================  ====================  ==================  ====================
 ``--seed 2``   27 of 30            15 of 20              27 of 30            15 of 20
 ``--seed 3``   25 of 30 (fail)     19 of 20              26 of 30            19 of 20
-default        not run             not run               not run             not run
+default        29 of 30            19 of 20              30 of 30            19 of 20
 =============  ==================  ====================  ==================  ====================
 
 The ``--seed 3`` draw before the case::
@@ -59,6 +62,8 @@ Run                             Wall clock  Mutant check alone
 ``--seed 3``, before            5 min 47 s  345 s
 ``--seed 3``, after             6 min 10 s  367 s
 ``--seed 2``, after             6 min 48 s  405 s
+default, before                 7 min 5 s   422 s
+default, after                  5 min 50 s  347 s
 ==============================  ==========  ====================
 
 The input capture's survivor
@@ -113,29 +118,87 @@ The generator took 5 min 6 s, and only tests/cases/hunt/line.hex changed.
 The model tests pass (15 passed, 0 failed, 32 s), and so do the 16 bench
 items (1 min 17 s). The model did not change.
 
+The default draw
+----------------
+
+The default draw ran on a5e92ba, which holds release 3.0's RTL and cases
+without the second copy at sum 47, and again on 76fc412, which adds that
+copy and the record above. The two commits hold the same rtl/ and tb/::
+
+    signoff run signoff/fsync.toml --only lock,design,bench,mutants -j 4 --out build/mutants3_default_before
+    signoff run signoff/fsync.toml --only lock,design,bench,mutants -j 4 --out build/mutants3_default
+
+Both draws listed the same mutants with the same changes. Only the run
+that caught some of them first differs (``regs`` in place of
+``reset_traffic``, for example). Before the case, the draw passed with a
+new survivor in the input capture::
+
+    PASS  mutants      2 of 2 items passed, 422 s
+            note: survivor 15 (all): rtl/rx_capture.sv:63: bit 1 of 'sum += PART_WIDTH'(lanes[4*i +: 3])' stuck at 1, in the logic of u_rx.part_q (Yosys's $add, pin Y, bit 1 of 5)
+            note: survivor 109 (control): rtl/hold_buffer.sv:195: 'write_bank == 2'(b)' stuck at 1, in the logic of u_hold.bank_end
+
+and with the case, mutant 15 is caught by the hunt run::
+
+    PASS  mutants      2 of 2 items passed, 347 s
+    all: 100 % (at least 85), 30 of 30 caught (4 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Control mutant 109 is the survivor of release 2.0's default draw, which
+the specification's "Verification" section explains.
+
+In the draw's netlist the first addition of each three-lane sum, which
+starts from zero, is folded away, so every part has two adders, a 4-bit
+sum of lanes 0 and 1 and the 5-bit part sum. The draw's flattened netlist places mutant 15 on the
+second adder of part 8 (lanes 24 to 26)::
+
+    assign _04798_ = rx_soft[98:96] + rx_soft[102:100];
+    assign _04866_ = _04798_ + rx_soft[106:104];
+    assign _06969_ = _04866_[1] | _07119_[15];
+    \u_rx.part_q [4'h8] <= { _04866_[4:2], _06969_, _04866_[0] };
+
+Where bit 1 of that sum is clear, the mutant adds 2 to it, so a word of
+reliability sum 46 or 47 is no longer weak at WEAK_LEVEL 48. The hunt
+run's first word of sum 47 has a part-8 sum of 3, whose bit 1 is set, so
+the mutant left it weak. The second word has a part-8 sum of 0. The
+mutant lifts that word to 49, the margin to 513, and the hunter takes
+the exact copy beside it. The draw's own run of the mutant stops as the
+``--seed 3`` mutant 5 does::
+
+    ERROR 2654.304 ns: hunt word 2693: aligned word 848 (input 2688, offset 47) not seen in its cycle
+    BENCH FAIL hunt: 10 errors, stopped
+
+Read from the hunt run's line file (lines 1,411 and 1,413), the two words
+between them leave bit 1 of the part sum clear in every part. The first
+word clears it in parts 1, 3, 4, 6, 9, 11, 12 and 14, and the second in
+all the others. A stuck-at-1 bit 1 at any of the sixteen part adders
+therefore makes one of the two words strong. No case was added for this
+survivor, so the generator and the line files did not change.
+
 Survivors and what covers them now
 ----------------------------------
 
 Mutants marked c are in the control draw. The rows are in signoff/pending.
 
-=====  ======  ==========================  ==============================================  =========================================
-Seed   Number  Place                       Change                                          Now
-=====  ======  ==========================  ==============================================  =========================================
-2      5       hold_buffer.sv:182          the cancel's READING compare reads FILL         row ``mutant_hold_cancel_reading``
-2      14      clock_mux.sv:19             sclk stuck at 0 into the wclk root mux          row ``mutant_test_mode_only``
-2      20      memory_clock_gate.sv:11     SE stuck at 1 (hold buffer, bank 1 slice 2)     row ``mutant_memory_clock_gate``
-2      97 c    syndrome_check.sv:85        reset lost from the hold of ``chunk_ptr``       row ``mutant_chunk_pointer_reset``
-2      104 c   hold_buffer.sv:181          verdict condition stuck at 0 at release end     row ``mutant_hold_verdict_read_done``
-2      105 c   sync_hunter.sv:383          last-word tag at PSBd word 3                    row ``mutant_cw_last_in_psbd``
-2      108 c   hold_buffer.sv:233          read register loaded after writes               row ``mutant_hold_read_after_write``
-2      109 c   snapshot_store.sv:210       reset lost from ``rd_stage[1]``                 row ``mutant_snapshot_read_stage_reset``
-3      0       syndrome_check.sv:465       ``mag_take`` stuck at 1                         row ``mutant_weak_count_between_codewords``
-3      5       rx_capture.sv:81            running sum ahead of part 10, bit 2 stuck at 1  caught, hunt (second copy at sum 47)
-3      14      clock_gate.sv:10            RESTORE_CFG register clock inverted             row ``mutant_restore_cfg_clock``
-3      17      reset_sync.sv:26            test-mode select of ``u_frst_sync_w`` stuck     row ``mutant_test_mode_only``
-3      20      memory_clock_gate.sv:11     clock inverted (hold buffer, bank 0 slice 1)    row ``mutant_memory_clock_gate``
-3      104 c   hold_buffer.sv:181          verdict condition inverted at release end       row ``mutant_hold_verdict_read_done``
-=====  ======  ==========================  ==============================================  =========================================
+=======  ======  ==========================  ==============================================  =========================================
+Seed     Number  Place                       Change                                          Now
+=======  ======  ==========================  ==============================================  =========================================
+2        5       hold_buffer.sv:182          the cancel's READING compare reads FILL         row ``mutant_hold_cancel_reading``
+2        14      clock_mux.sv:19             sclk stuck at 0 into the wclk root mux          row ``mutant_test_mode_only``
+2        20      memory_clock_gate.sv:11     SE stuck at 1 (hold buffer, bank 1 slice 2)     row ``mutant_memory_clock_gate``
+2        97 c    syndrome_check.sv:85        reset lost from the hold of ``chunk_ptr``       row ``mutant_chunk_pointer_reset``
+2        104 c   hold_buffer.sv:181          verdict condition stuck at 0 at release end     row ``mutant_hold_verdict_read_done``
+2        105 c   sync_hunter.sv:383          last-word tag at PSBd word 3                    row ``mutant_cw_last_in_psbd``
+2        108 c   hold_buffer.sv:233          read register loaded after writes               row ``mutant_hold_read_after_write``
+2        109 c   snapshot_store.sv:210       reset lost from ``rd_stage[1]``                 row ``mutant_snapshot_read_stage_reset``
+3        0       syndrome_check.sv:465       ``mag_take`` stuck at 1                         row ``mutant_weak_count_between_codewords``
+3        5       rx_capture.sv:81            running sum ahead of part 10, bit 2 stuck at 1  caught, hunt (second copy at sum 47)
+3        14      clock_gate.sv:10            RESTORE_CFG register clock inverted             row ``mutant_restore_cfg_clock``
+3        17      reset_sync.sv:26            test-mode select of ``u_frst_sync_w`` stuck     row ``mutant_test_mode_only``
+3        20      memory_clock_gate.sv:11     clock inverted (hold buffer, bank 0 slice 1)    row ``mutant_memory_clock_gate``
+3        104 c   hold_buffer.sv:181          verdict condition inverted at release end       row ``mutant_hold_verdict_read_done``
+default  15      rx_capture.sv:63            part 8 sum, bit 1 stuck at 1                    caught, hunt (second copy at sum 47)
+default  109 c   hold_buffer.sv:195          bank compare of ``bank_end`` stuck at 1         specification, "Verification"
+=======  ======  ==========================  ==============================================  =========================================
 
 Every row's reason was read again against release 3.0's RTL. Four of the
 rows are in changed units, and none of the changes reaches them. The
@@ -161,8 +224,14 @@ sum, by the lockloss run). Neither draw placed a mutant on ``slice_group_q``,
 Not run or left open
 --------------------
 
-- The default draw was not run on release 3.0's RTL, nor were coverage,
-  gatesim or a whole sign-off run with the new case.
+- Coverage, gatesim and a whole sign-off run with the new case were not
+  run. The ``--seed 3`` draw was not run again after the default draw,
+  since no case or RTL changed in between.
+- Bit 1 of the two-lane sums of parts 13 and 15 (the adder of lanes 0
+  and 1 of the part, ahead of lane 2) has no case for stuck-at-1. Both
+  words at sum 47 have that bit set there (2 and 11 in part 13, 2 and 14
+  in part 15). None of the three draws' survivors is on those
+  adders.
 - The rows rest on reading the RTL, as in release 2.0. The sign-off's
   proofs of those mutants did not settle in their time.
 - Stuck-at-1 bits 6 to 8 of the weak compare's running sums, and the
