@@ -9,8 +9,7 @@ power recovery (clock gates on the memories), E1 to E3 from the review
 of release 1.2's ECO path (spare cells and a metal-only change), F1 to F5
 from the review of release 1.3's change of function, G1 to G5 from
 the review of release 2.0's plan (area recovery and a new outline), and H1
-to H5 from the review of release 3.0's plan (the faster grade). Where an H
-finding's coverage has not run yet, its row says so.
+to H5 from the review of release 3.0's plan (the faster grade).
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +348,8 @@ finding's coverage has not run yet, its row says so.
      - The grade's limits keep the same budgets in ps as the line clock,
        and the constraints keep them outside the period variable.
      - The grade's ``timing`` port items and ``sdc`` check: passed on
-       release 2.0's layout in run f1 (24 of 24 ``sdc`` items)
+       release 2.0's layout in run f1 (24 of 24 ``sdc`` items) and on
+       release 3.0's in run r14
    * - H2
      - The worst path ends at the pin register, so "register at the pin"
        cannot fix it, and a stage there moves the window's weak flags or
@@ -357,8 +357,10 @@ finding's coverage has not run yet, its row says so.
      - Serious
      - Smaller sums at the pins with the rest of the adder tree behind the
        register, or a listed later capture clock within port skew.
-     - The locked bench and the grade's setup at SS; the RTL change has not
-       landed, and run f1 still fails at −53.0 ps on this path
+     - The locked bench at both clocks and the grade's setup at SS: run r14
+       passes at 876.8 ps (+24.6 ps; the path from ``rx_soft`` to the
+       partial sums is no longer the worst), and ``make rx-compare`` shows
+       the input capture equal to release 2.0's in every cycle
    * - H3
      - ``shift.sdc`` bounds the functional ports at 964.5 ps, so the grade's
        ``sdc`` check would fail on its longest ``set_max_delay`` whatever
@@ -366,8 +368,8 @@ finding's coverage has not run yet, its row says so.
      - Serious
      - One period variable in every wclk bound of both modes, set by each
        configuration.
-     - The grade's ``sdc`` check in CI's early sign-off and in run f1
-       (``max_delays_ns=0.8768``)
+     - The grade's ``sdc`` check in CI's early sign-off and in runs f1 and
+       r14 (``max_delays_ns=0.8768``)
    * - H4
      - The bench and the power workload run at the line clock unless told
        otherwise, so the grade's power and IR drop would be judged on the
@@ -375,8 +377,9 @@ finding's coverage has not run yet, its row says so.
      - Serious
      - The grade's configuration names a design description with wclk at
        876.8 ps, from which the sign-off takes the bench's period.
-     - The grade's ``bench`` check in CI (passes at 876.8 ps); its
-       ``power`` and ``ir`` checks have not run on a 3.0 layout yet
+     - The grade's ``bench`` check in CI (passes at 876.8 ps), and its
+       ``gatesim``, ``power`` and ``ir`` checks in run r14 (50.1 mW, IR
+       drop 0.67%)
    * - H5
      - A fallback to a new outline would fail the locked die-area goal, the
        floorplan check and the pin readback, and change the chip's
@@ -384,5 +387,6 @@ finding's coverage has not run yet, its row says so.
      - Serious
      - No new outline: the closure shares about 345 um2 of cell area by
        class, and a miss is listed.
-     - The own utilization check and the readback against release 2.0's
-       pins; neither has run on a 3.0 layout yet
+     - The own utilization check (53.74% in run r14, 235.2 um2 over
+       release 2.0) and the readback against release 2.0's pins and die
+       on r14's build

@@ -442,13 +442,15 @@ Software sees release 2.0's registers, with ID 0x46530002, and the ports
 behave as in release 2.0 in every cycle. The verdict leaves the pins as
 many cycles after a codeword's last input word as before:
 
-===============================  ======  ==================  ==================
-Case                             Cycles  At 964.5 ps         At 876.8 ps
-===============================  ======  ==================  ==================
-Workload (codewords at offsets   8       7.72 ns             7.01 ns
-other than 0)
-Sync pattern at offset 0         9       8.68 ns             7.89 ns
-===============================  ======  ==================  ==================
+===============================  ======  ===========  ===========
+Lock offset                      Cycles  At 964.5 ps  At 876.8 ps
+===============================  ======  ===========  ===========
+Any but 0 (the workload)         8       7.72 ns      7.01 ns
+0 (the hunt run)                 9       8.68 ns      7.89 ns
+===============================  ======  ===========  ===========
+
+The own checks measured these cycles on the RTL and on the routed netlist
+at both periods in run r14.
 
 Open items
 ----------

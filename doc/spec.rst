@@ -1220,13 +1220,14 @@ verdict latency of the RTL and the netlist on the workload and the hunt
 run, which locks at offset 0 first. Each fails on a
 spoiled input under tests/cases (``make own-check-cases``).
 
-The sign-off's default draw on release 2.0's RTL catches 30 of 30 and 19
-of 20 control mutants; the survivor is control mutant 109, a stuck bank
+The sign-off's default draw on release 3.0's RTL catches 30 of 30 and 19
+of 20 control mutants, as on release 2.0's; the survivor is control mutant 109, a stuck bank
 compare in the hold buffer's end-of-codeword logic, which only changes
 lines that are overwritten before any release reads them. The draws with
 ``--seed 2`` and ``--seed 3`` catch 27 and 26 of 30. Every survivor of
 those draws that no case at the ports can show has a row in
-signoff/pending with its reason (runs/mutants_r13.rst): clock-gate
+signoff/pending with its reason (runs/mutants_r13.rst and
+runs/mutants_r14.rst): clock-gate
 enables and test enables, which change only power or scan at the ports
 (the memory unit testbench's ``gates`` run checks all 32 gated clocks of
 the hold buffer and snapshot store against their enables and

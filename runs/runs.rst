@@ -77,9 +77,15 @@ x2r    6a594fe+  16              routed, at    +25.1     0         +6.1 (FF)   0
                                  slack only
 h1     e9652f5   16              routed,       +10.4     0         +6.1        0          0      8,333.2       group copies in the hunter at 876.8
                                  flow figures                                                                  ps; see hunter_h1
+p5     76fc412+  16              placement,    +23.3     0         not run     not run    not    8,013.6       release 3.0's frozen netlist: skew
+                                 at 876.8 ps                                              run                       analysis, plan unchanged; the spec
+r14    76fc412   16              routed,       +24.6     0         +5.8 (FF)   0          0      8,416.6       release 3.0: clean checkout, SIGNOFF
+                                 sign-off at                                                                   PASS at 964.5 (+112.3) and 876.8 ps;
+                                 both clocks                                                                   timing report misses; signoff_r14
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
-f1 and f2 (marked +) timed the layout and placement of r13 with the
+p5 (marked +) is the placement stage of the build whose routed layout
+r14 signed off. f1 and f2 (marked +) timed the layout and placement of r13 with the
 constraints and scripts of 6a594fe. b1's area is the placement stage's. x1 and x2 (marked +) ran the tree
 stage alone on b1's placement with the settings that their rows give.
 c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the

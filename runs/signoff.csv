@@ -1,16 +1,31 @@
 name,figure,value
 fsync,bench_bits_per_cycle,48
 fsync,bench_verdict_latency_cycles,8
-fsync,cell_area_um2,8181.42
+fsync,cell_area_um2,8416.64
 fsync,core_area_um2,42534.5
 fsync,die_area_um2,43454.8
-fsync,excepted_endpoints,5410
+fsync,excepted_endpoints,5592
 fsync,exceptions,18
-fsync,hold_slack_ns,0.008762
+fsync,hold_slack_ns,0.005838
 fsync,max_delays_ns,0.9645
 fsync,period_ns,0.9645
-fsync,power_mw,44.5359
-fsync,setup_slack_ns,0.034661
-fsync,synth_cells,43583
-fsync,timed_endpoints,45092
-fsync,wire_length_um,500299
+fsync,power_mw,45.7555
+fsync,setup_slack_ns,0.112341
+fsync,synth_cells,45055
+fsync,timed_endpoints,45456
+fsync,wire_length_um,503220
+fsync_1140,bench_bits_per_cycle,48
+fsync_1140,bench_verdict_latency_cycles,8
+fsync_1140,cell_area_um2,8416.64
+fsync_1140,core_area_um2,42534.5
+fsync_1140,die_area_um2,43454.8
+fsync_1140,excepted_endpoints,5592
+fsync_1140,exceptions,18
+fsync_1140,hold_slack_ns,0.005838
+fsync_1140,max_delays_ns,0.8768
+fsync_1140,period_ns,0.8768
+fsync_1140,power_mw,50.1173
+fsync_1140,setup_slack_ns,0.024641
+fsync_1140,synth_cells,45055
+fsync_1140,timed_endpoints,45456
+fsync_1140,wire_length_um,503220
