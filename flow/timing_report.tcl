@@ -92,10 +92,12 @@ proc ps {value} { format %+.1f $value }
 
 # Find the worst setup and hold slack
 set worst {}
+set worst_paths {}
 foreach {check side} {setup max hold min} {
     set path [worst_path $side]
     if {$path eq ""} { error "no $check path found in $mode at $corner" }
     dict set worst $check [dict get $path slack]
+    dict set worst_paths $check $path
 }
 
 # Read the sign-off's worst slack of a check (ps)
@@ -116,17 +118,39 @@ proc signoff_worst {report} {
 # The layout tool times the inputs of a gate that carry one signal as
 # switching together, and the sign-off one by one. On the reset paths of
 # shift mode that reads about 5 ps worse, so allow 10 ps.
+# An output budget counts from a reference register's clock arrival. In a
+# setup check the layout tool takes that register's early arrival and gives
+# back the reconvergence credit of the clock path that it shares with the
+# launch; the sign-off's timer takes the late arrival with no credit (run
+# r14, func at TT at 964.5 ps, dec_soft[11]: +260.1 ps here, +277.1 ps
+# there, over the same data path). Where this report's worst path ends at
+# an output port, it may therefore read lower than the sign-off by up to
+# the reference register's early-to-late spread at this corner, which
+# bounds that difference; that spread is added to the 10 ps on the low side
+# only. Above the sign-off the allowance stays 10 ps.
 set tolerance 10.0
 set rows {}
 set failures {}
 foreach check {setup hold} {
     set theirs [signoff_worst $signoff/timing/$mode/$corner/$check.rpt]
-    set ours [dict get $worst $check]
+    set path [dict get $worst_paths $check]
+    set ours [dict get $path slack]
     set difference [expr {$ours - $theirs}]
-    lappend rows [list $check [ps $ours] [ps $theirs] [ps $difference]]
-    if {abs($difference) > $tolerance} {
-        lappend failures [format "FAIL %s %s at %s: %.1f ps here, %.1f ps in the sign-off, more than %.0f ps apart" \
-            $check $mode $corner $ours $theirs $tolerance]
+    set stop [dict get $path stop]
+    set below $tolerance
+    set note ""
+    if {[$stop is_top_level_port] && [get_property $stop direction] eq "output" && [dict get $path capture_pin] ne ""} {
+        set reference [dict get $path capture_pin]
+        set spread [expr {[get_property $reference arrival_max_rise] - [get_property $reference arrival_min_rise]}]
+        if {$spread < 0} { error "the reference register [get_full_name $reference] arrives early after its late arrival" }
+        set below [expr {$tolerance + $spread}]
+        set note [format "output %s, reference %s, spread %.1f ps" [get_full_name $stop] [get_full_name $reference] $spread]
+        puts [format "timing report: worst %s path ends at %s: allowed %.1f ps below the sign-off" $check $note $below]
+    }
+    lappend rows [list $check [ps $ours] [ps $theirs] [ps $difference] [format %.1f $below] [format %.1f $tolerance]]
+    if {$difference < -$below || $difference > $tolerance} {
+        lappend failures [format "FAIL %s %s at %s: %.1f ps here, %.1f ps in the sign-off, outside -%.1f to +%.1f ps%s" \
+            $check $mode $corner $ours $theirs $below $tolerance [expr {$note eq "" ? "" : " ($note)"}]]
     }
 }
 
@@ -156,9 +180,9 @@ set summary [format "%s %s wclk %s ps: setup %s ps hold %s ps" $mode $corner $::
     [ps [dict get $worst setup]] [ps [dict get $worst hold]]]
 write_file $out/$name.txt $summary
 write_file $out/$name.rst [join [list \
-    "Worst slack in $mode mode at $corner, against the sign-off's own reports. Times in ps." "" \
-    [rst_table {Check Report Sign-off Difference} $rows]] \n]
-puts [rst_table {Check Report Sign-off Difference} $rows]
+    "Worst slack in $mode mode at $corner, against the sign-off's own reports. Times in ps. Below the sign-off, an output port's worst path is allowed its reference register's early-to-late clock spread beyond 10 ps." "" \
+    [rst_table {Check Report Sign-off Difference "Allowed below" "Allowed above"} $rows]] \n]
+puts [rst_table {Check Report Sign-off Difference "Allowed below" "Allowed above"} $rows]
 
 proc finish {} {
     puts "timing report: $::summary"
