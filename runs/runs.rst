@@ -53,35 +53,38 @@ t1     0219ec3   16              routed base,  +25.2     0         +6.1 (FF)   0
 t2     83cbef2   16              routed base,  +12.0     0         +6.9 (FF)   0          0      10,128.4      test_mode buffered by channel: 145.2
                                  flow figures                                                                  ps there; see test_mode_t1
 c16    949b36d+  16              tree stage,   +15.1     0         +6.8 (FF)   not run    not    8,052.2       recovered checker: 49,909 instances
-                                 flow figures                                             run                       after the tree; see size_c1
+                                 flow figures                                             run                  after the tree; see size_c1
 c32    949b36d+  32              tree stage,   +18.6     0         +6.0 (FF)   not run    not    9,142.0       57,083 instances: 16 stays; see
-                                 flow figures                                             run                       size_c1
+                                 flow figures                                             run                  size_c1
 p4     49125ec+  16              placement     +22.8     0         not run     not run    not    7,834.8       skew analysis of release 2.0: plan
-                                                                                          run                       unchanged; see the specification
+                                                                                          run                  unchanged; see the specification
 r13    5e2c7c6   16              routed,       +34.7     0         +8.8 (FF)   0          0      8,181.4       release 2.0 content: clean checkout,
                                  sign-off                                                                      SIGNOFF PASS, 51,505 instances;
                                                                                                                signoff_r13
 f1     6a594fe+  16              routed, at    −53.0     −4,892    +8.8 (FF)   0          not    8,181.4       release 2.0 at 876.8 ps: 279
-                                 876.8 ps,                                                run                       endpoints fail in five classes,
+                                 876.8 ps,                                                run                  endpoints fail in five classes,
                                  timing only                                                                   no loop; see grade_f1
 f2     6a594fe+  16              placement,    −64.9     not run   not run     not run    not    7,834.8       p4 at 876.8 ps: 270 endpoints, the
-                                 at 876.8 ps                                              run                       hunter's scorers worst; grade_f1
+                                 at 876.8 ps                                              run                  hunter's scorers worst; grade_f1
 b1     6a594fe   16              tree stage,   +15.5     0         +5.3 (FF)   not run    not    7,889.7       2.0's RTL built at 876.8 ps: latest
-                                 at 876.8 ps                                              run                       sink 353.4 ps, over 350; grade_f1
+                                 at 876.8 ps                                              run                  sink 353.4 ps, over 350; grade_f1
 x1     6a594fe+  16              tree stage,   +3.8      0         +5.2 (FF)   not run    not    7,889.7       b1's placement, S1 and S2 at -50,
-                                 at 876.8 ps                                              run                       no root delay: 2,028 hold cells
+                                 at 876.8 ps                                              run                  no root delay: 2,028 hold cells
 x2     6a594fe+  16              tree stage,   +15.5     0         +5.8 (FF)   not run    not    7,889.7       b1's placement, no root delay:
-                                 at 876.8 ps                                              run                       latest sink 336.0 ps; 22e1818
+                                 at 876.8 ps                                              run                  latest sink 336.0 ps; 22e1818
 x2r    6a594fe+  16              routed, at    +25.1     0         +6.1 (FF)   0          0      not run       x2 routed: the grade's slack check
                                  876.8 ps,                                                                     passes on 2.0's RTL; grade_f1
                                  slack only
 h1     e9652f5   16              routed,       +10.4     0         +6.1        0          0      8,333.2       group copies in the hunter at 876.8
                                  flow figures                                                                  ps; see hunter_h1
 p5     76fc412+  16              placement,    +23.3     0         not run     not run    not    8,013.6       release 3.0's frozen netlist: skew
-                                 at 876.8 ps                                              run                       analysis, plan unchanged; the spec
+                                 at 876.8 ps                                              run                  analysis, plan unchanged; the spec
 r14    76fc412   16              routed,       +24.6     0         +5.8 (FF)   0          0      8,416.6       release 3.0: clean checkout, SIGNOFF
                                  sign-off at                                                                   PASS at 964.5 (+112.3) and 876.8 ps;
                                  both clocks                                                                   timing report misses; signoff_r14
+r15    5addd4b   16              routed,       +24.6     0         +5.8 (FF)   0          0      8,416.6       release 3.0: r14's layout again, make
+                                 sign-off at                                                                   signoff to its end with the timing
+                                 both clocks                                                                   report's output allowance; signoff_r15
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 p5 (marked +) is the placement stage of the build whose routed layout

@@ -45,8 +45,10 @@ Grade  Session   Report, setup   Sign-off        Result
 =====  ========  ==============  ==============  ======
 
 Hold agreed in every session, and all six ``shift`` sessions passed. The
-worst path at TT and FF is ``u_align.dec_soft[11]`` to ``dec_soft[11]``,
-whose output budget counts from a reference register's clock. The layout
+worst path at TT is ``u_align.dec_soft[11]`` to ``dec_soft[11]``, and at
+FF ``u_tap.tap_coef[77]`` to ``tap_coef[77]`` (this record first named
+``dec_soft[11]`` for both; corrected in run r15's record), each an output
+whose budget counts from a reference register's clock. The layout
 tool derates that clock path early and credits clock reconvergence
 (+15.1 ps), while the sign-off's timer takes it at its late arrival with no
 credit. The two timers also pick different reference registers, but with
