@@ -68,6 +68,11 @@ def running_sums(magnitudes, start, lanes=3):
     return [start + int(totals[:group].sum()) for group in range(len(totals))]
 
 
+def pair_sums(magnitudes, lanes=3):
+    """The sum of the first two lanes of each group of lanes."""
+    return [int(total) for total in magnitudes.reshape(-1, lanes)[:, :2].sum(axis=1)]
+
+
 def part_magnitudes(total):
     """Eight magnitudes that sum to total, as even as they can be."""
     if not 0 <= total <= 56:
@@ -769,10 +774,20 @@ def case_hunt():
     # of the two words strong. It is placed last so that the rest of the line keeps its content.
     case.pattern(second_below, 5)
     second_magnitudes = lane_magnitudes([0] * 13 + [16, 11, 20])
+
+    # Split parts 13 and 15 so that their sums of lanes 0 and 1 (12 and 13) have bit 1 clear. The
+    # first word has that bit set there, and the part sums, so the running sums, stay as they were.
+    second_magnitudes[39:42] = [6, 6, 4]
+    second_magnitudes[45:48] = [7, 6, 7]
     case.word_magnitudes(second_below + 1, second_magnitudes)
+
+    # Sum both words as the input capture does
     weak_offset = 512 - fm.Registers().weak_level
-    first_sums = running_sums(case.mag[fm.LANES * (below_level + 1):fm.LANES * (below_level + 2)], weak_offset)
+    first_magnitudes = case.mag[fm.LANES * (below_level + 1):fm.LANES * (below_level + 2)]
+    first_sums = running_sums(first_magnitudes, weak_offset)
     second_sums = running_sums(second_magnitudes, weak_offset)
+    first_pairs = pair_sums(first_magnitudes)
+    second_pairs = pair_sums(second_magnitudes)
     case.end(window + 60, invalid_from=window + 1)
 
     case.check("locks at offsets 0, 47, 15, 32, 16, 33, 36, 31 in that order", lambda r: locks(r) == expected_locks)
@@ -791,6 +806,11 @@ def case_hunt():
                lambda r: case.word_sum(second_below + 1) == 47 and not r.find("presync", window=second_below)
                and r.model.score_at(second_below, 5) == 0
                and all(~(first & second) & 7 == 7 for first, second in zip(first_sums, second_sums)))
+    case.check("bits 0 to 3 of the sum of lanes 0 and 1 of every three-lane part are clear in one of the two "
+               "words of reliability sum 47",
+               lambda r: case.word_sum(below_level + 1) == case.word_sum(second_below + 1) == 47
+               and len(first_pairs) == len(second_pairs) == fm.LANES // 3
+               and all(~(first & second) & 15 == 15 for first, second in zip(first_pairs, second_pairs)))
     case.check("the score-33 pattern with a magnitude-7 mismatch at symbol 55 is a miss at offset 36",
                lambda r: r.find("miss", window=late_miss, offset=36, score=33)
                and r.find("loss", window=late_miss, cause="misses"))
