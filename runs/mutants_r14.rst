@@ -174,6 +174,77 @@ all the others. A stuck-at-1 bit 1 at any of the sixteen part adders
 therefore makes one of the two words strong. No case was added for this
 survivor, so the generator and the line files did not change.
 
+The two-lane sums of parts 13 and 15
+------------------------------------
+
+The sum of lanes 0 and 1 of a part is the value of ``sum`` in
+``lane_sum`` after its second pass (rtl/rx_capture.sv:63, ``i`` = 1),
+ahead of lane 2. In the flattened netlist it is the first of the part's
+two adders, which for part 13 adds ``rx_soft[158:156]`` and
+``rx_soft[162:160]``, and for part 15 ``rx_soft[182:180]`` and
+``rx_soft[186:184]``. These names follow part 8's adder quoted above and
+were not read from a draw's netlist. Where bit 1 of that sum is clear, a
+stuck-at-1 there adds 2 to the part sum, so a word of reliability sum 47
+reaches 49, its margin reaches 513 and it is no longer weak.
+
+Both words at sum 47 had the bit set in parts 13 and 15. The second word
+now splits those parts as 6, 6, 4 (lanes 0 and 1 sum to 12) and 7, 6, 7
+(13), in place of 6, 5, 5 (11) and 7, 7, 6 (14). Its part sums stay 16
+and 20, so the running sums of the weak compare, and the checks on them,
+are unchanged. A new check asserts that bits 0 to 3 of the sum of lanes
+0 and 1 are clear in one of the two words for every part. The first word
+has bits 0 and 2 clear in parts 13 and 15, and bit 3 clear in every
+part, so a stuck-at-1 bit of the sum at any of those sixteen 4-bit
+adders makes one of the two words strong. Only line 1,413 of the hunt
+run's line file changed, and the expected streams stayed as they were.
+
+The check was seen to fail with part 13 of the second word set back to
+6, 5, 5::
+
+    FAIL: hunt: check failed: bits 0 to 3 of the sum of lanes 0 and 1 of every three-lane part are clear in one of the two words of reliability sum 47
+
+The cases were written again and checked on 70f99cc with::
+
+    python3 model/gen_cases.py
+    python3 tests/model/test_model.py
+    signoff run signoff/fsync.toml --only lock,design,bench --out build/bench_check -j 4
+
+The generator took 4 min 41 s with every check ``ok``. The model tests
+pass (15 passed, 0 failed, 28 s), and so do the lock, design and bench
+items (3, 14 and 16 of them, 75 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 15 s
+    PASS  bench        16 of 16 items passed, 71 s
+
+To see the case catch the two mutants, copies of the worktree were made
+in the build folder and their ``lane_sum`` given one more input, which
+sets bit 1 of ``sum`` after the pass with ``i`` = 1, for part 13 in one
+copy and part 15 in the other. Each copy ran::
+
+    signoff run signoff/fsync.toml --only design,bench --out <copy>/bench_mut13 -j 4
+
+(``bench_mut15`` for part 15) with the hunt run's line file of 70f99cc
+("after") and of its parent ("before"). The edited RTL was never committed.
+
+===========================  ==================  ==================
+Mutant                       Before              After
+===========================  ==================  ==================
+part 13, bit 1 stuck at 1    bench pass, 71 s    hunt fails, 80 s
+part 15, bit 1 stuck at 1    bench pass, 74 s    hunt fails, 94 s
+===========================  ==================  ==================
+
+The times are those of the whole command. Both mutants stop the hunt
+run in the same way as the two caught mutants above, once the hunter
+has taken the second exact copy::
+
+    ERROR 2654.304 ns: hunt word 2693: aligned word 848 (input 2688, offset 47) not seen in its cycle
+    BENCH FAIL hunt: 10 errors, stopped
+    FAIL  bench        15 of 16 items passed, 77 s
+            fail run/test=hunt: BENCH FAIL hunt: 10 errors, stopped, after: [hunt] hunt: 3816 aligned words, 18 verdicts, 10 tap sets, 35 requests, 8 locked ranges, 0 cuts expected; see bench_mut13/bench/run.test=hunt.log
+
+The design items passed on both edited copies (14 of 14).
+
 Survivors and what covers them now
 ----------------------------------
 
@@ -227,11 +298,11 @@ Not run or left open
 - Coverage, gatesim and a whole sign-off run with the new case were not
   run. The ``--seed 3`` draw was not run again after the default draw,
   since no case or RTL changed in between.
-- Bit 1 of the two-lane sums of parts 13 and 15 (the adder of lanes 0
-  and 1 of the part, ahead of lane 2) has no case for stuck-at-1. Both
-  words at sum 47 have that bit set there (2 and 11 in part 13, 2 and 14
-  in part 15). None of the three draws' survivors is on those
-  adders.
+- The stuck-at-1 bits of the two-lane sums of parts 13 and 15 now have a
+  case, seen to catch bit 1 by a hand edit of the RTL. No draw of the
+  mutant check was run with the new case, and bits 0, 2 and 3 of those
+  adders were not run as mutants. Stuck-at-0 bits of the two-lane sums
+  have no case at sum 47, since they only lower the sum.
 - The rows rest on reading the RTL, as in release 2.0. The sign-off's
   proofs of those mutants did not settle in their time.
 - Stuck-at-1 bits 6 to 8 of the weak compare's running sums, and the
