@@ -299,9 +299,12 @@ Not run or left open
   run. The ``--seed 3`` draw was not run again after the default draw,
   since no case or RTL changed in between.
 - The stuck-at-1 bits of the two-lane sums of parts 13 and 15 now have a
-  case, seen to catch bit 1 by a hand edit of the RTL. No draw of the
-  mutant check was run with the new case, and bits 0, 2 and 3 of those
-  adders were not run as mutants. Stuck-at-0 bits of the two-lane sums
+  case, seen to catch bit 1 by a hand edit of the RTL. With the new case
+  (d11b0a3), the ``--seed 3`` draw caught 26 of 30 and 19 of 20 in 7 min
+  17 s, as it did after the hunt run's second copy, and CI's default draw
+  on b3f9048 caught 30 of 30 and 19 of 20. The ``--seed 2`` draw was not
+  run again, and bits 0, 2 and 3 of those adders were not run as
+  mutants. Stuck-at-0 bits of the two-lane sums
   have no case at sum 47, since they only lower the sum.
 - The rows rest on reading the RTL, as in release 2.0. The sign-off's
   proofs of those mutants did not settle in their time.
