@@ -11,6 +11,12 @@ DESIGN_JSON ?= design.json
 # a build with them is never signed off
 SYNTH_PARAMETERS ?=
 SIGNOFF_CONFIG ?= signoff/fsync.toml
+# The layout built: "release" (release 3.0's outline, in BUILD) or "corner"
+# (the corner derivative, in BUILD/corner). Its settings are
+# flow/layouts/LAYOUT.mk here and flow/layouts/LAYOUT.tcl in the scripts.
+LAYOUT ?= release
+export LAYOUT
+include flow/layouts/$(LAYOUT).mk
 # wclk period in ps of the constraints that synthesis and the layout read:
 # the faster grade's, the tighter of the two. Each sign-off configuration
 # sets its own for its modes (signoff/fsync.toml 964.5, fsync_1140.toml 876.8).
@@ -30,7 +36,7 @@ design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 RTL_FILES := $(call design_list,files)
 RTL_INCLUDES := $(call design_list,inc)
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/layouts/$(LAYOUT).tcl $(FUNC_SDC) tools/tools.mk
 STAGES := synth floorplan scan power global stitch spares place
 
 .PHONY: all synth floorplan scan power global stitch spares place early equivalence check-floorplan check-floorplan-cases check-layout ci-flow clean
@@ -51,12 +57,37 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+ifeq ($(NETLIST_CHECKSUM),)
 $(BUILD)/synth/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) parameters $(SYNTH_PARAMETERS))
 
+else
+# Release 3.0's netlist, made by the release layout's synthesis and copied
+# in only if it has the recorded checksum
+$(BUILD)/synth/$(TOP).v: FORCE
+	@$(MAKE) --no-print-directory LAYOUT=release BUILD=$(RELEASE_BUILD) THREADS=$(RELEASE_THREADS) WCLK_PERIOD_PS=876.8 synth
+	@mkdir -p $(@D)
+	@grep -v '^#' $(NETLIST_CHECKSUM) > $(@D)/recorded.sha256.new
+	@cd $(RELEASE_BUILD)/synth && sha256sum --check --strict $(abspath $(@D))/recorded.sha256.new \
+	    | sed 's/^/netlist: release 3.0 /' || { echo "netlist: FAIL $(RELEASE_BUILD)/synth differs from $(NETLIST_CHECKSUM)"; exit 1; }
+	@for file in $(TOP).v synchronizers.txt; do cmp -s $(RELEASE_BUILD)/synth/$$file $(@D)/$$file || cp $(RELEASE_BUILD)/synth/$$file $(@D)/; done
+	@rm -f $(@D)/recorded.sha256.new
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# Record release 3.0's netlist and synchronizer list, as the release
+# layout's synthesis wrote them
+.PHONY: netlist-checksum
+netlist-checksum:
+	@$(MAKE) --no-print-directory LAYOUT=release BUILD=$(RELEASE_BUILD) THREADS=$(RELEASE_THREADS) WCLK_PERIOD_PS=876.8 synth
+	@{ echo "# Checksums of release 3.0's synthesized netlist, written by make netlist-checksum LAYOUT=corner. Do not edit."; \
+	    cd $(RELEASE_BUILD)/synth && sha256sum $(TOP).v synchronizers.txt; } > $(NETLIST_CHECKSUM)
+	@cat $(NETLIST_CHECKSUM)
+endif
+
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/synth/synchronizers.txt flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/synth/synchronizers.txt flow/floorplan.tcl $(PIN_ORDER) $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/floorplan/$(TOP).odb flow/scan_swap.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
@@ -77,11 +108,15 @@ $(BUILD)/place/inputs.sha: $(BUILD)/spares/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/spares/$(TOP).odb flow/place.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 # Stages
+ifeq ($(NETLIST_CHECKSUM),)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
 	@rm -rf $(@D)/stages
 	@$(call synthesize,$(@D))
 	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt | sed 's/^/synth: /'
+
+synth: $(BUILD)/synth/$(TOP).v
+endif
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	@echo "floorplan"
@@ -117,7 +152,6 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	@$(call layout,flow/place.tcl,$(@D)/place.log)
 	@grep -v '^#' $(@D)/summary.txt | sed 's/^/place: /'
 
-synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 power: $(BUILD)/power/$(TOP).odb
@@ -140,7 +174,7 @@ outline: $(BUILD)/synth/$(TOP).v
 	@mkdir -p $(BUILD)/outline
 	@FLOORPLAN_MODE=outline OUTLINE_CORE="$(OUTLINE_CORE)" OUTLINE_CELL_AREA="$(OUTLINE_CELL_AREA)" \
 	    $(call layout,flow/floorplan.tcl,$(BUILD)/outline/outline.log)
-	@grep -E '^(outline|west stack|allowances|synthesized)' $(BUILD)/outline/outline.log
+	@grep -E '^(outline|snapshot stack|allowances|synthesized)' $(BUILD)/outline/outline.log
 
 # Clock tree, routing and GDS
 # The routed stages follow placement in the same way. The final stage is
@@ -611,8 +645,8 @@ measure-slvt: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 # verdict comes a cycle later
 LATENCY_RUNS = workload hunt
 
-# Each run is measured at both grades' wclk periods, the two side by side
-LATENCY_PERIODS = 0.9645 0.8768
+# Each run is measured at the wclk period of each grade of the layout
+# (LATENCY_PERIODS, flow/layouts/LAYOUT.mk), side by side
 
 measure-latency: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@mkdir -p $(OWN_OUT)
@@ -685,12 +719,12 @@ HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= SS FF
 
 # Speed grades
-# Each grade is its sign-off configuration's name and its wclk period (ps),
+# Each grade of the layout (HANDOFF_GRADES, flow/layouts/LAYOUT.mk) is its
+# sign-off configuration's name and its wclk period (ps),
 # and has plain SDC of each mode and corner. The timing models hold arcs,
 # not the period, so one set serves every grade. It is written at
 # WCLK_PERIOD_PS, and the functional model at MODEL_CHECK_CORNER is written
 # again at each other grade's period and compared with it.
-HANDOFF_GRADES ?= fsync:964.5 fsync_1140:876.8
 grade_name = $(firstword $(subst :, ,$(1)))
 grade_period = $(lastword $(subst :, ,$(1)))
 HANDOFF_GRADE_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(call grade_name,$(grade)))
@@ -700,10 +734,9 @@ MODEL_CHECK_CORNER ?= FF
 MODEL_CHECKS = $(HANDOFF_WORK)/model_check
 MODEL_CHECK_LIB = $(TOP)_$(MODEL_CHECK_CORNER).lib
 
-# Outline and pins of release 2.0, which every hand-off must keep.
-# make outline-reference writes the table from the released final DEF.
-OUTLINE_RELEASE = 2.0
-OUTLINE_REFERENCE = flow/release_$(OUTLINE_RELEASE)_outline.csv
+# Outline and pins that every hand-off of the layout must keep
+# (OUTLINE_REFERENCE, flow/layouts/LAYOUT.mk). make outline-reference
+# writes the table from the released final DEF.
 
 # $(call each_session,COMMAND): COMMAND once for each grade, mode and
 # corner, with $$grade, $$period, $$mode and $$corner set, THREADS at a
@@ -911,7 +944,6 @@ signoff: gds handoff
 # period: signoff_full and timing_report for the line clock, signoff_1140 and
 # timing_report_1140 for the faster grade.
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
-TIMING_GRADES := line:964.5:signoff_full:timing_report grade:876.8:signoff_1140:timing_report_1140
 .PHONY: timing-report
 timing-report:
 	@for grade in $(TIMING_GRADES); do \

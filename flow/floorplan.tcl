@@ -122,49 +122,75 @@ proc plan_core {core_width core_height} {
         -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
     source $tracks_script
 
-    # Place the hold-buffer row along the north edge
-    # Macros go west to east by slice, then bank. Even positions are mirrored
-    # so that their pins face east, and each faces the next one across a
-    # channel; the backs of neighbouring pairs stand two halos apart. The last
-    # macro faces the open core. The origin is kept on the 48 nm M4 pitch so
-    # that the pins lie on tracks.
+    # Lay out the memory plan
+    # Rows go west to east from the west edge, or east to west from the east
+    # edge. In a row, MY puts the pins east and R0 west, so that each memory
+    # faces the next one across a channel, and the backs of neighbouring
+    # pairs stand two halos apart; a last memory alone faces the open core.
+    # A stack stands flush with its edge, each memory under the last. The
+    # origins are kept on the 48 nm M4 pitch, so that the pins lie on
+    # tracks, and on the site grid.
     set core_x0 $die_margin
+    set core_x1 [expr {$die_margin + $core_width}]
     set core_top [expr {$die_margin + $core_height}]
-    set x $core_x0
-    set position 0
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $hold_macros]] {
-        lassign $entry slice bank inst
-        set master [$inst getMaster]
-        set width [microns [$master getWidth]]
-        set height [microns [$master getHeight]]
-        set y [snap [expr {$core_top - $height}] 0.048]
-        set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
-        if {$x + $width > $die_margin + $core_width + 1e-6} {
-            error [format "floorplan: the hold-buffer row reaches %.3f um past the core's east edge at %s" \
-                [expr {$x + $width - $die_margin - $core_width}] [plain_name $inst]]
+    set hold_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $hold_macros]] { lindex $entry 2 }]
+    set bottoms {}
+    foreach entry $::memory_plan {
+        lassign $entry kind set members from side top_key top_rule orients_key orients
+        if {$from ne "from" || $top_key ne "top" || $orients_key ne "orients" || $side ni {west east} \
+                || !($kind eq "row" && $set eq "hold" || $kind eq "stack" && $set eq "snapshot")} {
+            error "memory plan: cannot read '$entry'"
         }
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-        puts [format "slice %d bank %d: %s at %.3f %.3f %s" $slice $bank [$inst getName] $x $y $orient]
-        set gap [expr {$orient eq "MY" ? $macro_channel : 2 * $macro_halo}]
-        set x [snap [expr {$x + $width + $gap}] $site_width]
-        incr position
+        if {$set eq "hold"} {
+            lassign $members first last
+            set insts [lrange $hold_order $first $last]
+        } else {
+            set insts [lmap name $members { dict get [list taps $taps_macro tags $tags_macro] $name }]
+        }
+        if {$top_rule eq "north"} {
+            set top $core_top
+        } elseif {[regexp {^under (\d+) gap ([0-9.]+)$} $top_rule -> earlier gap]} {
+            set top [expr {[lindex $bottoms $earlier] - $gap}]
+        } else {
+            error "memory plan: cannot read the top '$top_rule'"
+        }
+        set x [expr {$side eq "west" ? $core_x0 : $core_x1}]
+        set bottom $top
+        set position 0
+        foreach inst $insts {
+            set master [$inst getMaster]
+            set width [microns [$master getWidth]]
+            set height [microns [$master getHeight]]
+            set orient [lindex $orients [expr {$position % [llength $orients]}]]
+            set y [snap [expr {$top - $height}] 0.048]
+            set place_x [expr {$side eq "west" ? $x : [snap [expr {$x - $width}] $site_width]}]
+            if {$place_x + $width > $core_x1 + 1e-6 || $place_x < $core_x0 - 1e-6} {
+                error [format "floorplan: the memory plan puts %s %.3f um past the core's edge" [plain_name $inst] \
+                    [expr {max($place_x + $width - $core_x1, $core_x0 - $place_x)}]]
+            }
+            if {$y < $die_margin - 1e-6} {
+                error [format "floorplan: the memory plan puts %s %.3f um under the core" [plain_name $inst] [expr {$die_margin - $y}]]
+            }
+            place_macro -macro_name [$inst getName] -location [list $place_x $y] -orientation $orient -exact
+            puts [format "%s: %s at %.3f %.3f %s" $kind [plain_name $inst] $place_x $y $orient]
+            set bottom [expr {min($bottom, $y)}]
+            if {$kind eq "row"} {
+                set gap [expr {$orient eq [lindex $orients 0] ? $macro_channel : 2 * $macro_halo}]
+                if {$side eq "west"} {
+                    set x [snap [expr {$x + $width + $gap}] $site_width]
+                } else {
+                    set x [expr {$place_x - $gap}]
+                }
+            } else {
+                set top [expr {$y - 2 * $macro_halo}]
+            }
+            incr position
+        }
+        lappend bottoms $bottom
     }
-    set row_bottom [tcl::mathfunc::min {*}[lmap entry $hold_macros { microns [[[lindex $entry 2] getBBox] yMin] }]]
-
-    # Stack the snapshot memories at the west end, under the row
-    # Both face east, towards the tap engine. A stack that would leave the
-    # core stops the floorplan before it is placed.
-    set taps_height [microns [[$taps_macro getMaster] getHeight]]
-    set taps_y [snap [expr {$row_bottom - $snapshot_gap - $taps_height}] 0.048]
-    set tags_height [microns [[$tags_macro getMaster] getHeight]]
-    set tags_y [snap [expr {$taps_y - 2 * $macro_halo - $tags_height}] 0.048]
-    if {$tags_y - $macro_halo < $die_margin - 1e-6} {
-        error [format "floorplan: the west stack needs %.3f um and a halo under it, and the core is %.3f um high" \
-            [expr {$core_top - $tags_y + $macro_halo}] $core_height]
+    foreach inst [concat $hold_order [list $taps_macro $tags_macro]] {
+        if {[$inst getPlacementStatus] eq "NONE"} { error "the memory plan places no [plain_name $inst]" }
     }
-    place_macro -macro_name [$taps_macro getName] -location [list $core_x0 $taps_y] -orientation MY -exact
-    place_macro -macro_name [$tags_macro getName] -location [list $core_x0 $tags_y] -orientation MY -exact
-
 }
 
 # Check the memories against the core
@@ -199,7 +225,7 @@ proc check_memories {} {
     # from those rows.
     set needed_rows [expr {int(floor(($narrowest - 2 * $macro_halo) / $row_height + 1e-6))}]
     set strip_rows [expr {int(floor($strip / $row_height + 1e-6))}]
-    puts [format "west stack %.3f um of a %.3f um core; %d rows under the tags memory's halo, %d needed; narrowest channel %.3f um" \
+    puts [format "snapshot stack %.3f um under the core top of a %.3f um core; %d rows under the tags memory's halo, %d needed; narrowest channel %.3f um" \
         $stack [microns [$core dy]] $strip_rows $needed_rows $narrowest]
     if {$strip_rows < $needed_rows} {
         error [format "floorplan: %d rows stand under the halo of %s and its pins need %d, the rows of a %.3f um channel; the core is %.3f um high for a %.3f um stack, and about %.3f um would keep them" \
@@ -281,26 +307,43 @@ puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um (%.0f um2), %s" 
     [expr {$mode eq "stage" ? "frozen" : "not frozen"}]]
 
 # Read the pin order
-set order {}
+# "edge NAME" starts an edge's pins; pins before any such line go on the
+# first edge of the settings' pin edges.
+set edges [dict keys $pin_edges]
+set edge [lindex $edges 0]
+set edge_orders [dict create]
 set file [open $pin_order_file]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[regexp {^lanes (\d+) (\d+)$} $line -> first last]} {
+    set names {}
+    if {[regexp {^edge (\w+)$} $line -> next]} {
+        if {$next ni $edges} { error "$pin_order_file: edge $next takes no pins in the settings" }
+        if {[dict exists $edge_orders $next]} { error "$pin_order_file: edge $next is given twice" }
+        set edge $next
+        dict set edge_orders $edge {}
+        continue
+    } elseif {[regexp {^lanes (\d+) (\d+)$} $line -> first last]} {
         for {set lane $first} {$lane <= $last} {incr lane} {
             foreach bus {rx_soft dec_soft} {
-                for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} { lappend order "$bus\[$bit\]" }
+                for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} { lappend names "$bus\[$bit\]" }
             }
         }
+    } elseif {[regexp {^(\w+) lanes (\d+) (\d+)$} $line -> bus first last]} {
+        for {set lane $first} {$lane <= $last} {incr lane} {
+            for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} { lappend names "$bus\[$bit\]" }
+        }
     } elseif {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> bus low high]} {
-        for {set bit $low} {$bit <= $high} {incr bit} { lappend order "$bus\[$bit\]" }
+        for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$bus\[$bit\]" }
     } elseif {[regexp {^\w+$} $line]} {
-        lappend order $line
+        lappend names $line
     } else {
         error "$pin_order_file: cannot read '$line'"
     }
+    dict lappend edge_orders $edge {*}$names
 }
 close $file
+set order [concat {*}[dict values $edge_orders]]
 
 # Check the order against the ports
 set ports [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]
@@ -310,29 +353,72 @@ if {[lsort $order] ne $ports} {
     error "pin order and ports differ: missing [lrange $missing 0 9], unknown or repeated [lrange $extra 0 9]"
 }
 
-# Place the pins along the south edge
-# Neighbouring pins alternate between M5 and M7, so pins on one layer stand
-# two steps apart. Each pin is put on a track of its layer, and pins of one
-# layer must stay a pitch and a pin width apart, or the edge is too short.
-set step [expr {($die_width - 2 * $pin_corner_space) / ([llength $order] - 1)}]
-set index 0
-set last_x {}
-foreach port $order {
-    set layer [lindex $pin_layers [expr {$index % 2}]]
-    lassign [dict get $pin_tracks $layer] offset pitch
-    lassign [dict get $pin_sizes $layer] width height
-    set x [expr {$pin_corner_space + $index * $step}]
-    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
-    set least [expr {[microns [[$tech findLayer $layer] getPitch]] + $width}]
-    if {[dict exists $last_x $layer] && $x - [dict get $last_x $layer] < $least - 1e-6} {
-        error [format "floorplan: pins on %s stand %.3f um apart at %s, under a pitch and a pin width (%.3f um)" \
-            $layer [expr {$x - [dict get $last_x $layer]}] $port $least]
+# Span of an edge that is clear of memories
+# On the east and west edges, pins keep clear of the memories that stand
+# within a channel of the edge, with a halo: the longest clear stretch of
+# the edge, between the corner spaces, takes them. On the south and north
+# edges the whole edge does.
+proc edge_span {edge die_width die_height} {
+    global pin_corner_space macro_channel macro_halo die_margin
+    if {$edge in {south north}} {
+        return [list $pin_corner_space [expr {$die_width - $pin_corner_space}]]
     }
-    dict set last_x $layer $x
-    place_pin -pin_name $port -layer $layer -location [list $x [expr {$height / 2}]] -pin_size [list $width $height]
-    incr index
+    set blocked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set near [expr {$edge eq "west" ? [microns [$box xMin]] - $die_margin : $die_width - $die_margin - [microns [$box xMax]]}]
+        if {$near > $macro_channel + 1e-6} continue
+        lappend blocked [list [expr {[microns [$box yMin]] - $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+    }
+    set best {}
+    set low $pin_corner_space
+    foreach range [concat [lsort -real -index 0 $blocked] [list [list [expr {$die_height - $pin_corner_space}] inf]]] {
+        lassign $range from to
+        if {$from > $low && ($best eq "" || $from - $low > [lindex $best 1] - [lindex $best 0])} {
+            set best [list $low [expr {min($from, $die_height - $pin_corner_space)}]]
+        }
+        if {$to ne "inf"} { set low [expr {max($low, $to)}] }
+    }
+    if {$best eq ""} { error "floorplan: the $edge edge has no stretch clear of memories" }
+    return $best
 }
-puts [format "%d pins placed on the south edge, %.3f um apart" [llength $order] $step]
+
+# Place the pins, edge by edge
+# Neighbouring pins alternate between the edge's two layers, so pins on one
+# layer stand two steps apart. The south and north edges run west to east,
+# the east and west edges south to north. Each pin is put on a track of its
+# layer, and pins of one layer must stay a pitch and a pin width apart, or
+# the edge is too short.
+foreach edge [dict keys $edge_orders] {
+    set edge_order [dict get $edge_orders $edge]
+    set pin_layers [dict get $pin_edges $edge]
+    lassign [edge_span $edge $die_width $die_height] span_low span_high
+    set step [expr {[llength $edge_order] > 1 ? ($span_high - $span_low) / ([llength $edge_order] - 1) : 0.0}]
+    set index 0
+    set last_place {}
+    foreach port $edge_order {
+        set layer [lindex $pin_layers [expr {$index % 2}]]
+        lassign [dict get $pin_tracks $layer] offset pitch
+        lassign [dict get $pin_sizes $layer] width length
+        set place [expr {$span_low + $index * $step}]
+        set place [expr {$offset + round(($place - $offset) / $pitch) * $pitch}]
+        set least [expr {[microns [[$tech findLayer $layer] getPitch]] + $width}]
+        if {[dict exists $last_place $layer] && $place - [dict get $last_place $layer] < $least - 1e-6} {
+            error [format "floorplan: pins on %s stand %.3f um apart at %s on the %s edge, under a pitch and a pin width (%.3f um)" \
+                $layer [expr {$place - [dict get $last_place $layer]}] $port $edge $least]
+        }
+        dict set last_place $layer $place
+        switch $edge {
+            south { place_pin -pin_name $port -layer $layer -location [list $place [expr {$length / 2}]] -pin_size [list $width $length] }
+            north { place_pin -pin_name $port -layer $layer -location [list $place [expr {$die_height - $length / 2}]] -pin_size [list $width $length] }
+            west { place_pin -pin_name $port -layer $layer -location [list [expr {$length / 2}] $place] -pin_size [list $length $width] }
+            east { place_pin -pin_name $port -layer $layer -location [list [expr {$die_width - $length / 2}] $place] -pin_size [list $length $width] }
+        }
+        incr index
+    }
+    puts [format "%d pins placed on the %s edge, %.3f um apart from %.3f to %.3f um" [llength $edge_order] $edge $step $span_low $span_high]
+}
 
 # Place the taps and report the planned utilization
 set tap_total [place_taps]

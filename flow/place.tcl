@@ -15,7 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # gate to the centre of its registers and every memory gate to its
 # memory's clock pin, so gates are grouped by those places and not by
 # where the placer put them.
-set hold_rams [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
+# Rows from north to south, each from west to east
+set hold_rams [lsort -command {apply {{a b} {
+        set rows [expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}]
+        expr {$rows != 0 ? $rows : [[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} \
     [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue; set inst }]]
 if {![llength $hold_rams]} { error "no hold-buffer memories found" }
 
@@ -31,7 +34,7 @@ for {set index 0} {$index < [llength $hold_rams]} {incr index} {
     if {[lindex [pin_edge $west] 0] ne "east"} continue
     set box [$west getBBox]
     set east [lindex $hold_rams [expr {$index + 1}]]
-    if {$east ne "" && [lindex [pin_edge $east] 0] eq "west"} {
+    if {$east ne "" && [lindex [pin_edge $east] 0] eq "west" && [[$east getBBox] yMin] == [$box yMin]} {
         set east_box [$east getBBox]
         lappend channels [dict create x0 [$box xMax] x1 [$east_box xMin] band0 [$box xMin] band1 [$east_box xMax] \
             y0 [$box yMin] y1 [$box yMax]]
@@ -63,7 +66,8 @@ foreach inst [$block getInsts] {
     set best ""
     set index 0
     foreach channel $channels {
-        set off [expr {max(0, [dict get $channel band0] - $x, $x - [dict get $channel band1])}]
+        set off [expr {max(0, [dict get $channel band0] - $x, $x - [dict get $channel band1]) \
+            + max(0, [dict get $channel y0] - $y, $y - [dict get $channel y1])}]
         if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $index] }
         incr index
     }
@@ -147,13 +151,36 @@ for {set step 1} {$step < $hops} {incr step} {
 }
 feed [$head findITerm A] $net
 
-set start [lsearch $live $head]
-foreach direction {-1 1} {
-    set previous $head
-    for {set index [expr {$start + $direction}]} {$index >= 0 && $index < [llength $live]} {incr index $direction} {
-        set inst [lindex $live $index]
-        feed [$inst findITerm A] [[$previous findITerm Y] getNet]
-        set previous $inst
+set rows [lsort -unique [lmap channel $channels { dict get $channel y0 }]]
+if {[llength $rows] == 1} {
+    set start [lsearch $live $head]
+    foreach direction {-1 1} {
+        set previous $head
+        for {set index [expr {$start + $direction}]} {$index >= 0 && $index < [llength $live]} {incr index $direction} {
+            set inst [lindex $live $index]
+            feed [$inst findITerm A] [[$previous findITerm Y] getNet]
+            set previous $inst
+        }
+    }
+} else {
+    # With more than one row, each channel buffer in turn is fed from the
+    # nearest one already fed, the nearest pair first
+    set fed [list $head]
+    set waiting [lsearch -all -inline -not -exact $live $head]
+    while {[llength $waiting]} {
+        set best ""
+        foreach inst $waiting {
+            lassign [iterm_xy [$inst findITerm A]] x y
+            foreach source $fed {
+                lassign [iterm_xy [$source findITerm Y]] sx sy
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst $source] }
+            }
+        }
+        lassign $best distance inst source
+        feed [$inst findITerm A] [[$source findITerm Y] getNet]
+        lappend fed $inst
+        set waiting [lsearch -all -inline -not -exact $waiting $inst]
     }
 }
 puts [format "test_mode channels: %d gates behind %d channel buffers, fed from %s, %.1f um and %d repeaters from the pin" \

@@ -30,12 +30,9 @@ set row_height 0.270
 set site_width 0.054
 
 # Floorplan
-# Targets of the specification; the outline below was derived from them
-# on the frozen netlist (the specification, "Floorplan") and is fixed.
+# Targets of the specification. The aspect ratio and the frozen outline are
+# each layout's own (flow/layouts/).
 set utilization 0.53
-set aspect_ratio 1.6
-set frozen_core_width 260.820
-set frozen_core_height 163.080
 set die_margin 1.080
 set macro_halo 2.0
 set macro_channel 10.0
@@ -49,10 +46,10 @@ set hold_allowance 0.02
 set tree_sinks_per_buffer 10
 
 # Pins
-set pin_order_file flow/pin_order.txt
-set pin_layers {M5 M7}
-set pin_tracks {M5 {0.012 0.048} M7 {0.016 0.064}}
-set pin_sizes {M5 {0.024 0.084} M7 {0.032 0.070}}
+# Each layer that takes pins, with its track offset and pitch and the pin's
+# width and length; each layout names its edges' layers and pin order.
+set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+set pin_sizes {M4 {0.024 0.084} M5 {0.024 0.084} M6 {0.032 0.070} M7 {0.032 0.070}}
 set pin_corner_space 2.0
 
 # Power grid
@@ -197,3 +194,11 @@ set spare_clusters 52
 # A change takes the nearest free spare of its type within this distance
 # (um, Manhattan) of its loads' centre.
 set spare_eco_reach 60.0
+
+# Layout
+# The one netlist has two layouts: release 3.0's outline ("release") and the
+# corner derivative ("corner"). LAYOUT names the one built, and its file in
+# flow/layouts/ sets its outline, memory plan, pins and skew groups.
+set layout [expr {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne "" ? $::env(LAYOUT) : "release"}]
+if {![file exists flow/layouts/$layout.tcl]} { error "no settings for layout '$layout' in flow/layouts" }
+source flow/layouts/$layout.tcl
