@@ -63,10 +63,11 @@ $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) parameters $(SYNTH_PARAMETERS))
 
 else
-# Release 3.0's netlist, made by the release layout's synthesis and copied
-# in only if it has the recorded checksum
+# Release 3.0's netlist, made by the release layout's synthesis if it is
+# not there yet, and copied in only if it has the recorded checksum
 $(BUILD)/synth/$(TOP).v: FORCE
-	@$(MAKE) --no-print-directory LAYOUT=release BUILD=$(RELEASE_BUILD) THREADS=$(RELEASE_THREADS) WCLK_PERIOD_PS=876.8 synth
+	@test -f $(RELEASE_BUILD)/synth/$(TOP).v || \
+	    $(MAKE) --no-print-directory LAYOUT=release BUILD=$(RELEASE_BUILD) THREADS=$(RELEASE_THREADS) WCLK_PERIOD_PS=876.8 synth
 	@mkdir -p $(@D)
 	@grep -v '^#' $(NETLIST_CHECKSUM) > $(@D)/recorded.sha256.new
 	@cd $(RELEASE_BUILD)/synth && sha256sum --check --strict $(abspath $(@D))/recorded.sha256.new \
@@ -452,14 +453,16 @@ check-layout: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 equivalence: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@$(call equivalence,$(BUILD)/$(CHECK_STAGE)/$(TOP).v,$(BUILD)/equivalence/$(CHECK_STAGE))
 
-# Early sign-off of a placed DEF with both grades' configurations
+# Early sign-off of a placed DEF with each sign-off configuration of the
+# layout (SIGNOFF_CONFIGS, flow/layouts/LAYOUT.mk), side by side, each with
+# its log in BUILD/signoff_early_NAME.log
 early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
-	@echo "early sign-off: $(BUILD)/$(CHECK_STAGE)/$(TOP).def"
-	@echo "early sign-off: both configurations side by side, the faster grade's log in $(BUILD)/signoff_early_1140.log"
-	@signoff run $(SIGNOFF_GRADE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early_1140 \
-	    > $(BUILD)/signoff_early_1140.log 2>&1 & grade=$$!; \
-	status=0; signoff run $(SIGNOFF_LINE) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early || status=1; \
-	wait $$grade || status=1; cat $(BUILD)/signoff_early_1140.log; exit $$status
+	@echo "early sign-off: $(BUILD)/$(CHECK_STAGE)/$(TOP).def with $(SIGNOFF_CONFIGS)"
+	@pids=""; for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
+	    signoff run $$config -D build=$(BUILD) --early $(BUILD)/$(CHECK_STAGE)/$(TOP).def --out $(BUILD)/signoff_early_$$name \
+	        > $(BUILD)/signoff_early_$$name.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(BUILD)/signoff_early_$$(basename $$config .toml).log; done; exit $$status
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
@@ -481,6 +484,16 @@ check-floorplan-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 
 ci-flow:
 	@$(MAKE) --no-print-directory CHECK_STAGE=stitch check-layout equivalence early check-floorplan
+
+# Both layouts' flows side by side, once synthesis has written the netlist
+# that both read, each with its log in BUILD/ci_flow_LAYOUT.log
+.PHONY: ci-flows
+ci-flows: synth
+	@echo "ci flows: release and corner layouts side by side"
+	@pids=""; for layout in release corner; do \
+	    $(MAKE) --no-print-directory LAYOUT=$$layout ci-flow > $(BUILD)/ci_flow_$$layout.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for layout in release corner; do echo "== $$layout layout"; cat $(BUILD)/ci_flow_$$layout.log; done; exit $$status
 
 # Model and function
 model-test:
@@ -603,10 +616,10 @@ unit-equivalence:
 	    UNIT_EQUIVALENCE="$(UNIT_EQUIVALENCE)" tests/equivalence/run_units.sh
 
 # Continuous integration: the test command
-ci: model-test function unit-tests ci-flow
+ci: model-test function unit-tests ci-flows
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence signoff_early signoff_early_1140 floorplan_cases)
+	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence $(foreach config,$(SIGNOFF_CONFIGS),signoff_early_$(basename $(notdir $(config)))) floorplan_cases corner)
 	rm -rf $(addprefix $(BUILD)/,unit_hunt unit_synd unit_cfg unit_mem unit_rx unit_mutants unit_equivalence hunter_diff hunter_equivalence)
 	rm -f $(addprefix $(BUILD)/,unit_hunt.log unit_synd.log unit_cfg.log unit_mem.log)
 
@@ -919,21 +932,42 @@ handoff-spare-cases:
 # is then committed.
 SIGNOFF_FLAGS ?=
 
-# Rebuilds the layout to GDS and the hand-off views with the offset table,
-# runs the project's own checks on the final stage, the full unit
-# testbenches and their mutant cases, the spoiled change lists and the
-# whole sign-off, then reports the margins, reads the views back and runs
-# the spoiled spare maps, outlines, models and grades.
-.PHONY: signoff
-signoff: gds handoff
-	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+# Rebuilds both layouts to GDS with their hand-off views and offset
+# tables, side by side, runs the full unit testbenches with their mutant
+# cases and the spoiled change lists on release 3.0's layout, and then,
+# layout by layout, the own checks on the final stage, the whole sign-off
+# with each configuration, the margins report, the readback of the views
+# and the hand-off cases, and last the case that loads both layouts' views
+# in one library. One sign-off runs at a time.
+SIGNOFF_LAYOUTS := release corner
+.PHONY: signoff signoff-build signoff-layout
+signoff:
+	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory unit-tests-full unit-mutant-cases
 	@$(MAKE) --no-print-directory eco-cases function-eco-cases eco-start-cases
-	signoff run $(SIGNOFF_LINE) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_GRADE) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_1140 $(SIGNOFF_FLAGS)
+	@for layout in $(SIGNOFF_LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || exit 1; done
+	@$(MAKE) --no-print-directory handoff-library-case
+
+# Both layouts to GDS and hand-off, side by side, once synthesis has
+# written the netlist that both read; each log is BUILD/signoff_build_LAYOUT.log
+signoff-build: synth
+	@echo "signoff build: $(SIGNOFF_LAYOUTS) side by side"
+	@pids=""; for layout in $(SIGNOFF_LAYOUTS); do \
+	    $(MAKE) --no-print-directory LAYOUT=$$layout gds handoff > $(BUILD)/signoff_build_$$layout.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for layout in $(SIGNOFF_LAYOUTS); do echo "== $$layout layout"; cat $(BUILD)/signoff_build_$$layout.log; done; exit $$status
+
+# One layout's checks, sign-off runs and hand-off cases (SIGNOFF_RUNS and
+# HANDOFF_CASES, flow/layouts/LAYOUT.mk)
+signoff-layout:
+	@echo "signoff: $(LAYOUT) layout in $(BUILD)"
+	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	@for run in $(SIGNOFF_RUNS); do \
+	    echo "signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS)"; \
+	    signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS) || exit 1; done
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory handoff-readback
-	@$(MAKE) --no-print-directory handoff-spare-cases handoff-outline-cases handoff-model-cases handoff-grade-cases
+	@$(MAKE) --no-print-directory $(HANDOFF_CASES)
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's
