@@ -403,6 +403,12 @@ foreach edge [dict keys $edge_orders] {
         lassign [dict get $pin_sizes $layer] width length
         set place [expr {$span_low + $index * $step}]
         set place [expr {$offset + round(($place - $offset) / $pitch) * $pitch}]
+
+        # Keep the whole pin inside a stretch that memories bound
+        if {$edge in {east west}} {
+            if {$place - $width / 2 < $span_low - 1e-9} { set place [expr {$place + $pitch}] }
+            if {$place + $width / 2 > $span_high + 1e-9} { set place [expr {$place - $pitch}] }
+        }
         set least [expr {[microns [[$tech findLayer $layer] getPitch]] + $width}]
         if {[dict exists $last_place $layer] && $place - [dict get $last_place $layer] < $least - 1e-6} {
             error [format "floorplan: pins on %s stand %.3f um apart at %s on the %s edge, under a pitch and a pin width (%.3f um)" \
