@@ -462,7 +462,7 @@ early: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	wait $$grade || status=1; cat $(BUILD)/signoff_early_1140.log; exit $$status
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
+	python3 scripts/check_floorplan.py --layout $(LAYOUT) --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
 	    --chains $(BUILD)/stitch/scan_chains.tsv --synchronizers $(BUILD)/synth/synchronizers.txt
 
 # Each edit in tests/cases/floorplan spoils a placed DEF, and the check must fail on it
