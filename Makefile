@@ -465,19 +465,44 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 scripts/check_floorplan.py --layout $(LAYOUT) --def $(BUILD)/$(CHECK_STAGE)/$(TOP).def --stage $(CHECK_STAGE) \
 	    --chains $(BUILD)/stitch/scan_chains.tsv --synchronizers $(BUILD)/synth/synchronizers.txt
 
-# Each edit in tests/cases/floorplan spoils a placed DEF, and the check must fail on it
+# Each edit in the layout's cases (tests/cases/floorplan for release 3.0,
+# tests/cases/floorplan/LAYOUT for another layout) spoils a placed DEF. The
+# check must fail on each item that the edit's "Fails on" lines name, with
+# a failure that the unspoiled DEF does not have. An edit that applies from
+# a later stage on is left out, with a line that says so.
 check-floorplan-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@mkdir -p $(BUILD)/floorplan_cases
-	@for edit in tests/cases/floorplan/*.sed; do \
-	    case=$(BUILD)/floorplan_cases/$$(basename $$edit .sed).def; \
-	    sed -f $$edit $(BUILD)/$(CHECK_STAGE)/$(TOP).def > $$case; \
-	    if cmp -s $$case $(BUILD)/$(CHECK_STAGE)/$(TOP).def; then echo "$$edit: changes nothing"; exit 1; fi; \
-	    status=0; python3 scripts/check_floorplan.py --def $$case --stage $(CHECK_STAGE) --chains $(BUILD)/stitch/scan_chains.tsv \
-	        --synchronizers $(BUILD)/synth/synchronizers.txt > $$case.log 2>&1 || status=$$?; \
-	    grep FAIL $$case.log; \
+	@cases=tests/cases/floorplan$(if $(filter-out release,$(LAYOUT)),/$(LAYOUT)); \
+	def=$(BUILD)/$(CHECK_STAGE)/$(TOP).def; out=$(BUILD)/floorplan_cases; \
+	check="python3 scripts/check_floorplan.py --layout $(LAYOUT) --stage $(CHECK_STAGE) \
+	    --chains $(BUILD)/stitch/scan_chains.tsv --synchronizers $(BUILD)/synth/synchronizers.txt"; \
+	status=0; $$check --def $$def > $$out/unspoiled.log 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ]; then tail -n 1 $$out/unspoiled.log; exit 1; fi; \
+	grep '^FAIL' $$out/unspoiled.log > $$out/unspoiled.fail; sed 's/^/unspoiled DEF: /' $$out/unspoiled.fail; \
+	run=0; left=0; \
+	for edit in $$cases/*.sed; do \
+	    if [ ! -f $$edit ]; then echo "floorplan cases: none in $$cases"; exit 1; fi; \
+	    first=$$(sed -n 's/^# Applies from the \([a-z_]*\) stage on$$/\1/p' $$edit); \
+	    if [ -n "$$first" ]; then \
+	        case " $(STAGES) " in *" $$first "*) ;; *) echo "$$edit: no stage '$$first'"; exit 1;; esac; \
+	        earlier=" $(STAGES) "; earlier="$${earlier%% $$first *} "; \
+	        if [ "$${earlier#* $(CHECK_STAGE) }" != "$$earlier" ]; then \
+	            echo "$$edit: applies from the $$first stage on, left out at $(CHECK_STAGE)"; left=$$((left + 1)); continue; \
+	        fi; \
+	    fi; \
+	    if ! grep -q '^# Fails on: ' $$edit; then echo "$$edit: names no item that must fail"; exit 1; fi; \
+	    case=$$out/$$(basename $$edit .sed).def; \
+	    sed -f $$edit $$def > $$case; \
+	    if cmp -s $$case $$def; then echo "$$edit: changes nothing"; exit 1; fi; \
+	    status=0; $$check --def $$case > $$case.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $$case.log | sed "s|^|$$(basename $$edit .sed): |"; \
 	    if [ $$status -ne 1 ]; then echo "$$edit: the check gave $$status, not a failure"; exit 1; fi; \
-	done
-	@echo "floorplan cases: every spoiled DEF failed"
+	    passed=$$(sed -n 's/^# Fails on: //p' $$edit | while read -r item; do grep -qF "FAIL $$item: " $$case.log || echo "$$item"; done); \
+	    if [ -n "$$passed" ]; then echo "$$edit: passes $$passed"; exit 1; fi; \
+	    if ! grep '^FAIL' $$case.log | grep -qvxF -f $$out/unspoiled.fail; then echo "$$edit: fails only as the unspoiled DEF does"; exit 1; fi; \
+	    run=$$((run + 1)); \
+	done; \
+	echo "floorplan cases: all $$run spoiled DEFs of the $(LAYOUT) layout failed at $(CHECK_STAGE)$$([ $$left -eq 0 ] || echo ", $$left left out for a later stage")"
 
 ci-flow:
 	@$(MAKE) --no-print-directory CHECK_STAGE=stitch check-layout equivalence early check-floorplan
