@@ -958,3 +958,26 @@ timing-report:
 	    done; \
 	    cat $(foreach run,$(TIMING_RUNS),$$out/$(run).txt) $(foreach run,func_SS func_FF,$$out/$(run)_memory_clocks.txt); \
 	done
+
+# Wire by unit
+# Cell area and place of each unit, half-perimeter wire by the unit of each
+# net's driver, the buses between the units and the nets at the memories,
+# from the DEF of the stage that CHECK_STAGE names. It reads the DEF as it
+# stands and builds nothing.
+.PHONY: unit-wires unit-wires-cases
+unit-wires:
+	@test -f $(STAGE_DEF) || { echo "FAIL unit wires: no DEF $(STAGE_DEF)"; exit 1; }
+	@python3 scripts/unit_wires.py --def $(STAGE_DEF) --lef $(MEASURE_LEFS) --title "$(LAYOUT) $(CHECK_STAGE)" \
+	    --out $(BUILD)/unit_wires/$(CHECK_STAGE)
+
+# Each case spoils a copy of the stage's DEF, and the analysis must stop on it
+unit-wires-cases:
+	@test -f $(STAGE_DEF) || { echo "FAIL unit wires: no DEF $(STAGE_DEF)"; exit 1; }
+	@mkdir -p $(OWN_OUT)/cases
+	@sed '0,/ + PLACED ( \(-*[0-9]*\) -*[0-9]* )/s// + PLACED ( \1 )/' $(STAGE_DEF) > $(OWN_OUT)/cases/unit_wires_line.def
+	@! cmp -s $(STAGE_DEF) $(OWN_OUT)/cases/unit_wires_line.def || { echo "unit_wires_line: changes nothing"; exit 1; }
+	@$(call expect_fail,python3 scripts/unit_wires.py --def $(OWN_OUT)/cases/unit_wires_line.def --lef $(MEASURE_LEFS),unit_wires_line,unreadable DEF line)
+	@sed 's/u_snap\.u_tags_ram\./u_snoop.u_tags_ram./g' $(STAGE_DEF) > $(OWN_OUT)/cases/unit_wires_unit.def
+	@! cmp -s $(STAGE_DEF) $(OWN_OUT)/cases/unit_wires_unit.def || { echo "unit_wires_unit: changes nothing"; exit 1; }
+	@$(call expect_fail,python3 scripts/unit_wires.py --def $(OWN_OUT)/cases/unit_wires_unit.def --lef $(MEASURE_LEFS),unit_wires_unit,unknown unit)
+	@echo "unit wires cases: every spoiled DEF failed"
