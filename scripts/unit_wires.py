@@ -388,13 +388,16 @@ def unit_regions(design, masters, owners):
     return rows
 
 
-def wires_by_driver(nets, owners):
+def wires_by_driver(nets, owners, apart):
     rows = collections.OrderedDict()
     for net, record in nets.items():
         key = driver_key(record, owners)
-        row = rows.setdefault(key, {"nets": 0, "hpwl": 0.0, "leaving": 0.0, "longest": 0.0, "longest_net": ""})
+        row = rows.setdefault(key, {"nets": 0, "hpwl": 0.0, "leaving": 0.0, "rest": 0.0, "longest": 0.0,
+                                    "longest_net": ""})
         row["nets"] += 1
         row["hpwl"] += record["hpwl"]
+        if net not in apart:
+            row["rest"] += record["hpwl"]
         load_units = {owners.get(owner) if owner != "PIN" else "Ports" for owner, _ in record["loads"]}
         if load_units - {key}:
             row["leaving"] += record["hpwl"]
@@ -407,6 +410,7 @@ def wires_by_driver(nets, owners):
 def bus_wires(design, masters, nets, owners, outputs):
     """Wire of each bus: the nets of its registers' outputs and of the buffers and inverters behind them."""
     rows = []
+    members = set()
     for key, title, pattern, width in BUSES:
         registers = [name for name in design["components"] if pattern.match(name)]
         if len(registers) != width:
@@ -428,6 +432,7 @@ def bus_wires(design, masters, nets, owners, outputs):
                 if net in seen:
                     continue
                 seen.add(net)
+                members.add(net)
                 bit += nets[net]["hpwl"]
                 for owner, pin in nets[net]["loads"]:
                     if owner == "PIN":
@@ -445,7 +450,7 @@ def bus_wires(design, masters, nets, owners, outputs):
                      "median": statistics.median(per_bit), "longest": max(per_bit),
                      "registers": box_of(register_places),
                      "loads": {unit: (len(places), box_of(places)) for unit, places in sorted(load_places.items())}})
-    return rows
+    return rows, members
 
 
 def box_of(places):
@@ -465,6 +470,7 @@ def memory_wires(design, masters, nets, owners):
     if sum(1 for group in groups.values() if group == "hold buffer") != 9 or len(groups) != 11:
         raise WireError(f"expected 9 hold-buffer and 2 snapshot memories, found {len(groups)} memories")
     rows = collections.OrderedDict()
+    members = set()
     for net, record in nets.items():
         if record["class"] == "clock":
             continue
@@ -481,11 +487,12 @@ def memory_wires(design, masters, nets, owners):
             unit = driver_key(record, owners)
         else:
             continue
+        members.add(net)
         row = rows.setdefault((group, way, unit), {"nets": 0, "hpwl": 0.0, "longest": 0.0})
         row["nets"] += 1
         row["hpwl"] += record["hpwl"]
         row["longest"] = max(row["longest"], record["hpwl"])
-    return rows
+    return rows, members
 
 
 def write_csv(path, header, rows):
@@ -513,9 +520,11 @@ def main():
         nets = classify_nets(design, masters, outputs)
         say("nets classified; summing by unit")
         regions = unit_regions(design, masters, owners)
-        wires = wires_by_driver(nets, owners)
-        buses = bus_wires(design, masters, nets, owners, outputs)
-        memories = memory_wires(design, masters, nets, owners)
+        buses, bus_nets = bus_wires(design, masters, nets, owners, outputs)
+        memories, memory_nets = memory_wires(design, masters, nets, owners)
+        if bus_nets & memory_nets:
+            raise WireError(f"{len(bus_nets & memory_nets)} nets are both on a bus and at a memory")
+        wires = wires_by_driver(nets, owners, bus_nets | memory_nets)
     except (WireError, UnitError) as error:
         print(f"FAIL {NAME}: {error}", flush=True)
         return 1
@@ -529,13 +538,15 @@ def main():
         print(f"{row['unit']:34s} {row['cells']:7d} {row['area']:9.1f} {row['x']:9.1f} {row['y']:7.1f}   "
               f"{row['x5']:6.1f} to {row['x95']:5.1f}   {row['y5']:6.1f} to {row['y95']:5.1f}")
 
-    print(f"\n{'nets by driver':34s} {'nets':>7s} {'wire um':>10s} {'leaving':>10s} {'longest':>8s}")
-    total = [0, 0.0]
+    print(f"\n{'nets by driver':34s} {'nets':>7s} {'wire um':>10s} {'leaving':>10s} {'rest':>10s} {'longest':>8s}")
+    total = [0, 0.0, 0.0]
     for key, row in wires.items():
-        print(f"{key:34s} {row['nets']:7d} {row['hpwl']:10.1f} {row['leaving']:10.1f} {row['longest']:8.1f}")
+        print(f"{key:34s} {row['nets']:7d} {row['hpwl']:10.1f} {row['leaving']:10.1f} {row['rest']:10.1f} {row['longest']:8.1f}")
         total[0] += row["nets"]
         total[1] += row["hpwl"]
-    print(f"{'total':34s} {total[0]:7d} {total[1]:10.1f}")
+        total[2] += row["rest"]
+    print(f"{'total':34s} {total[0]:7d} {total[1]:10.1f} {'':10s} {total[2]:10.1f}")
+    print("leaving: nets with a load in another unit; rest: nets on no bus below and at no memory")
 
     for row in buses:
         print(f"\nbus {row['bus']}, {row['title']}: {row['bits']} bits, {row['hpwl']:.1f} um, "
@@ -555,8 +566,10 @@ def main():
                   ["unit", "cells", "area_um2", "centre_x", "centre_y", "x5", "x95", "y5", "y95", "xmin", "xmax", "ymin", "ymax"],
                   [[row[key] for key in ("unit", "cells", "area", "x", "y", "x5", "x95", "y5", "y95", "xmin", "xmax", "ymin", "ymax")]
                    for row in regions])
-        write_csv(os.path.join(args.out, "wires.csv"), ["driver", "nets", "wire_um", "leaving_um", "longest_um", "longest_net"],
-                  [[key, row["nets"], row["hpwl"], row["leaving"], row["longest"], row["longest_net"]] for key, row in wires.items()])
+        write_csv(os.path.join(args.out, "wires.csv"),
+                  ["driver", "nets", "wire_um", "leaving_um", "rest_um", "longest_um", "longest_net"],
+                  [[key, row["nets"], row["hpwl"], row["leaving"], row["rest"], row["longest"], row["longest_net"]]
+                   for key, row in wires.items()])
         write_csv(os.path.join(args.out, "buses.csv"), ["bus", "bits", "wire_um", "mean_um", "median_um", "longest_um"],
                   [[row["bus"], row["bits"], row["hpwl"], row["mean"], row["median"], row["longest"]] for row in buses])
         write_csv(os.path.join(args.out, "memories.csv"), ["memories", "way", "unit", "nets", "wire_um", "longest_um"],
