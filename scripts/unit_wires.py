@@ -261,6 +261,7 @@ def unit_of_cells(design, masters):
             pins[owner][pin] = net
     cells = [(name, design["components"][name][0], pins.get(name, {})) for name in names]
     units, added = attribute(cells, masters)
+    design["layout_cells"] = {names[index] for index in added}
     owners = {}
     for index, name in enumerate(names):
         if masters[cells[index][1]]["block"]:
@@ -362,29 +363,42 @@ def percentile(values, share):
 
 
 def unit_regions(design, masters, owners):
-    """Cell area, area centroid and boxes of each unit, memories apart."""
+    """Cell area of each unit, memories apart, and the centroid and boxes of its synthesized cells.
+
+    Buffers that the layout adds take the unit of their loads, and those on a
+    unit's long nets would stretch its region along them, so they count in
+    its area alone.
+    """
     regions = collections.OrderedDict()
     for name, (master, x, y, orient) in design["components"].items():
         owner = owners.get(name)
         if owner is None or masters[master]["block"]:
             continue
         width, height = masters[master]["size"]
-        region = regions.setdefault(owner, {"cells": 0, "area": 0.0, "sum_x": 0.0, "sum_y": 0.0, "xs": [], "ys": []})
+        region = regions.setdefault(owner, {"cells": 0, "area": 0.0, "added": 0, "added_area": 0.0, "places": [],
+                                            "layout_places": []})
         area = width * height
         region["cells"] += 1
         region["area"] += area
-        region["sum_x"] += area * (x + width / 2)
-        region["sum_y"] += area * (y + height / 2)
-        region["xs"].append(x + width / 2)
-        region["ys"].append(y + height / 2)
+        place = (x + width / 2, y + height / 2, area)
+        if name in design["layout_cells"]:
+            region["added"] += 1
+            region["added_area"] += area
+            region["layout_places"].append(place)
+        else:
+            region["places"].append(place)
     rows = []
     for owner, region in regions.items():
+        places = region["places"] or region["layout_places"]
+        weight = sum(area for _, _, area in places)
+        xs = [x for x, _, _ in places]
+        ys = [y for _, y, _ in places]
         rows.append({
             "unit": owner, "cells": region["cells"], "area": region["area"],
-            "x": region["sum_x"] / region["area"], "y": region["sum_y"] / region["area"],
-            "x5": percentile(region["xs"], 0.05), "x95": percentile(region["xs"], 0.95),
-            "y5": percentile(region["ys"], 0.05), "y95": percentile(region["ys"], 0.95),
-            "xmin": min(region["xs"]), "xmax": max(region["xs"]), "ymin": min(region["ys"]), "ymax": max(region["ys"])})
+            "added": region["added"], "added_area": region["added_area"],
+            "x": sum(x * area for x, _, area in places) / weight, "y": sum(y * area for _, y, area in places) / weight,
+            "x5": percentile(xs, 0.05), "x95": percentile(xs, 0.95), "y5": percentile(ys, 0.05), "y95": percentile(ys, 0.95),
+            "xmin": min(xs), "xmax": max(xs), "ymin": min(ys), "ymax": max(ys)})
     return rows
 
 
@@ -533,10 +547,12 @@ def main():
     title = args.title or args.def_file
     die = design["die"]
     say(f"{title}: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
-    print(f"\n{'unit':34s} {'cells':>7s} {'um2':>9s} {'centre x':>9s} {'y':>7s}   {'x, 5 to 95%':>15s}   {'y, 5 to 95%':>15s}")
+    print(f"\n{'unit':34s} {'cells':>7s} {'um2':>9s} {'added':>6s} {'um2':>7s} {'centre x':>9s} {'y':>7s}"
+          f"   {'x, 5 to 95%':>15s}   {'y, 5 to 95%':>15s}")
     for row in regions:
-        print(f"{row['unit']:34s} {row['cells']:7d} {row['area']:9.1f} {row['x']:9.1f} {row['y']:7.1f}   "
-              f"{row['x5']:6.1f} to {row['x95']:5.1f}   {row['y5']:6.1f} to {row['y95']:5.1f}")
+        print(f"{row['unit']:34s} {row['cells']:7d} {row['area']:9.1f} {row['added']:6d} {row['added_area']:7.1f} "
+              f"{row['x']:9.1f} {row['y']:7.1f}   {row['x5']:6.1f} to {row['x95']:5.1f}   {row['y5']:6.1f} to {row['y95']:5.1f}")
+    print("added: buffers that the layout added to the unit's nets, left out of its centre and boxes")
 
     print(f"\n{'nets by driver':34s} {'nets':>7s} {'wire um':>10s} {'leaving':>10s} {'rest':>10s} {'longest':>8s}")
     total = [0, 0.0, 0.0]
@@ -563,8 +579,10 @@ def main():
     if args.out:
         os.makedirs(args.out, exist_ok=True)
         write_csv(os.path.join(args.out, "units.csv"),
-                  ["unit", "cells", "area_um2", "centre_x", "centre_y", "x5", "x95", "y5", "y95", "xmin", "xmax", "ymin", "ymax"],
-                  [[row[key] for key in ("unit", "cells", "area", "x", "y", "x5", "x95", "y5", "y95", "xmin", "xmax", "ymin", "ymax")]
+                  ["unit", "cells", "area_um2", "added_cells", "added_um2", "centre_x", "centre_y", "x5", "x95", "y5", "y95",
+                   "xmin", "xmax", "ymin", "ymax"],
+                  [[row[key] for key in ("unit", "cells", "area", "added", "added_area", "x", "y", "x5", "x95", "y5", "y95",
+                                         "xmin", "xmax", "ymin", "ymax")]
                    for row in regions])
         write_csv(os.path.join(args.out, "wires.csv"),
                   ["driver", "nets", "wire_um", "leaving_um", "rest_um", "longest_um", "longest_net"],
