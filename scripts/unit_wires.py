@@ -485,11 +485,18 @@ def memory_wires(design, masters, nets, owners):
         raise WireError(f"expected 9 hold-buffer and 2 snapshot memories, found {len(groups)} memories")
     rows = collections.OrderedDict()
     members = set()
+    each = {name: {"in": 0, "in_wire": 0.0, "out": 0, "out_wire": 0.0} for name in sorted(groups)}
     for net, record in nets.items():
         if record["class"] == "clock":
             continue
         driver = record["driver"]
         touched = {groups[owner] for owner, _ in record["loads"] if owner in groups}
+        for owner in {owner for owner, _ in record["loads"] if owner in groups}:
+            each[owner]["in"] += 1
+            each[owner]["in_wire"] += record["hpwl"]
+        if driver and driver[0] in groups:
+            each[driver[0]]["out"] += 1
+            each[driver[0]]["out_wire"] += record["hpwl"]
         if driver and driver[0] in groups:
             way = "out of"
             group = groups[driver[0]]
@@ -506,7 +513,7 @@ def memory_wires(design, masters, nets, owners):
         row["nets"] += 1
         row["hpwl"] += record["hpwl"]
         row["longest"] = max(row["longest"], record["hpwl"])
-    return rows, members
+    return rows, members, each
 
 
 def write_csv(path, header, rows):
@@ -535,7 +542,7 @@ def main():
         say("nets classified; summing by unit")
         regions = unit_regions(design, masters, owners)
         buses, bus_nets = bus_wires(design, masters, nets, owners, outputs)
-        memories, memory_nets = memory_wires(design, masters, nets, owners)
+        memories, memory_nets, each_memory = memory_wires(design, masters, nets, owners)
         if bus_nets & memory_nets:
             raise WireError(f"{len(bus_nets & memory_nets)} nets are both on a bus and at a memory")
         wires = wires_by_driver(nets, owners, bus_nets | memory_nets)
@@ -575,6 +582,12 @@ def main():
     print(f"\n{'memory nets':58s} {'nets':>6s} {'wire um':>10s} {'longest':>8s}")
     for (group, way, unit), row in memories.items():
         print(f"{way + ' ' + group + ': ' + unit:58s} {row['nets']:6d} {row['hpwl']:10.1f} {row['longest']:8.1f}")
+    print(f"\n{'memory':46s} {'place':>20s} {'in':>5s} {'wire um':>9s} {'out':>5s} {'wire um':>9s} {'a net':>6s}")
+    for name, row in each_memory.items():
+        master, x, y, orient = design["components"][name]
+        mean = row["out_wire"] / row["out"] if row["out"] else 0.0
+        print(f"{name:46s} {x:8.3f} {y:8.3f} {orient:>3s} {row['in']:5d} {row['in_wire']:9.1f} {row['out']:5d} "
+              f"{row['out_wire']:9.1f} {mean:6.1f}")
 
     if args.out:
         os.makedirs(args.out, exist_ok=True)
@@ -592,6 +605,11 @@ def main():
                   [[row["bus"], row["bits"], row["hpwl"], row["mean"], row["median"], row["longest"]] for row in buses])
         write_csv(os.path.join(args.out, "memories.csv"), ["memories", "way", "unit", "nets", "wire_um", "longest_um"],
                   [[group, way, unit, row["nets"], row["hpwl"], row["longest"]] for (group, way, unit), row in memories.items()])
+        write_csv(os.path.join(args.out, "each_memory.csv"),
+                  ["memory", "x", "y", "orientation", "nets_in", "wire_in_um", "nets_out", "wire_out_um"],
+                  [[name, f"{design['components'][name][1]:.3f}", f"{design['components'][name][2]:.3f}",
+                    design["components"][name][3], row["in"], row["in_wire"], row["out"], row["out_wire"]]
+                   for name, row in each_memory.items()])
         say(f"tables in {args.out}")
     return 0
 
