@@ -9,7 +9,7 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from unit_cells import ADDED, TOP_UNIT, UNITS, UnitError, attribute  # noqa: E402
+from unit_cells import TOP_UNIT, UNITS, UnitError, attribute  # noqa: E402
 
 NAME = "unit wires"
 
@@ -310,8 +310,7 @@ def classify_nets(design, masters, outputs):
 
     # Test controls: the scan enable and test_mode ports and the buffers behind them
     tests = set()
-    queue = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections
-             or ("PIN", "test_mode") in connections]
+    queue = [net for net, connections in design["nets"].items() if any(("PIN", port) in connections for port in TEST_PORTS)]
     while queue:
         net = queue.pop()
         if net in tests:
