@@ -852,6 +852,273 @@ M7. Every input whose nearest load would stand over 50 um from its pin gets
 a buffer at the pin, so that the wire to its logic lies inside the block's
 timing model and not on the chip's driver.
 
+Corner derivative
+-----------------
+
+A second chip places the block in one of its corners, with the receive
+equalizer against the block's south edge and the LDPC decoder against its
+east edge. For that chip the block is laid out again, in a square outline,
+as the corner derivative (``fsync_corner``). It is release 3.0's RTL and
+synthesized netlist, unchanged, so its ports, registers and cycles are
+release 3.0's, and it is laid out and timed at the line clock (964.5 ps)
+alone. You build it by adding ``LAYOUT=corner`` to a layout target, as in
+``make place LAYOUT=corner``. The build copies in release 3.0's netlist only
+if it has the checksums recorded in ``flow/layouts/corner_netlist.sha256``,
+runs every stage from the floorplan on at 964.5 ps and six threads, and
+writes into ``build/corner``. The settings are in
+``flow/layouts/corner.tcl`` and ``flow/layouts/corner.mk``, and "Design
+review" (I1 to I4) gives the reasons for them.
+
+Outline
+~~~~~~~
+
+``make outline LAYOUT=corner`` derives the outline as in "Floorplan", from
+release 3.0's netlist, at 53% utilization and aspect ratio 1.0. It lays out
+the derivative's memory plan in every core that it tries, so the taps are
+counted around the memories where they will stand. On the commit of run d1
+(3a7b69b) it gave these areas:
+
+=======================================  ========
+Area                                     um2
+=======================================  ========
+Synthesized standard cells               6,884.7
+Memories (nine 256x128, two snapshot)    14,284.2
+Scan twins of the flip-flops             751.0
+Placement and hold repair (4% and 2%)    413.1
+Clock tree (10,345 sinks)                105.6
+Spare cells (52 clusters)                97.0
+Taps                                     164.8
+=======================================  ========
+
+The core is 767 rows of 3,833 sites, 206.982 x 207.090 um (aspect 0.999),
+at a planned utilization of 52.96%, and the die is 209.142 x 209.250 um
+(43,763 um2), inside the derivative's locked goal of at most 44,200 um2.
+The core is fixed in the settings, and the floorplan stage lays it out as
+given.
+
+Memory plan
+~~~~~~~~~~~
+
+Soft data enters at the south edge, aligned words leave at the east edge,
+and the taps and the verdict return at the south edge. The hold buffer
+stands between the shifter, which writes it, and the tap engine, which
+reads it and publishes each new set to the snapshot store. The plan
+therefore keeps the south and east of the core for the path from the input
+capture through the hunter and the shifter to the syndrome checker and the
+decoder, and puts the memories in the north and west.
+
+Release 3.0's row of nine memories is about 216.5 um long with its
+channels, more than the side of any square under the goal, so the
+derivative has a plan of its own. Slices 0 and 1 of the three banks stand
+along the north edge from the west corner, flush with the core top, in
+three facing pairs. Slice 2's three memories stand under the west end of
+that row with a 10 um channel between the rows: two of them are a facing
+pair and the third faces the open core. The snapshot memories stand at the
+north-east corner, the tags memory under the taps memory, both in R0, so
+that their pins face west toward the tap engine. As in release 3.0, each
+channel holds its memories' write-data and read-data registers. Places are
+lower-left corners in d1's DEF:
+
+===================================  ===========  =======  =======
+Memory                               Orientation  x, um    y, um
+===================================  ===========  =======  =======
+Hold buffer, bank 0, slice 0         MY           1.080    124.128
+Hold buffer, bank 1, slice 0         R0           27.756   124.128
+Hold buffer, bank 2, slice 0         MY           48.438   124.128
+Hold buffer, bank 0, slice 1         R0           75.114   124.128
+Hold buffer, bank 1, slice 1         MY           95.796   124.128
+Hold buffer, bank 2, slice 1         R0           122.472  124.128
+Hold buffer, bank 0, slice 2         MY           1.080    30.096
+Hold buffer, bank 1, slice 2         R0           27.756   30.096
+Hold buffer, bank 2, slice 2         MY           48.438   30.096
+Snapshot taps (33.25 x 46.8 um)      R0           174.798  161.328
+Snapshot tags (14.63 x 6 um)         R0           193.428  151.296
+===================================  ===========  =======  =======
+
+The floorplan stage checks the memories by query, as for release 3.0. In
+d1 the narrowest channel in front of a memory's pins is 9.956 um, and 548
+rows stand under the tags memory's halo where its pins need 22.
+
+Pins
+~~~~
+
+The pins follow ``flow/pin_order_corner.txt`` edge by edge. On each edge
+they are spread evenly over the longest stretch that stands clear of the
+memories near it, from 2.0 um inside the corner, alternate between the
+edge's two layers and move to the nearest track of their layer. M5 and M7
+run vertically, so they take the south edge as in release 3.0. On the east
+and west edges every pin of one of them would stand on the same track, so
+those edges take the horizontal M4 and M6. Run d1 placed them so:
+
+=====  ======  ====  ================  ========  ================================================
+Edge   Layers  Pins  Span, um          Step, um  Order (south west to east, east and west
+                                                 south to north)
+=====  ======  ====  ================  ========  ================================================
+South  M5, M7  457   2.000 to 207.142  0.450     ``tap_coef``, ``tap_valid``, ``tap_restored``,
+                                                 ``vrd_*``, ``wrst_n``, ``wclk``, ``rx_valid``,
+                                                 ``rx_soft`` lanes 0 to 47
+East   M4, M6  195   2.000 to 149.296  0.759     ``dec_soft`` lanes 0 to 23, ``dec_valid``,
+                                                 ``dec_start``, ``dec_frame``, ``dec_soft`` lanes
+                                                 24 to 47
+West   M4, M6  105   2.000 to 28.096   0.251     Fabric stream, ``fclk``, ``frst_n``, ``sclk``,
+                                                 ``test_mode``, ``scan_en``, ``scan_in``,
+                                                 ``scan_out``
+North          0
+=====  ======  ====  ================  ========  ================================================
+
+The east pins stop under the snapshot stack and the west pins under slice
+2's memories. The floorplan stage stops if two pins of one layer stand less
+than a pitch and a pin width apart. Every input whose nearest load would
+stand over 50 um from its pin gets a buffer at the pin, as in release 3.0.
+In d1 that is 92 inputs (46 of ``rx_soft``, 32 of ``cfg_in_data``, 13 of
+``scan_in`` and ``wrst_n``), against 30 in release 3.0's placement.
+
+Placement
+~~~~~~~~~
+
+Run d1 is ``make place LAYOUT=corner`` on commit 3a7b69b at six threads.
+Release 3.0's placement is run p5, at 876.8 ps and eight threads. Each is
+timed at SS with ideal clocks at its own period, so their slacks do not
+compare directly. Both worst paths run from the input capture's partial
+sums to the hunter's weak flag.
+
+=====================================  ================  ================
+Figure                                 Release 3.0 (p5)  Derivative (d1)
+=====================================  ================  ================
+``wclk`` period                        876.8 ps          964.5 ps
+Worst setup slack                      +23.3 ps          +33.7 ps
+Cells, without taps and end caps       49,172            50,001
+Cell area                              8,013.6 um2       8,034.3 um2
+Utilization                            52.79%            52.45%
+SLVT share of cells                    8.59%             7.85%
+Spare clusters                         39                45
+Half-perimeter wire, layout tool       453,778 um        526,246 um
+=====================================  ================  ================
+
+``make unit-wires`` (``scripts/unit_wires.py``) reads a stage's DEF and
+gives each unit's cells and region, the half-perimeter wire of the nets
+by the unit of their driver, the wire of the buses between units and of
+the nets at the memories. Units and unnamed cells are taken as in "Cells by
+unit". A buffer that the layout adds takes the unit of its loads and counts
+in its cells, but the regions come from the synthesized cells alone, so
+that the buffers of a long net do not stretch them. Regions are the area
+centroid and the span of 90% of the cells on each axis, in um:
+
+=================  ======  ========  ==============  ===============  ==============  ==============
+Unit               Cells   Of them   Centre, d1      x, d1            y, d1           Centre, p5
+                   (d1)    added
+=================  ======  ========  ==============  ===============  ==============  ==============
+Input capture      1,654   153       143.0, 34.1     132.0 to 154.0   13.4 to 61.4    150.1, 17.8
+Hunter             9,980   359       124.4, 56.1     102.1 to 161.3   25.2 to 113.5   139.3, 33.1
+Shifter            1,892   190       144.5, 77.5     134.6 to 156.8   55.2 to 105.4   144.8, 49.1
+Syndrome checker   16,774  960       177.4, 69.2     150.1 to 203.4   32.5 to 106.0   207.7, 40.5
+Hold buffer        7,014   1,239     70.6, 128.3     20.7 to 172.9    68.7 to 199.9   96.3, 103.0
+Tap engine         5,834   587       123.0, 123.8    83.9 to 165.0    98.1 to 157.0   66.7, 43.3
+Snapshot store     1,843   571       163.0, 151.5    146.2 to 174.9   121.1 to 182.4  48.5, 30.9
+Configuration      4,165   538       139.5, 116.9    116.3 to 160.9   90.9 to 146.2   77.4, 15.0
+=================  ======  ========  ==============  ===============  ==============  ==============
+
+The datapath runs north from the ``rx_soft`` pins: the input capture over
+its pins, the hunter and the shifter above it, and the syndrome checker to
+the east, toward the decoder. The hold buffer fills the channels of the
+memories. The tap engine stands between the inner corner of the memories,
+where the released word leaves the hold buffer, and the snapshot memories,
+and the snapshot store and the configuration stand beside it.
+
+The buses were traced from the registers that launch them through every
+buffer and inverter behind them (wire in um, and a bit's mean):
+
+=====================  ====================================  ====  ==============  ==============
+Bus                    Registers                             Bits  p5              d1
+=====================  ====================================  ====  ==============  ==============
+Window words 1 and 2   ``u_rx.word1_q``, ``u_rx.word2_q``    384   7,391 (19.2)    8,130 (21.2)
+Window word 0          ``u_rx.word0_q``                      192   5,533 (28.8)    5,230 (27.2)
+Aligned word           ``u_align.dec_soft``                  192   64,754 (337.3)  70,527 (367.3)
+Released word          ``u_hold.rel_word``                   192   2,765 (14.4)    3,145 (16.4)
+Working taps           ``u_tap.tap_coef``                    256   16,704 (65.2)   69,088 (269.9)
+=====================  ====================================  ====  ==============  ==============
+
+The window stays inside the input capture, the hunter and the shifter
+(registers between x 121.8 and 148.9 um and y 20.8 and 70.2 um in d1), so
+its wire barely changes. The aligned word runs from the shifter (centre
+143.9, 86.4) to the syndrome checker east of it, to the ``dec_soft`` pins
+on the east edge and to the write-data registers in the memory channels
+(x 20.3 to 119.3, y 51.4 to 208.0 um), which costs 9% more than release
+3.0's run down to the south edge and along the row. The released word
+leaves the hold buffer at the inner corner of the memories (x 68.8 to
+100.0, y 96.4 to 119.6 um) and reaches the tap engine beside it.
+
+The working taps cost the most. Their registers stand beside the snapshot
+memories (centre 154.2, 145.6), where the taps are stored, restored and
+read by the configuration, and the 256 ``tap_coef`` pins stand at the west
+end of the south edge (x 2.0 to 116.7 um), so each bit crosses most of the
+block. In release 3.0 the registers, the snapshot memories and these pins
+were all at the west end. The tap bus is 52.4 mm of the derivative's
+72.4 mm of added wire.
+
+Nets at the memories belong to the hold buffer and the snapshot store,
+except the read taps, which also load the tap engine:
+
+===============================================  =====  ========  ========
+Nets                                             Count  p5, um    d1, um
+===============================================  =====  ========  ========
+Into the hold-buffer memories                    1,242  10,105    8,185
+Out of the hold-buffer memories (read data)      1,152  55,207    41,936
+Into the snapshot memories                       292    3,471     4,563
+Out of the snapshot memories                     284    6,044     10,293
+Total                                            2,970  74,826    64,977
+===============================================  =====  ========  ========
+
+The nine memories cost the hold buffer 15.2 mm less than in release 3.0.
+Their read data average 36.4 um a net in d1 against 47.9 um in p5, where
+the memory at the east end of the row, which faces the open core,
+averages 110.1 um. The snapshot pair costs 5.3 mm more. The tap registers
+stand south-west of the taps memory's pins, and its read taps average
+37.6 um a net against 20.5 um.
+
+By the unit of the driver, in um, with the wire outside the buses and the
+memories' nets beside it:
+
+==========================  ========  ========  ===============  ===============
+Nets driven by              p5        d1        p5, other nets   d1, other nets
+==========================  ========  ========  ===============  ===============
+Input capture               16,538    18,031    4,322            5,936
+Hunter                      64,271    63,647    63,948           62,922
+Shifter                     20,388    22,900    11,591           10,467
+Syndrome checker            72,939    74,818    67,971           68,466
+Hold buffer                 177,023   173,280   58,294           67,903
+Tap engine                  22,793    47,137    18,297           20,632
+Snapshot store              29,430    61,193    7,393            10,705
+Configuration               30,641    45,004    30,233           37,883
+Input ports                 4,355     4,315     4,355            4,315
+``scan_en``, ``test_mode``  9,578     9,796     9,578            9,796
+Clock nets (ideal)          5,202     5,474     5,202            5,474
+Top level, spare ties       556       558       556              558
+Total                       453,713   526,153   281,741          305,056
+==========================  ========  ========  ===============  ===============
+
+The totals are within 0.02% of the layout tool's. Most of the growth of
+the tap engine, the snapshot store and the configuration is the tap bus,
+whose unnamed inverters and buffers take the unit of their loads. Outside
+the buses and the memories' nets the hold buffer gains 9.6 mm for control
+that now reaches two rows of memories, and the configuration 7.7 mm,
+because the fabric stream's pins moved to the west edge under the memories
+while its logic stands in the middle of the core.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is planned as in "Clock-skew schedule", with the same groups and
+the same method. S1 holds the nine hold-buffer memory clocks, S2 the two
+snapshot memory clocks, S3 the syndrome checker's staging and shift-select
+registers and S4 the hunter's state and offset. Each offset balances the
+worst setup slack into and out of its group at SS and is capped where its
+hold cost at FF would need buffers. The memories and the registers around
+them stand elsewhere than in release 3.0, so the offsets are to be derived
+again with ``make skew-analysis LAYOUT=corner`` on the derivative's
+placement, starting from release 3.0's plan (S1 and S2 at −75 ps, S3 and
+S4 on the tree's mean). The limits stay as given there.
+
 Power
 -----
 
