@@ -8,8 +8,10 @@ second reading of the plan, P1 to P3 from the review of release 1.1's
 power recovery (clock gates on the memories), E1 to E3 from the review
 of release 1.2's ECO path (spare cells and a metal-only change), F1 to F5
 from the review of release 1.3's change of function, G1 to G5 from
-the review of release 2.0's plan (area recovery and a new outline), and H1
-to H5 from the review of release 3.0's plan (the faster grade).
+the review of release 2.0's plan (area recovery and a new outline), H1
+to H5 from the review of release 3.0's plan (the faster grade), and I1 to
+I4 from laying out the corner derivative (the specification, "Corner
+derivative").
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +392,50 @@ to H5 from the review of release 3.0's plan (the faster grade).
      - The own utilization check (53.74% in run r14, 235.2 um2 over
        release 2.0) and the readback against release 2.0's pins and die
        on r14's build
+   * - I1
+     - M5 and M7 run vertically, so on the east or west edge every pin of
+       one layer would stand on one track, and the floorplan check's
+       spacing and track tests would fail on the 195 east pins and the 105
+       west pins.
+     - Serious
+     - The east and west edges take the horizontal M4 and M6, alternating
+       from pin to pin, and the south edge keeps M5 and M7. Each edge's
+       layers are a layout setting.
+     - The floorplan check on the derivative's stitched DEF, and its
+       spoiled case with an east pin on M5. The check reads the south edge
+       alone so far, so neither has run on the derivative. The floorplan
+       stage's own test of a pitch and a pin width between pins of one
+       layer passed on all three edges in run d1
+   * - I2
+     - The build stamps tie synthesis to the period, so the derivative
+       would either be synthesized again at 964.5 ps, which is not release
+       3.0's netlist, or be laid out at 876.8 ps, where repair spends area
+       against the wrong clock and the route stage stops below −20 ps on a
+       path that keeps about 67 ps at 964.5 ps.
+     - Serious
+     - The derivative reads release 3.0's netlist by its recorded checksum
+       and runs its own stages at 964.5 ps, with their own stamps and
+       thread count.
+     - The netlist checksum check, which every derivative build runs
+       before its floorplan, and the period in every derivative stamp
+       (``wclk 964.5`` at six threads in run d1)
+   * - I3
+     - Both layouts' views would define a cell ``fsync``, so a library that
+       holds both keeps one abstract, and the second chip can get release
+       3.0's block in its square slot while each layout's readback passes.
+     - Serious
+     - The derivative's views are named ``fsync_corner``.
+     - The readback case that loads both layouts' views in one session. It
+       has not run, since the derivative has no hand-off yet
+   * - I4
+     - The outline step lays out release 3.0's row of nine memories, about
+       216.5 um long with its channels, so it stops on every square under
+       the area goal, whose side is about 208 um.
+     - Serious
+     - The derivative has a memory plan of its own: two rows in the north
+       and west and the snapshot memories at the north-east corner, which
+       the outline step lays out in each core before it settles the
+       square.
+     - ``make outline LAYOUT=corner``, which prints its core, die and
+       memory checks without error (on run d1's commit: core 206.982 x
+       207.090 um, die 43,763 um2, narrowest channel 9.956 um)
