@@ -14,7 +14,9 @@ in "Tropea-FSYNC specification". Every measured figure below names its
 run. This text describes release 2.0, an all-layer revision with a smaller
 outline (run r13); releases 1.0 to 1.3 had a die of 276.264 x 173.340 um
 and are rebuilt from their own commits ("Release 2.0" below says what
-changed for the chip).
+changed for the chip). Release 4.0, the corner derivative, puts release
+3.0's netlist in a square outline of its own for a second chip, and "Release
+4.0, the corner derivative" below gives its floorplan.
 
 ``make handoff`` writes the views of the routed block into
 ``build/handoff/``:
@@ -451,6 +453,114 @@ Any but 0 (the workload)         8       7.72 ns      7.01 ns
 
 The own checks measured these cycles on the RTL and on the routed netlist
 at both periods in run r14.
+
+Release 4.0, the corner derivative
+----------------------------------
+
+Release 4.0 is the block for a chip that places it in a corner, with the
+receive equalizer against the block's south edge and the LDPC decoder
+against its east edge. It is release 3.0's RTL and synthesized netlist in
+a square outline of its own, laid out and timed at the line clock alone
+("Tropea-FSYNC specification", section "Corner derivative"). Note that it
+is not yet signed off. The figures below come from its placement (run d1),
+and it has no signed-off timing, clock or supply figures and no hand-off
+views yet. For the chip's floorplan:
+
+======================  ==========================================  ==============================
+Item                    Release 4.0                                 Release 3.0
+======================  ==========================================  ==============================
+Die                     209.142 x 209.250 um (43,763 um2)           262.980 x 165.240 um
+Core                    206.982 x 207.090 um, 1.08 um inside the    260.820 x 163.080 um
+                        die
+Signal pins             457 south, 195 east, 105 west, none north   757 south
+Pin layers              M5 and M7 south, M4 and M6 east and west    M5 and M7
+Supply pins             M7, 19 straps of each net                   M7, 24 straps of each net
+Memories                Six along the north edge, three under       Nine along the north edge
+                        their west end, snapshot memories at the
+                        north-east corner
+Cell name of the views  ``fsync_corner``                            ``fsync``
+Clock grades            Line clock (``wclk`` 964.5 ps)              Line clock and 876.8 ps
+======================  ==========================================  ==============================
+
+Because the cell names differ, both layouts' views can stand in one
+library, and neither abstract replaces the other.
+
+The pins follow ``flow/pin_order_corner.txt``, which gives each edge's
+order; the specification's section "Corner derivative" gives the reasons.
+Positions are pin centres in run d1's DEF, along the edge: x from the west
+on the south edge, y from the south on the east and west edges.
+
+======  =====================  ==============================================  =====  ========  ========
+Edge    Group                  Pins                                            Count  From, um  To, um
+======  =====================  ==============================================  =====  ========  ========
+South   Taps and verdict       ``tap_coef[0:255]``, ``tap_valid``,             262    1.980     119.440
+                               ``tap_restored``, ``vrd_*``
+South   Line controls          ``wrst_n``, ``wclk``, ``rx_valid``              3      119.868   120.780
+South   Soft input             ``rx_soft`` lanes 0 to 47                       192    121.232   207.132
+East    Lanes 0 to 23          ``dec_soft[0:95]``                              96     1.980     74.128
+East    Decoder flags          ``dec_valid``, ``dec_start``, ``dec_frame``     3      74.892    76.428
+East    Lanes 24 to 47         ``dec_soft[96:191]``                            96     77.136    149.292
+West    Fabric stream          ``cfg_in_*``, ``cfg_out_*``                     68     1.980     18.832
+West    Clocks, resets, test   ``fclk``, ``frst_n``, ``sclk``, ``test_mode``,  5      19.068    20.076
+                               ``scan_en``
+West    Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     20.304    28.092
+======  =====================  ==============================================  =====  ========  ========
+
+Neighbouring pins alternate between the edge's two layers, starting with
+``tap_coef[0]`` on M5, ``dec_soft[0]`` on M4 and ``cfg_in_data[0]`` on M4,
+and each is moved to the nearest track of its layer (M4 every 48 nm and M6
+every 64 nm across the east and west edges). In run d1's DEF, pins on one
+layer stand apart by:
+
+======  ======  ==============  ===============
+Edge    Layer   Apart, um       Neighbours, um
+======  ======  ==============  ===============
+South   M5      0.864 to 0.912  0.396 to 0.500
+South   M7      0.896 to 0.960
+East    M4      1.488 to 1.536  0.708 to 0.804
+East    M6      1.472 to 1.536
+West    M4      0.480 to 0.528  0.196 to 0.300
+West    M6      0.448 to 0.512
+======  ======  ==============  ===============
+
+The shapes sit on the die edge. On the south edge they are release 3.0's
+(0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7), and on the east and
+west edges they measure 0.084 x 0.024 um on M4 and 0.070 x 0.032 um on
+M6, the long side across the edge. As in release 3.0, the block uses M1 to
+M7 and nothing above.
+
+The supply pins are of release 3.0's kind: vertical M7 straps across the
+core, 0.544 um wide, each net at a 10.8 um pitch, with the first ``VSS``
+strap centred 2.0 um from the core's west edge. The square core takes 19
+of each. In run d1's DEF the ``VSS`` centres lie at x = 3.080 + 10.8 k um
+and the ``VDD`` centres at x = 4.168 + 10.8 k um (k = 0 to 18), from
+y = 1.071 to 208.179 um. Feed them as "Supplies" describes. The block's
+own drop has not been measured on this layout.
+
+``wclk`` enters on the south edge at x = 120.336 um on M7, between
+``wrst_n`` and ``rx_valid``, at the west end of the ``rx_soft`` lanes, so
+that the equalizer forwards it beside the data that it clocks. ``fclk``
+(M4, y = 19.068 um) and ``sclk`` (M4, y = 19.548 um) enter on the west
+edge. The port budgets are the line clock's of "Clocks", counted from the
+block's own mean register arrival, and that arrival and the offsets will
+be measured on the derivative's own tree.
+
+Software sees release 3.0's registers, with ID 0x46530002, and the ports
+behave as in release 3.0 in every cycle, since the netlist is release
+3.0's. Counting the cycle in which a word is on ``rx_soft`` as cycle 0
+(the specification, section "Latency and throughput"):
+
+=========================================  ======  ===========
+Event                                      Cycles  At 964.5 ps
+=========================================  ======  ===========
+Aligned word at ``dec_soft``               3       2.89 ns
+Verdict, any lock offset but 0             8       7.72 ns
+Verdict, lock offset 0                     9       8.68 ns
+=========================================  ======  ===========
+
+The verdict counts from the codeword's last input word. Its cycles were
+measured on release 3.0's RTL and routed netlist in run r14, and not yet on
+the derivative's netlist.
 
 Open items
 ----------
