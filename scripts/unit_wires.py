@@ -30,6 +30,12 @@ BUSES = [
     ("taps", "Working taps (tap_coef)", re.compile(r"^u_tap\.tap_coef\[\d+\]"), 256),
 ]
 
+# Logic between registers, by the registers that launch it
+CONES = [
+    ("read selection", "Hold-buffer read data to the released word", re.compile(r"^u_hold\..*\.rd_q\[\d+\]"), 1152),
+]
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
+
 # Top-level DEF statements and sections
 DEF_STATEMENTS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS",
                   "GCELLGRID", "TECHNOLOGY", "HISTORY")
@@ -472,6 +478,38 @@ def box_of(places):
     return (sum(xs) / len(xs), sum(ys) / len(ys), min(xs), max(xs), min(ys), max(ys))
 
 
+def cone_wires(design, masters, nets, outputs):
+    """Wire of the logic from a group of registers up to the next registers, memories or pins."""
+    rows = []
+    members = set()
+    for key, title, pattern, width in CONES:
+        registers = [name for name in design["components"] if pattern.match(name)]
+        if len(registers) != width:
+            raise WireError(f"{key}: {len(registers)} registers match, not {width}")
+        queue = [net for register in registers for net in outputs.get(register, ())]
+        cone = set()
+        ends = collections.Counter()
+        while queue:
+            net = queue.pop()
+            if net in cone:
+                continue
+            cone.add(net)
+            for owner, pin in nets[net]["loads"]:
+                if owner == "PIN":
+                    ends["pins"] += 1
+                    continue
+                master = design["components"][owner][0]
+                if SEQUENTIAL.match(master) or masters[master]["block"]:
+                    ends[re.sub(r"\[\d+\].*", "", owner)] += pin != "SI"
+                else:
+                    queue.extend(outputs.get(owner, ()))
+        members |= cone
+        rows.append({"cone": key, "title": title, "registers": width, "nets": len(cone),
+                     "hpwl": sum(nets[net]["hpwl"] for net in cone),
+                     "ends": {end: count for end, count in ends.most_common(4) if count}})
+    return rows, members
+
+
 def memory_wires(design, masters, nets, owners):
     """Wire of the nets at the memories' pins, by memory group, way and unit."""
     groups = {}
@@ -542,9 +580,11 @@ def main():
         regions = unit_regions(design, masters, owners)
         buses, bus_nets = bus_wires(design, masters, nets, owners, outputs)
         memories, memory_nets, each_memory = memory_wires(design, masters, nets, owners)
-        if bus_nets & memory_nets:
-            raise WireError(f"{len(bus_nets & memory_nets)} nets are both on a bus and at a memory")
-        wires = wires_by_driver(nets, owners, bus_nets | memory_nets)
+        cones, cone_nets = cone_wires(design, masters, nets, outputs)
+        shared = (bus_nets & memory_nets) | (cone_nets & (bus_nets | memory_nets))
+        if shared:
+            raise WireError(f"{len(shared)} nets belong to two of the buses, the memories' nets and the cones")
+        wires = wires_by_driver(nets, owners, bus_nets | memory_nets | cone_nets)
     except (WireError, UnitError) as error:
         print(f"FAIL {NAME}: {error}", flush=True)
         return 1
@@ -568,7 +608,7 @@ def main():
         total[1] += row["hpwl"]
         total[2] += row["rest"]
     print(f"{'total':34s} {total[0]:7d} {total[1]:10.1f} {'':10s} {total[2]:10.1f}")
-    print("leaving: nets with a load in another unit; rest: nets on no bus below and at no memory")
+    print("leaving: nets with a load in another unit; rest: nets on no bus or cone below and at no memory")
 
     for row in buses:
         print(f"\nbus {row['bus']}, {row['title']}: {row['bits']} bits, {row['hpwl']:.1f} um, "
@@ -577,6 +617,11 @@ def main():
         print(f"  registers: centre {centre_x:.1f} {centre_y:.1f}, x {x0:.1f} to {x1:.1f}, y {y0:.1f} to {y1:.1f}")
         for unit, (count, (centre_x, centre_y, x0, x1, y0, y1)) in row["loads"].items():
             print(f"  loads in {unit}: {count}, centre {centre_x:.1f} {centre_y:.1f}, x {x0:.1f} to {x1:.1f}, y {y0:.1f} to {y1:.1f}")
+
+    for row in cones:
+        ends = ", ".join(f"{end} {count}" for end, count in row["ends"].items())
+        print(f"\ncone {row['cone']}, {row['title']}: {row['registers']} registers, {row['nets']} nets, "
+              f"{row['hpwl']:.1f} um; first loads that end it: {ends}")
 
     print(f"\n{'memory nets':58s} {'nets':>6s} {'wire um':>10s} {'longest':>8s}")
     for (group, way, unit), row in memories.items():
@@ -602,6 +647,8 @@ def main():
                    for key, row in wires.items()])
         write_csv(os.path.join(args.out, "buses.csv"), ["bus", "bits", "wire_um", "mean_um", "median_um", "longest_um"],
                   [[row["bus"], row["bits"], row["hpwl"], row["mean"], row["median"], row["longest"]] for row in buses])
+        write_csv(os.path.join(args.out, "cones.csv"), ["cone", "registers", "nets", "wire_um"],
+                  [[row["cone"], row["registers"], row["nets"], row["hpwl"]] for row in cones])
         write_csv(os.path.join(args.out, "memories.csv"), ["memories", "way", "unit", "nets", "wire_um", "longest_um"],
                   [[group, way, unit, row["nets"], row["hpwl"], row["longest"]] for (group, way, unit), row in memories.items()])
         write_csv(os.path.join(args.out, "each_memory.csv"),
