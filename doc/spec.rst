@@ -1026,84 +1026,93 @@ where the released word leaves the hold buffer, and the snapshot memories,
 and the snapshot store and the configuration stand beside it.
 
 The buses were traced from the registers that launch them through every
-buffer and inverter behind them (wire in um, and a bit's mean):
+buffer and inverter behind them, and the read selection from the hold
+buffer's 1,152 read-data registers through its logic to the released word.
+A bit's mean wire, in um:
 
-=====================  ====================================  ====  ==============  ==============
-Bus                    Registers                             Bits  p5              d1
-=====================  ====================================  ====  ==============  ==============
-Window words 1 and 2   ``u_rx.word1_q``, ``u_rx.word2_q``    384   7,391 (19.2)    8,130 (21.2)
-Window word 0          ``u_rx.word0_q``                      192   5,533 (28.8)    5,230 (27.2)
-Aligned word           ``u_align.dec_soft``                  192   64,754 (337.3)  70,527 (367.3)
-Released word          ``u_hold.rel_word``                   192   2,765 (14.4)    3,145 (16.4)
-Working taps           ``u_tap.tap_coef``                    256   16,704 (65.2)   69,088 (269.9)
-=====================  ====================================  ====  ==============  ==============
+=====================  ====================================  ====  ======  ======
+Bus                    Registers                             Bits  p5      d1
+=====================  ====================================  ====  ======  ======
+Window words 1 and 2   ``u_rx.word1_q``, ``u_rx.word2_q``    384   19.2    21.2
+Window word 0          ``u_rx.word0_q``                      192   28.8    27.2
+Aligned word           ``u_align.dec_soft``                  192   337.3   367.3
+Released word          ``u_hold.rel_word``                   192   14.4    16.4
+Working taps           ``u_tap.tap_coef``                    256   65.2    269.9
+=====================  ====================================  ====  ======  ======
 
 The window stays inside the input capture, the hunter and the shifter
-(registers between x 121.8 and 148.9 um and y 20.8 and 70.2 um in d1), so
-its wire barely changes. The aligned word runs from the shifter (centre
-143.9, 86.4) to the syndrome checker east of it, to the ``dec_soft`` pins
-on the east edge and to the write-data registers in the memory channels
-(x 20.3 to 119.3, y 51.4 to 208.0 um), which costs 9% more than release
-3.0's run down to the south edge and along the row. The released word
-leaves the hold buffer at the inner corner of the memories (x 68.8 to
-100.0, y 96.4 to 119.6 um) and reaches the tap engine beside it.
-
-The working taps cost the most. Their registers stand beside the snapshot
+(registers between x 121.8 and 148.9 um and y 20.8 and 70.2 um in d1). The
+aligned word runs from the shifter (centre 143.9, 86.4) to the syndrome
+checker east of it, to the ``dec_soft`` pins on the east edge and to the
+write-data registers in the memory channels (x 20.3 to 119.3, y 51.4 to
+208.0 um). The released word leaves the hold buffer at the inner corner of
+the memories (x 68.8 to 100.0, y 96.4 to 119.6 um) and reaches the tap
+engine beside it. The working taps' registers stand beside the snapshot
 memories (centre 154.2, 145.6), where the taps are stored, restored and
-read by the configuration, and the 256 ``tap_coef`` pins stand at the west
-end of the south edge (x 2.0 to 116.7 um), so each bit crosses most of the
-block. In release 3.0 the registers, the snapshot memories and these pins
-were all at the west end. The tap bus is 52.4 mm of the derivative's
-72.4 mm of added wire.
+read by the configuration, while the 256 ``tap_coef`` pins stand at the
+west end of the south edge (x 2.0 to 116.7 um), so each bit crosses most of
+the block. In release 3.0 the registers, the snapshot memories and these
+pins were all at the west end.
 
-Nets at the memories belong to the hold buffer and the snapshot store,
-except the read taps, which also load the tap engine:
+The wire of these paths and of the nets at the memories, in um:
 
-===============================================  =====  ========  ========
-Nets                                             Count  p5, um    d1, um
-===============================================  =====  ========  ========
-Into the hold-buffer memories                    1,242  10,105    8,185
-Out of the hold-buffer memories (read data)      1,152  55,207    41,936
-Into the snapshot memories                       292    3,471     4,563
-Out of the snapshot memories                     284    6,044     10,293
-Total                                            2,970  74,826    64,977
-===============================================  =====  ========  ========
+============================================  ========  ========  ========
+Wire                                          p5        d1        Change
+============================================  ========  ========  ========
+Window words 1 and 2                          7,391     8,130     +739
+Window word 0                                 5,533     5,230     −303
+Aligned word, to the write-data registers     64,754    70,527    +5,773
+Into the nine memories (1,242 nets)           10,105    8,185     −1,920
+Out of the nine memories (1,152 nets)         55,207    41,936    −13,270
+Read selection, to the released word          31,161    43,526    +12,364
+Released word, to the tap engine              2,765     3,145     +380
+Working taps                                  16,704    69,088    +52,384
+Into the snapshot memories (292 nets)         3,471     4,563     +1,092
+Out of the snapshot memories (284 nets)       6,044     10,293    +4,249
+Other nets                                    250,579   261,530   +10,951
+Total                                         453,713   526,153   +72,440
+============================================  ========  ========  ========
 
-The nine memories cost the hold buffer 15.2 mm less than in release 3.0.
-Their read data average 36.4 um a net in d1 against 47.9 um in p5, where
-the memory at the east end of the row, which faces the open core,
-averages 110.1 um. The snapshot pair costs 5.3 mm more. The tap registers
-stand south-west of the taps memory's pins, and its read taps average
-37.6 um a net against 20.5 um.
+The totals are within 0.02% of the layout tool's. The nine memories'
+nets belong to the hold buffer. Its write path, from the aligned word into
+the memories, costs 3.9 mm more than in release 3.0, and its read path, out
+of the memories and through the selection to the released word and the tap
+engine, 0.5 mm less. The read data now reach the registers in their
+channels in 36.4 um a net against 47.9 um in p5, where the memory at the
+east end of the row, which faces the open core, averages 110.1 um, but the
+selection from those registers to the released word grows by about as
+much. The snapshot pair's nets belong to the snapshot store, and its read
+taps also load the tap engine. They cost 5.3 mm more, since the tap
+registers stand south-west of the taps memory's pins and its read taps
+average 37.6 um a net against 20.5 um. The working taps alone add 52.4 mm,
+72% of the derivative's added wire.
 
-By the unit of the driver, in um, with the wire outside the buses and the
-memories' nets beside it:
+By the unit of the driver, in um, with the wire of the other nets beside
+it:
 
 ==========================  ========  ========  ===============  ===============
 Nets driven by              p5        d1        p5, other nets   d1, other nets
 ==========================  ========  ========  ===============  ===============
 Input capture               16,538    18,031    4,322            5,936
-Hunter                      64,271    63,647    63,948           62,922
+Hunter                      64,271    63,647    63,948           62,798
 Shifter                     20,388    22,900    11,591           10,467
 Syndrome checker            72,939    74,818    67,971           68,466
-Hold buffer                 177,023   173,280   58,294           67,903
-Tap engine                  22,793    47,137    18,297           20,632
+Hold buffer                 177,023   173,280   27,132           24,592
+Tap engine                  22,793    47,137    18,297           20,540
 Snapshot store              29,430    61,193    7,393            10,705
 Configuration               30,641    45,004    30,233           37,883
 Input ports                 4,355     4,315     4,355            4,315
 ``scan_en``, ``test_mode``  9,578     9,796     9,578            9,796
 Clock nets (ideal)          5,202     5,474     5,202            5,474
 Top level, spare ties       556       558       556              558
-Total                       453,713   526,153   281,741          305,056
 ==========================  ========  ========  ===============  ===============
 
-The totals are within 0.02% of the layout tool's. Most of the growth of
-the tap engine, the snapshot store and the configuration is the tap bus,
-whose unnamed inverters and buffers take the unit of their loads. Outside
-the buses and the memories' nets the hold buffer gains 9.6 mm for control
-that now reaches two rows of memories, and the configuration 7.7 mm,
-because the fabric stream's pins moved to the west edge under the memories
-while its logic stands in the middle of the core.
+Most of the growth of the tap engine, the snapshot store and the
+configuration is the working taps, whose unnamed inverters and buffers
+take the unit of their loads. Of the other nets, the configuration's grow
+by 7.7 mm, because the fabric stream's pins moved to the west edge under
+the memories while its logic stands in the middle of the core, among the
+registers that it serves.
 
 Clock tree
 ~~~~~~~~~~
