@@ -486,7 +486,8 @@ Because the cell names differ, both layouts' views can stand in one
 library, and neither abstract replaces the other.
 
 The pins follow ``flow/pin_order_corner.txt``, which gives each edge's
-order; the specification's section "Corner derivative" gives the reasons.
+order, and the specification's section "Corner derivative" gives the
+reasons.
 Positions are pin centres in run d1's DEF, along the edge: x from the west
 on the south edge, y from the south on the east and west edges.
 
