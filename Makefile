@@ -991,8 +991,32 @@ signoff-layout:
 	    echo "signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS)"; \
 	    signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS) || exit 1; done
 	@$(MAKE) --no-print-directory timing-report
+	@$(MAKE) --no-print-directory port-skew-case port-skew
 	@$(MAKE) --no-print-directory handoff-readback
 	@$(MAKE) --no-print-directory $(HANDOFF_CASES)
+
+# Port register skew by edge
+# Each wclk port's flip-flops are measured at SS and FF on the sign-off's
+# parasitics, edge by edge, against the mean of all of them, from which
+# the port budgets count. It reads build/final and build/signoff_full, so
+# run it after the sign-off. PORT_SKEW_LIMIT (ps) replaces the limit of 5%
+# of the period, and the case at 1 ps must fail.
+PORT_SKEW_LIMIT ?=
+.PHONY: port-skew port-skew-case
+port-skew:
+	@mkdir -p $(BUILD)/port_skew
+	@for corner in SS FF; do \
+	    PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) $(call layout_corner,flow/port_skew.tcl,$$corner,$(BUILD)/port_skew/$$corner.log); \
+	    grep '^port skew' $(BUILD)/port_skew/$$corner.log; \
+	done
+
+port-skew-case:
+	@status=0; $(MAKE) --no-print-directory port-skew PORT_SKEW_LIMIT=1 > $(BUILD)/port_skew_case.log 2>&1 || status=$$?; \
+	grep 'FAIL' $(BUILD)/port_skew_case.log | head -n 3; \
+	if [ $$status -eq 0 ] || ! grep -q '^port skew: FAIL at SS' $(BUILD)/port_skew_case.log; then \
+	    echo "port-skew-case: the check did not fail at a 1 ps limit"; exit 1; fi
+	@echo "port skew case: a 1 ps limit failed"
+	@$(MAKE) --no-print-directory port-skew > /dev/null
 
 # Timing report of the signed-off layout
 # Each mode and corner is timed in a session of its own, on the sign-off's
