@@ -64,7 +64,8 @@ $(BUILD)/synth/inputs.sha: FORCE
 
 else
 # Release 3.0's netlist, made by the release layout's synthesis if it is
-# not there yet, and copied in only if it has the recorded checksum
+# not there yet, and copied in only if it has the recorded checksum, with
+# the synthesis stages that the equivalence check takes as hints
 $(BUILD)/synth/$(TOP).v: FORCE
 	@test -f $(RELEASE_BUILD)/synth/$(TOP).v || \
 	    $(MAKE) --no-print-directory LAYOUT=release BUILD=$(RELEASE_BUILD) THREADS=$(RELEASE_THREADS) WCLK_PERIOD_PS=876.8 synth
@@ -73,6 +74,7 @@ $(BUILD)/synth/$(TOP).v: FORCE
 	@cd $(RELEASE_BUILD)/synth && sha256sum --check --strict $(abspath $(@D))/recorded.sha256.new \
 	    | sed 's/^/netlist: release 3.0 /' || { echo "netlist: FAIL $(RELEASE_BUILD)/synth differs from $(NETLIST_CHECKSUM)"; exit 1; }
 	@for file in $(TOP).v synchronizers.txt; do cmp -s $(RELEASE_BUILD)/synth/$$file $(@D)/$$file || cp $(RELEASE_BUILD)/synth/$$file $(@D)/; done
+	@rm -rf $(@D)/stages && cp -r $(RELEASE_BUILD)/synth/stages $(@D)/stages
 	@rm -f $(@D)/recorded.sha256.new
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -641,7 +643,13 @@ unit-equivalence:
 	    UNIT_EQUIVALENCE="$(UNIT_EQUIVALENCE)" tests/equivalence/run_units.sh
 
 # Continuous integration: the test command
-ci: model-test function unit-tests ci-flows
+ci: model-test
+	@echo "ci: the function checks and unit testbenches beside both layouts' flows, logs in $(BUILD)/ci_function.log and $(BUILD)/ci_flows.log"
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory function unit-tests > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-flows > $(BUILD)/ci_flows.log 2>&1 || status=1; \
+	wait $$function || status=1; \
+	cat $(BUILD)/ci_function.log $(BUILD)/ci_flows.log; exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES) outline equivalence $(foreach config,$(SIGNOFF_CONFIGS),signoff_early_$(basename $(notdir $(config)))) floorplan_cases corner)
