@@ -990,8 +990,9 @@ signoff-build: synth
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for layout in $(SIGNOFF_LAYOUTS); do echo "== $$layout layout"; cat $(BUILD)/signoff_build_$$layout.log; done; exit $$status
 
-# One layout's checks, sign-off runs and hand-off cases (SIGNOFF_RUNS and
-# HANDOFF_CASES, flow/layouts/LAYOUT.mk)
+# One layout's checks, sign-off runs, margins, port register skew by edge,
+# test-enable slews, equivalence of the final netlist with the RTL and
+# hand-off cases (SIGNOFF_RUNS and HANDOFF_CASES, flow/layouts/LAYOUT.mk)
 signoff-layout:
 	@echo "signoff: $(LAYOUT) layout in $(BUILD)"
 	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
@@ -1000,6 +1001,8 @@ signoff-layout:
 	    signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS) || exit 1; done
 	@$(MAKE) --no-print-directory timing-report
 	@$(MAKE) --no-print-directory port-skew-case port-skew
+	@$(MAKE) --no-print-directory test-mode-slews SLEW_STAGE=base
+	@$(MAKE) --no-print-directory equivalence CHECK_STAGE=final
 	@$(MAKE) --no-print-directory handoff-readback
 	@$(MAKE) --no-print-directory $(HANDOFF_CASES)
 

@@ -405,7 +405,7 @@ derivative").
        spoiled case with an east pin on M5. The check reads the south edge
        alone so far, so neither has run on the derivative. The floorplan
        stage's own test of a pitch and a pin width between pins of one
-       layer passed on all three edges in run d1
+       layer passed on all three edges in run k1
    * - I2
      - The build stamps tie synthesis to the period, so the derivative
        would either be synthesized again at 964.5 ps, which is not release
@@ -418,7 +418,7 @@ derivative").
        thread count.
      - The netlist checksum check, which every derivative build runs
        before its floorplan, and the period in every derivative stamp
-       (``wclk 964.5`` at six threads in run d1)
+       (``wclk 964.5`` at six threads in run k1)
    * - I3
      - Both layouts' views would define a cell ``fsync``, so a library that
        holds both keeps one abstract, and the second chip can get release
@@ -437,5 +437,5 @@ derivative").
        the outline step lays out in each core before it settles the
        square.
      - ``make outline LAYOUT=corner``, which prints its core, die and
-       memory checks without error (on run d1's commit: core 206.982 x
+       memory checks without error (on run k1's commit: core 206.982 x
        207.090 um, die 43,763 um2, narrowest channel 9.956 um)

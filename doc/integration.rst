@@ -462,7 +462,7 @@ receive equalizer against the block's south edge and the LDPC decoder
 against its east edge. It is release 3.0's RTL and synthesized netlist in
 a square outline of its own, laid out and timed at the line clock alone
 ("Tropea-FSYNC specification", section "Corner derivative"). Note that it
-is not yet signed off. The figures below come from its placement (run d1),
+is not yet signed off. The figures below come from its placement (run k1),
 and it has no signed-off timing, clock or supply figures and no hand-off
 views yet. For the chip's floorplan:
 
@@ -488,7 +488,7 @@ library, and neither abstract replaces the other.
 The pins follow ``flow/pin_order_corner.txt``, which gives each edge's
 order, and the specification's section "Corner derivative" gives the
 reasons.
-Positions are pin centres in run d1's DEF, along the edge: x from the west
+Positions are pin centres in run k1's DEF, along the edge: x from the west
 on the south edge, y from the south on the east and west edges.
 
 ======  =====================  ==============================================  =====  ========  ========
@@ -510,7 +510,7 @@ West    Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           3
 Neighbouring pins alternate between the edge's two layers, starting with
 ``tap_coef[0]`` on M5, ``dec_soft[0]`` on M4 and ``cfg_in_data[0]`` on M4,
 and each is moved to the nearest track of its layer (M4 every 48 nm and M6
-every 64 nm across the east and west edges). In run d1's DEF, pins on one
+every 64 nm across the east and west edges). In run k1's DEF, pins on one
 layer stand apart by:
 
 ======  ======  ==============  ===============
@@ -533,7 +533,7 @@ M7 and nothing above.
 The supply pins are of release 3.0's kind: vertical M7 straps across the
 core, 0.544 um wide, each net at a 10.8 um pitch, with the first ``VSS``
 strap centred 2.0 um from the core's west edge. The square core takes 19
-of each. In run d1's DEF the ``VSS`` centres lie at x = 3.080 + 10.8 k um
+of each. In run k1's DEF the ``VSS`` centres lie at x = 3.080 + 10.8 k um
 and the ``VDD`` centres at x = 4.168 + 10.8 k um (k = 0 to 18), from
 y = 1.071 to 208.179 um. Feed them as "Supplies" describes. The block's
 own drop has not been measured on this layout.

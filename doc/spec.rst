@@ -875,7 +875,7 @@ Outline
 ``make outline LAYOUT=corner`` derives the outline as in "Floorplan", from
 release 3.0's netlist, at 53% utilization and aspect ratio 1.0. It lays out
 the derivative's memory plan in every core that it tries, so the taps are
-counted around the memories where they will stand. On the commit of run d1
+counted around the memories where they will stand. On the commit of run k1
 (3a7b69b) it gave these areas:
 
 =======================================  ========
@@ -917,7 +917,7 @@ pair and the third faces the open core. The snapshot memories stand at the
 north-east corner, the tags memory under the taps memory, both in R0, so
 that their pins face west toward the tap engine. As in release 3.0, each
 channel holds its memories' write-data and read-data registers. Places are
-lower-left corners in d1's DEF:
+lower-left corners in k1's DEF:
 
 ===================================  ===========  =======  =======
 Memory                               Orientation  x, um    y, um
@@ -936,7 +936,7 @@ Snapshot tags (14.63 x 6 um)         R0           193.428  151.296
 ===================================  ===========  =======  =======
 
 The floorplan stage checks the memories by query, as for release 3.0. In
-d1 the narrowest channel in front of a memory's pins is 9.956 um, and 548
+k1 the narrowest channel in front of a memory's pins is 9.956 um, and 548
 rows stand under the tags memory's halo where its pins need 22.
 
 Pins
@@ -948,7 +948,7 @@ memories near it, from 2.0 um inside the corner, alternate between the
 edge's two layers and move to the nearest track of their layer. M5 and M7
 run vertically, so they take the south edge as in release 3.0. On the east
 and west edges every pin of one of them would stand on the same track, so
-those edges take the horizontal M4 and M6. Run d1 placed them so:
+those edges take the horizontal M4 and M6. Run k1 placed them so:
 
 =====  ======  ====  ================  ========  ================================================
 Edge   Layers  Pins  Span, um          Step, um  Order (south west to east, east and west
@@ -970,20 +970,20 @@ The east pins stop under the snapshot stack and the west pins under slice
 2's memories. The floorplan stage stops if two pins of one layer stand less
 than a pitch and a pin width apart. Every input whose nearest load would
 stand over 50 um from its pin gets a buffer at the pin, as in release 3.0.
-In d1 that is 92 inputs (46 of ``rx_soft``, 32 of ``cfg_in_data``, 13 of
+In k1 that is 92 inputs (46 of ``rx_soft``, 32 of ``cfg_in_data``, 13 of
 ``scan_in`` and ``wrst_n``), against 30 in release 3.0's placement.
 
 Placement
 ~~~~~~~~~
 
-Run d1 is ``make place LAYOUT=corner`` on commit 3a7b69b at six threads.
+Run k1 is ``make place LAYOUT=corner`` on commit 3a7b69b at six threads.
 Release 3.0's placement is run p5, at 876.8 ps and eight threads. Each is
 timed at SS with ideal clocks at its own period, so their slacks do not
 compare directly. Both worst paths run from the input capture's partial
 sums to the hunter's weak flag.
 
 =====================================  ================  ================
-Figure                                 Release 3.0 (p5)  Derivative (d1)
+Figure                                 Release 3.0 (p5)  Derivative (k1)
 =====================================  ================  ================
 ``wclk`` period                        876.8 ps          964.5 ps
 Worst setup slack                      +23.3 ps          +33.7 ps
@@ -1005,8 +1005,8 @@ that the buffers of a long net do not stretch them. Regions are the area
 centroid and the span of 90% of the cells on each axis, in um:
 
 =================  ======  ========  ==============  ===============  ==============  ==============
-Unit               Cells   Of them   Centre, d1      x, d1            y, d1           Centre, p5
-                   (d1)    added
+Unit               Cells   Of them   Centre, k1      x, k1            y, k1           Centre, p5
+                   (k1)    added
 =================  ======  ========  ==============  ===============  ==============  ==============
 Input capture      1,654   153       143.0, 34.1     132.0 to 154.0   13.4 to 61.4    150.1, 17.8
 Hunter             9,980   359       124.4, 56.1     102.1 to 161.3   25.2 to 113.5   139.3, 33.1
@@ -1031,7 +1031,7 @@ buffer's 1,152 read-data registers through its logic to the released word.
 A bit's mean wire, in um:
 
 =====================  ====================================  ====  ======  ======
-Bus                    Registers                             Bits  p5      d1
+Bus                    Registers                             Bits  p5      k1
 =====================  ====================================  ====  ======  ======
 Window words 1 and 2   ``u_rx.word1_q``, ``u_rx.word2_q``    384   19.2    21.2
 Window word 0          ``u_rx.word0_q``                      192   28.8    27.2
@@ -1041,7 +1041,7 @@ Working taps           ``u_tap.tap_coef``                    256   65.2    269.9
 =====================  ====================================  ====  ======  ======
 
 The window stays inside the input capture, the hunter and the shifter
-(registers between x 121.8 and 148.9 um and y 20.8 and 70.2 um in d1). The
+(registers between x 121.8 and 148.9 um and y 20.8 and 70.2 um in k1). The
 aligned word runs from the shifter (centre 143.9, 86.4) to the syndrome
 checker east of it, to the ``dec_soft`` pins on the east edge and to the
 write-data registers in the memory channels (x 20.3 to 119.3, y 51.4 to
@@ -1057,7 +1057,7 @@ pins were all at the west end.
 The wire of these paths and of the nets at the memories, in um:
 
 ============================================  ========  ========  ========
-Wire                                          p5        d1        Change
+Wire                                          p5        k1        Change
 ============================================  ========  ========  ========
 Window words 1 and 2                          7,391     8,130     +739
 Window word 0                                 5,533     5,230     −303
@@ -1087,11 +1087,21 @@ registers stand south-west of the taps memory's pins and its read taps
 average 37.6 um a net against 20.5 um. The working taps alone add 52.4 mm,
 72% of the derivative's added wire.
 
+Run k2 (commit 8fff0f5 with the soft input at the west end of the south
+edge and the taps and verdict at its east end) put the tap pins nearer the
+tap registers. The registers stayed beside the snapshot memories, about
+150 um north of the pins, so the working taps still took 51.5 mm, 17.6 mm
+less than in k1, while the soft data now crossed the block on its way to
+the decoder. Global placement fell from −12.2 to −72.5 ps and placement
+closed at +23.6 ps against k1's +33.7 ps. The taps change only when a
+clean codeword steps them, so their wire costs little power, and the pin
+order stays k1's.
+
 By the unit of the driver, in um, with the wire of the other nets beside
 it:
 
 ==========================  ========  ========  ===============  ===============
-Nets driven by              p5        d1        p5, other nets   d1, other nets
+Nets driven by              p5        k1        p5, other nets   k1, other nets
 ==========================  ========  ========  ===============  ===============
 Input capture               16,538    18,031    4,322            5,936
 Hunter                      64,271    63,647    63,948           62,798
@@ -1118,15 +1128,60 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is planned as in "Clock-skew schedule", with the same groups and
-the same method. S1 holds the nine hold-buffer memory clocks, S2 the two
-snapshot memory clocks, S3 the syndrome checker's staging and shift-select
-registers and S4 the hunter's state and offset. Each offset balances the
-worst setup slack into and out of its group at SS and is capped where its
-hold cost at FF would need buffers. The memories and the registers around
-them stand elsewhere than in release 3.0, so the offsets are to be derived
-again with ``make skew-analysis LAYOUT=corner`` on the derivative's
-placement, starting from release 3.0's plan (S1 and S2 at −75 ps, S3 and
-S4 on the tree's mean). The limits stay as given there.
+the same method. ``make skew-analysis LAYOUT=corner`` measured two
+placements of the derivative with ideal clocks: k1, and k3, whose two end
+pins of the east and west edges stand one track further in (commit
+029bbfe) and which is the layout that the release signs off. In ps:
+
+=====  ============================  ====  =======  ========  =========  =======  ========
+Group  Sinks                         Run   Setup    Setup     Setup      Hold in  Hold out
+                                           in, SS   out, SS   loop, SS   FF       FF
+=====  ============================  ====  =======  ========  =========  =======  ========
+S1     9 hold-buffer memory clocks   k1    602.2    614.9     none       −5.8     187.4
+S1                                   k3    596.5    611.9     none       −5.8     187.4
+S2     2 snapshot memory clocks      k1    629.4    463.5     none       9.3      217.5
+S2                                   k3    623.8    459.5     none       7.6      218.5
+S3     274 staging and shift-select  k1    167.0    133.1     668.8      47.9     21.5
+S3                                   k3    87.9     188.0     669.4      47.5     10.4
+S4     8 hunter state and offset     k1    222.8    152.1     264.8      70.7     22.8
+S4                                   k3    193.6    35.2      233.3      76.2     20.0
+=====  ============================  ====  =======  ========  =========  =======  ========
+
+The plan stays release 3.0's. Hold into the hold-buffer memories is
+−5.8 ps at FF on 1,242 inputs, as in release 3.0, so S1 keeps −75 ps
+(about −41 ps at FF). S2 balances its setup at about −83 ps, and −75 ps
+keeps its memories on S1's schedule. The balance point of S3 moves from
+−17 ps in k1 to +50 ps in k3, so it follows the placer rather than the
+design, and both sides keep at least 87.9 ps at SS. A late S3 would also
+add its offset to the insertion delay of 274 sinks, where the latest sink
+keeps about 20 ps to the 350 ps limit. S4 would balance early, at −35 and
+−79 ps, but its 20.0 ps of hold out of the group at FF caps it near
+−27 ps before hold buffers are needed. The block's worst routed paths
+(k3, +22.1 ps in the layout tool's final timing at SS) run from the input
+capture's window to the scorers' partial sums, in no group, so an early
+S4 would spend hold for paths that are not the worst. S3 and S4 therefore
+stay on the tree's mean.
+
+The tree trades the other way from release 3.0's. Release 3.0 hangs the
+register tree on the root with no delay buffer, to keep the latest sink
+inside 350 ps at 876.8 ps, and accepts a wider spread. The derivative
+keeps that tree, and in the square the sinks stand closer together, so
+the spread shrinks while the insertion grows. Routed, from the offset
+tables at SS:
+
+==================================  ======================  ===================
+Figure                              Release 3.0 (r14, r15)  Derivative (k3)
+==================================  ======================  ===================
+S1, S2, S3, S4 offsets              −71.2, −68.5, −6.2,     −85.3, −69.2, −2.7,
+                                    −7.4 ps                 +0.2 ps
+Insertion at the latest sink        323.4 ps                331.0 ps
+Margin to the 350 ps limit          26.6 ps                 19.0 ps
+Unscheduled skew                    52.5 ps                 33.5 ps
+==================================  ======================  ===================
+
+Every offset is within 20 ps of its plan and within ±100 ps. At FF the
+groups reach −42.5, −38.7, −2.0 and −0.1 ps, the latest sink 196.7 ps and
+the unscheduled skew 20.7 ps.
 
 Power
 -----
