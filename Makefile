@@ -710,6 +710,11 @@ own-check-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb $(BUILD)/stitch/$(TOP).odb
 # constraints are written by the timer, one single-threaded session for
 # each grade, mode and corner, THREADS at a time. Logs and working files go
 # to handoff_work.
+# The views carry the layout's hand-off cell name (HANDOFF_CELL,
+# flow/layouts/LAYOUT.mk) in their cells, libraries, modules and file
+# names, and the layout database keeps $(TOP). The timing models take it
+# from the layout tool, the LEF, netlist and SPEF from a text step in the
+# same session, and the GDS from KLayout.
 .PHONY: handoff handoff-readback handoff-cases outline-reference
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
@@ -732,7 +737,7 @@ MODEL_GRADE = $(firstword $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(WCLK
 MODEL_OTHER_GRADES = $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(WCLK_PERIOD_PS),$(call grade_period,$(grade))),,$(grade)))
 MODEL_CHECK_CORNER ?= FF
 MODEL_CHECKS = $(HANDOFF_WORK)/model_check
-MODEL_CHECK_LIB = $(TOP)_$(MODEL_CHECK_CORNER).lib
+MODEL_CHECK_LIB = $(HANDOFF_CELL)_$(MODEL_CHECK_CORNER).lib
 
 # Outline and pins that every hand-off of the layout must keep
 # (OUTLINE_REFERENCE, flow/layouts/LAYOUT.mk). make outline-reference
@@ -758,27 +763,27 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
 	@python3 scripts/handoff_tables.py grades --grades "$(HANDOFF_GRADES)" --model-period $(WCLK_PERIOD_PS)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(MODEL_CHECKS)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_STEP=model HANDOFF_GRADE=$(MODEL_GRADE) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_STEP=model HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_GRADE=$(MODEL_GRADE) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/model_$${mode}_$${corner}.log); done; done
 	@for entry in $(MODEL_OTHER_GRADES); do grade=$${entry%%:*}; period=$${entry#*:}; \
-	    HANDOFF_STEP=model HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=func \
+	    HANDOFF_STEP=model HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=func \
 	    HANDOFF_CORNER=$(MODEL_CHECK_CORNER) HANDOFF_MODEL_DIR=$(MODEL_CHECKS)/$$grade \
 	    $(call layout,flow/handoff.tcl,$(MODEL_CHECKS)/model_$$grade.log); \
 	    python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
 	        --against $(MODEL_CHECKS)/$$grade/$(MODEL_CHECK_LIB) --grade $$grade --period $$period \
 	        --summary $(MODEL_CHECKS)/$$grade.json || exit 1; done
 	@$(call each_session,BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    HANDOFF_STEP=sdc HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_STEP=sdc HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    nice $(STA) -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$${grade}_$${mode}_$${corner}.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${grade}_$${mode}_$${corner}.log; exit 1; })
-	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	@$(PYTHON_EXE) scripts/handoff_tables.py gds --gds $(BUILD)/final/$(TOP).gds --cell $(HANDOFF_CELL) --design $(TOP) \
+	    --out $(HANDOFF)/$(HANDOFF_CELL).gds
 	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
-	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF) \
+	    --skew-table $(BUILD)/final/skew_table.rst --cell $(HANDOFF_CELL) --design $(TOP) --out $(HANDOFF) \
 	    --grades "$(HANDOFF_GRADES)" --model-period $(WCLK_PERIOD_PS) \
 	    --model-checks $(foreach grade,$(MODEL_OTHER_GRADES),$(MODEL_CHECKS)/$(call grade_name,$(grade)).json)
-	@python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) --def $(BUILD)/final/$(TOP).def \
-	    --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/$(TOP)_pins.csv --top $(TOP)
-	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(MODEL_CHECKS)/model_*.log $(HANDOFF_WORK)/sdc_*.log
+	@$(OUTLINE_CHECK)
+	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(if $(MODEL_OTHER_GRADES),$(MODEL_CHECKS)/model_*.log) $(HANDOFF_WORK)/sdc_*.log
 
 outline-reference: $(BUILD)/final/$(TOP).odb
 	@python3 scripts/handoff_tables.py outline-reference --def $(BUILD)/final/$(TOP).def --recorded $(RELEASE_SHA) \
@@ -793,8 +798,8 @@ outline-reference: $(BUILD)/final/$(TOP).odb
 # HANDOFF_SDC_EDIT names a sed script that spoils a copy of the constraints.
 READBACK ?= $(BUILD)/handoff_readback
 HANDOFF_SDC_EDIT ?=
-READBACK_ENV = env -u WCLK_PERIOD_PS BUILD_DIR=$(BUILD) READBACK_GRADE=$$grade READBACK_MODE=$$mode \
-    READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
+READBACK_ENV = env -u WCLK_PERIOD_PS BUILD_DIR=$(BUILD) READBACK_CELL=$(HANDOFF_CELL) READBACK_GRADE=$$grade \
+    READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
 
 handoff-readback:
 	@test -f $(HANDOFF)/MANIFEST.rst || { echo "handoff-readback: no views in $(HANDOFF), run make handoff"; exit 1; }
@@ -806,7 +811,8 @@ handoff-readback:
 	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=model \
 	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${grade}_$${mode}_$${corner}.log 2>&1) || true
 	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --top $(TOP) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) --outline $(OUTLINE_REFERENCE) \
+	    --cell $(HANDOFF_CELL) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
+	    --outline $(OUTLINE_REFERENCE) \
 	    --grades "$(HANDOFF_GRADE_NAMES)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
 # Each sed script in tests/cases/handoff spoils a copy of the plain
@@ -824,6 +830,7 @@ handoff-cases:
 	    grep -q "^FAIL.*$$expect" $$log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
 	done
 	@echo "handoff cases: every spoiled copy failed"
+	$(if $(MODEL_OTHER_GRADES),,@echo "handoff cases: $(HANDOFF_GRADE_NAMES) is the layout's one grade, so no model is written at another period and no model case runs")
 
 # $(call spoiled_cases,FOLDER,COMMAND,VERDICT): COMMAND once for each sed
 # script in tests/cases/FOLDER, with $$edit set to the script, $$kind to the
@@ -847,19 +854,21 @@ endef
 # hand-off LEF or the pin table, as its "# spoils:" line says, and the
 # comparison with release 2.0's outline must fail on it. Each script in
 # tests/cases/models spoils a copy of the model written at the first other
-# grade's period, and the comparison of the models must fail on it. The
+# grade's period, and the comparison of the models must fail on it. A
+# layout of one grade writes no such model, and has no model case. The
 # hand-off folder is only read.
 .PHONY: handoff-outline-cases handoff-model-cases
-handoff-cases: handoff-outline-cases handoff-model-cases
+handoff-cases: handoff-outline-cases $(if $(MODEL_OTHER_GRADES),handoff-model-cases)
 OUTLINE_CHECK = python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) \
-    --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/$(TOP)_pins.csv --top $(TOP)
+    --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(HANDOFF_CELL).lef --table $(HANDOFF)/$(HANDOFF_CELL)_pins.csv \
+    --cell $(HANDOFF_CELL)
 MODEL_CASE_GRADE = $(firstword $(MODEL_OTHER_GRADES))
 MODEL_CHECK = python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
     --against $(MODEL_CHECKS)/$(call grade_name,$(MODEL_CASE_GRADE))/$(MODEL_CHECK_LIB) \
     --grade $(call grade_name,$(MODEL_CASE_GRADE)) --period $(call grade_period,$(MODEL_CASE_GRADE))
 
 handoff-outline-cases:
-	@test -f $(HANDOFF)/$(TOP).lef || { echo "handoff-outline-cases: no LEF in $(HANDOFF), run make handoff"; exit 1; }
+	@test -f $(HANDOFF)/$(HANDOFF_CELL).lef || { echo "handoff-outline-cases: no LEF in $(HANDOFF), run make handoff"; exit 1; }
 	@$(OUTLINE_CHECK)
 	@$(call spoiled_cases,outline,$(OUTLINE_CHECK) --$$kind-edit $$edit --out $$dir,handoff outline: FAIL)
 	@echo "handoff outline cases: every spoiled copy failed"
@@ -898,13 +907,13 @@ handoff-model-cases:
 handoff-cases: handoff-spare-cases
 
 handoff-spare-cases:
-	@test -f $(HANDOFF)/$(TOP)_spares.csv || { echo "handoff-spare-cases: no spare map in $(HANDOFF), run make handoff"; exit 1; }
-	@python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
+	@test -f $(HANDOFF)/$(HANDOFF_CELL)_spares.csv || { echo "handoff-spare-cases: no spare map in $(HANDOFF), run make handoff"; exit 1; }
+	@python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(HANDOFF_CELL)_spares.csv \
 	    --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS)
 	@for edit in tests/cases/spares/*.sed; do \
 	    case=$$(basename $$edit .sed); dir=$(BUILD)/handoff_cases/spares/$$case; rm -rf $$dir; mkdir -p $$dir; \
 	    option=--edit; if grep -q '^# spoils: def$$' $$edit; then option=--def-edit; fi; \
-	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
+	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(HANDOFF_CELL)_spares.csv \
 	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) $$option $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
 	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
 	    grep '^FAIL' $$dir/spares.log | grep -e "$$expect" | head -n 2; \

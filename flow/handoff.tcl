@@ -12,6 +12,8 @@ set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set grade $::env(HANDOFF_GRADE)
 set period $::env(WCLK_PERIOD_PS)
+# Cell name of the views, which may differ from the layout's own
+set cell $::env(HANDOFF_CELL)
 set session $::env(HANDOFF_STEP)_${grade}_${mode}_$corner
 set source_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set out $build/handoff
@@ -36,6 +38,24 @@ proc sdc_chunks {path} {
     close $file
     if {$pending ne ""} { error "$path ends inside a command" }
     return $chunks
+}
+
+# Copy a view, giving the cell the hand-off's name
+# Each pattern holds NAME, the layout's name, between two groups, and must
+# match exactly one line, so that a view whose format has changed stops the
+# step instead of keeping the old name somewhere.
+proc renamed_copy {source target patterns} {
+    set file [open $source rb]
+    set text [read $file]
+    close $file
+    foreach pattern $patterns {
+        set pattern [string map [list NAME $::design] $pattern]
+        set count [regsub -all -line $pattern $text "\\1$::cell\\2" text]
+        if {$count != 1} { error "$source: '$pattern' matches $count lines, not 1" }
+    }
+    set file [open $target wb]
+    puts -nonewline $file $text
+    close $file
 }
 
 # Read the clock gates as the sign-off does, so that shift times the
@@ -68,16 +88,20 @@ if {$::env(HANDOFF_STEP) eq "model"} {
     set model_dir $out
     if {[info exists ::env(HANDOFF_MODEL_DIR)] && $::env(HANDOFF_MODEL_DIR) ne ""} { set model_dir $::env(HANDOFF_MODEL_DIR) }
     file mkdir $model_dir
-    set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
-    write_timing_model -library_name $name $model_dir/$name.lib
-    puts "handoff: $model_dir/$name.lib, grade $grade, wclk $period ps"
+    set name [expr {$mode eq "func" ? "${cell}_$corner" : "${cell}_${mode}_$corner"}]
+    write_timing_model -library_name $name -cell_name $cell $model_dir/$name.lib
+    puts "handoff: $model_dir/$name.lib, cell $cell, grade $grade, wclk $period ps"
     if {$model_dir eq $out && $mode eq "func" && $corner eq "SS"} {
         # Block every layer that the block uses over the whole die, so that a
         # router at the top sees no channel through it.
-        write_abstract_lef -bloat_occupied_layers $out/$design.lef
-        write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$design.v
-        file copy -force $build/final/$design.spef $out/$design.spef
-        puts "handoff: $out/$design.lef, netlist and SPEF"
+        write_abstract_lef -bloat_occupied_layers $work/$design.lef
+        write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $work/$design.v
+
+        # Name the abstract, netlist and parasitics after the hand-off cell
+        renamed_copy $work/$design.lef $out/$cell.lef {{^(MACRO )NAME()$} {^(\s*FOREIGN )NAME( )} {^(END )NAME()$}}
+        renamed_copy $work/$design.v $out/$cell.v {{^(module )NAME( )}}
+        renamed_copy $build/final/$design.spef $out/$cell.spef {{^(\*DESIGN ")NAME(")$}}
+        puts "handoff: $out/$cell.lef, netlist and SPEF"
     }
 } else {
     # Plain constraints (timer)
@@ -87,9 +111,9 @@ if {$::env(HANDOFF_STEP) eq "model"} {
     # by the timer that sign-off uses, from the hand-off netlist and parasitics,
     # one mode and corner at a time.
     foreach lib $libs { read_liberty $lib }
-    read_verilog $out/$design.v
-    link_design $design
-    read_spef $out/$design.spef
+    read_verilog $out/$cell.v
+    link_design $cell
+    read_spef $out/$cell.spef
     set ::clock_tree_built 1
     read_sdc $source_sdc
 
@@ -251,7 +275,7 @@ if {$::env(HANDOFF_STEP) eq "model"} {
     # The readback must find the same slacks under the plain ones. The
     # parasitics are read again, as sign-off does, because a net's reduced model
     # is kept from the first arrival that the constraints asked for.
-    read_spef $out/$design.spef
+    read_spef $out/$cell.spef
     # The gaps that check_setup finds under them are kept too: the readback
     # fails on any gap that the plain constraints add.
     set slacks [open $work/committed_${grade}_${mode}_$corner.tsv w]

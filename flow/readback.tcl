@@ -9,7 +9,7 @@ set grade $::env(READBACK_GRADE)
 set out $::env(READBACK_OUT)
 set handoff $::env(BUILD_DIR)/handoff
 set platform $::env(FLOW_HOME)/platforms/asap7
-set design fsync
+set cell $::env(READBACK_CELL)
 set session ${view}_${grade}_${mode}_$corner
 puts "readback: $session"
 
@@ -35,16 +35,16 @@ if {$view eq "flat"} {
 
     # Read the routed netlist
     foreach lib $libs { read_liberty $lib }
-    read_verilog $handoff/$design.v
-    link_design $design
+    read_verilog $handoff/$cell.v
+    link_design $cell
 } else {
     # Read the abstract and the model, and wrap the block in a top of its own
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $handoff/$design.lef
+    read_lef $handoff/$cell.lef
     foreach lib $libs { read_liberty $lib }
-    read_liberty $handoff/[expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}].lib
-    set master [[ord::get_db] findMaster $design]
-    if {$master eq "NULL"} { error "$handoff/$design.lef has no $design" }
+    read_liberty $handoff/[expr {$mode eq "func" ? "${cell}_$corner" : "${cell}_${mode}_$corner"}].lib
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "$handoff/$cell.lef has no $cell" }
     set widths {}
     set directions {}
     foreach term [$master getMTerms] {
@@ -56,16 +56,16 @@ if {$view eq "flat"} {
         dict set widths $name [expr {max($bit + 1, [dict exists $widths $name] ? [dict get $widths $name] : 0)}]
     }
     set wrapper [open $out/$session.v w]
-    puts $wrapper "module ${design}_top ([join [dict keys $widths] {, }]);"
+    puts $wrapper "module ${cell}_top ([join [dict keys $widths] {, }]);"
     dict for {name width} $widths {
         set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
         puts $wrapper "  [dict get $directions $name] $range$name;"
     }
-    puts $wrapper "  $design u_block ([join [lmap name [dict keys $widths] { string cat . $name ( $name ) }] {, }]);"
+    puts $wrapper "  $cell u_block ([join [lmap name [dict keys $widths] { string cat . $name ( $name ) }] {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
     read_verilog $out/$session.v
-    link_design ${design}_top
+    link_design ${cell}_top
 }
 
 # Read the grade's plain constraints, or a spoiled copy of them
@@ -77,7 +77,7 @@ if {[info exists ::env(HANDOFF_SDC_EDIT)] && $::env(HANDOFF_SDC_EDIT) ne ""} {
 puts "readback: reading constraints $sdc"
 read_sdc $sdc
 puts "readback: constraints read"
-if {$view eq "flat"} { read_spef $handoff/$design.spef }
+if {$view eq "flat"} { read_spef $handoff/$cell.spef }
 
 set results [open $out/$session.tsv w]
 proc result {args} { puts $::results [join $args \t] }
@@ -121,7 +121,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # Sampled ports
 # Each bus is sampled at its west and east end, by the pin table, and every
 # other port that is neither a clock nor held constant is taken whole.
-set pins [open $handoff/${design}_pins.csv]
+set pins [open $handoff/${cell}_pins.csv]
 set west {}
 set east {}
 foreach line [lrange [split [read $pins] \n] 2 end] {
