@@ -722,6 +722,7 @@ STA ?= sta
 OPENROAD ?= openroad
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= SS FF
+LAYOUT_SETTINGS = flow/layouts/$(LAYOUT).tcl
 
 # Speed grades
 # Each grade of the layout (HANDOFF_GRADES, flow/layouts/LAYOUT.mk) is its
@@ -787,14 +788,16 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
 
 outline-reference: $(BUILD)/final/$(TOP).odb
 	@python3 scripts/handoff_tables.py outline-reference --def $(BUILD)/final/$(TOP).def --recorded $(RELEASE_SHA) \
-	    --release $(OUTLINE_RELEASE) --out $(OUTLINE_REFERENCE)
+	    --release $(OUTLINE_RELEASE) --layout-settings $(LAYOUT_SETTINGS) --out $(OUTLINE_REFERENCE)
 
 # Readback of the views, as an integrator reads them
 # The block is timed flat from the hand-off netlist and parasitics by the
 # timer, and as its timing model in a wrapper by OpenROAD, which reads the
 # LEF, with each grade's plain constraints alone in each mode and corner,
 # one session for each, without WCLK_PERIOD_PS. A session that fails leaves
-# no results, and the verdict then fails.
+# no results, and the verdict then fails. The verdict also holds every
+# view's pins against the outline reference and the pin order and edge
+# layers of the layout's settings.
 # HANDOFF_SDC_EDIT names a sed script that spoils a copy of the constraints.
 READBACK ?= $(BUILD)/handoff_readback
 HANDOFF_SDC_EDIT ?=
@@ -812,7 +815,7 @@ handoff-readback:
 	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${grade}_$${mode}_$${corner}.log 2>&1) || true
 	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
 	    --cell $(HANDOFF_CELL) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
-	    --outline $(OUTLINE_REFERENCE) \
+	    --outline $(OUTLINE_REFERENCE) --layout-settings $(LAYOUT_SETTINGS) \
 	    --grades "$(HANDOFF_GRADE_NAMES)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
 # Each sed script in tests/cases/handoff spoils a copy of the plain
@@ -838,7 +841,8 @@ handoff-cases:
 # $(BUILD)/handoff_cases/FOLDER. Each must fail with VERDICT and with the
 # message that the script's "# expect:" line gives.
 define spoiled_cases
-for edit in tests/cases/$(1)/*.sed; do \
+test -n "$(wildcard tests/cases/$(1)/*.sed)" || { echo "no case in tests/cases/$(1)"; exit 1; }; \
+for edit in $(wildcard tests/cases/$(1)/*.sed); do \
     dir=$(BUILD)/handoff_cases/$(1)/$$(basename $$edit .sed); rm -rf $$dir; mkdir -p $$dir; \
     kind=$$(sed -n 's/^# spoils: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
     status=0; $(2) > $$dir/case.log 2>&1 || status=$$?; \
@@ -850,18 +854,18 @@ done
 endef
 
 # Spoiled outlines and models
-# Each script in tests/cases/outline spoils a copy of the final DEF, the
-# hand-off LEF or the pin table, as its "# spoils:" line says, and the
-# comparison with release 2.0's outline must fail on it. Each script in
-# tests/cases/models spoils a copy of the model written at the first other
-# grade's period, and the comparison of the models must fail on it. A
-# layout of one grade writes no such model, and has no model case. The
-# hand-off folder is only read.
+# Each script in tests/cases/outline/LAYOUT spoils a copy of the final DEF,
+# the hand-off LEF or the pin table, as its "# spoils:" line says, and the
+# comparison with the layout's outline reference, pin order and pin edges
+# must fail on it. Each script in tests/cases/models spoils a copy of the
+# model written at the first other grade's period, and the comparison of the
+# models must fail on it. A layout of one grade writes no such model, and
+# has no model case. The hand-off folder is only read.
 .PHONY: handoff-outline-cases handoff-model-cases
 handoff-cases: handoff-outline-cases $(if $(MODEL_OTHER_GRADES),handoff-model-cases)
 OUTLINE_CHECK = python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) \
     --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(HANDOFF_CELL).lef --table $(HANDOFF)/$(HANDOFF_CELL)_pins.csv \
-    --cell $(HANDOFF_CELL)
+    --cell $(HANDOFF_CELL) --layout-settings $(LAYOUT_SETTINGS)
 MODEL_CASE_GRADE = $(firstword $(MODEL_OTHER_GRADES))
 MODEL_CHECK = python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
     --against $(MODEL_CHECKS)/$(call grade_name,$(MODEL_CASE_GRADE))/$(MODEL_CHECK_LIB) \
@@ -870,7 +874,7 @@ MODEL_CHECK = python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODE
 handoff-outline-cases:
 	@test -f $(HANDOFF)/$(HANDOFF_CELL).lef || { echo "handoff-outline-cases: no LEF in $(HANDOFF), run make handoff"; exit 1; }
 	@$(OUTLINE_CHECK)
-	@$(call spoiled_cases,outline,$(OUTLINE_CHECK) --$$kind-edit $$edit --out $$dir,handoff outline: FAIL)
+	@$(call spoiled_cases,outline/$(LAYOUT),$(OUTLINE_CHECK) --$$kind-edit $$edit --out $$dir,handoff outline: FAIL)
 	@echo "handoff outline cases: every spoiled copy failed"
 
 # The grade check must fail on a period that the grade's sign-off
