@@ -795,9 +795,10 @@ outline-reference: $(BUILD)/final/$(TOP).odb
 # timer, and as its timing model in a wrapper by OpenROAD, which reads the
 # LEF, with each grade's plain constraints alone in each mode and corner,
 # one session for each, without WCLK_PERIOD_PS. A session that fails leaves
-# no results, and the verdict then fails. The verdict also holds every
-# view's pins against the outline reference and the pin order and edge
-# layers of the layout's settings.
+# no results, and the verdict then fails. The verdict also holds each view
+# against the final stage under the hand-off cell name, and every view's
+# pins against the outline reference and the pin order and edge layers of
+# the layout's settings.
 # HANDOFF_SDC_EDIT names a sed script that spoils a copy of the constraints.
 READBACK ?= $(BUILD)/handoff_readback
 HANDOFF_SDC_EDIT ?=
@@ -813,8 +814,8 @@ handoff-readback:
 	@echo "handoff readback: model sessions"
 	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=model \
 	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${grade}_$${mode}_$${corner}.log 2>&1) || true
-	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --cell $(HANDOFF_CELL) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
+	@$(PYTHON_EXE) scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	    --cell $(HANDOFF_CELL) --design $(TOP) --final $(BUILD)/final --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
 	    --outline $(OUTLINE_REFERENCE) --layout-settings $(LAYOUT_SETTINGS) \
 	    --grades "$(HANDOFF_GRADE_NAMES)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
@@ -835,15 +836,16 @@ handoff-cases:
 	@echo "handoff cases: every spoiled copy failed"
 	$(if $(MODEL_OTHER_GRADES),,@echo "handoff cases: $(HANDOFF_GRADE_NAMES) is the layout's one grade, so no model is written at another period and no model case runs")
 
-# $(call spoiled_cases,FOLDER,COMMAND,VERDICT): COMMAND once for each sed
-# script in tests/cases/FOLDER, with $$edit set to the script, $$kind to the
-# word of its "# spoils:" line and $$dir to a folder of its own under
-# $(BUILD)/handoff_cases/FOLDER. Each must fail with VERDICT and with the
-# message that the script's "# expect:" line gives.
+# $(call spoiled_cases,FOLDER,COMMAND,VERDICT): COMMAND once for each case
+# (a sed script, or a Python script for a GDS) in tests/cases/FOLDER, with
+# $$edit set to the case, $$kind to the word of its "# spoils:" line and
+# $$dir to a folder of its own under $(BUILD)/handoff_cases/FOLDER. Each
+# must fail with VERDICT and with the message that the case's "# expect:"
+# line gives.
 define spoiled_cases
-test -n "$(wildcard tests/cases/$(1)/*.sed)" || { echo "no case in tests/cases/$(1)"; exit 1; }; \
-for edit in $(wildcard tests/cases/$(1)/*.sed); do \
-    dir=$(BUILD)/handoff_cases/$(1)/$$(basename $$edit .sed); rm -rf $$dir; mkdir -p $$dir; \
+test -n "$(wildcard tests/cases/$(1)/*.sed tests/cases/$(1)/*.py)" || { echo "no case in tests/cases/$(1)"; exit 1; }; \
+for edit in $(wildcard tests/cases/$(1)/*.sed tests/cases/$(1)/*.py); do \
+    dir=$(BUILD)/handoff_cases/$(1)/$$(basename $${edit%.*}); rm -rf $$dir; mkdir -p $$dir; \
     kind=$$(sed -n 's/^# spoils: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
     status=0; $(2) > $$dir/case.log 2>&1 || status=$$?; \
     grep '^FAIL' $$dir/case.log | grep -e "$$expect" | head -n 2; \
@@ -926,6 +928,22 @@ handoff-spare-cases:
 	    grep -q "^FAIL.*$$expect" $$dir/spares.log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
 	done
 	@echo "handoff spare cases: every spoiled copy failed"
+
+# Spoiled views
+# Each case in tests/cases/handoff_views spoils a copy of one hand-off view,
+# as its "# spoils:" line says (lef, netlist, parasitics, the model at SS,
+# or the GDS through a Python script), and the comparison of the views with
+# the final stage must fail on it. The hand-off folder is only read.
+.PHONY: handoff-view-cases
+handoff-cases: handoff-view-cases
+VIEW_CHECK = $(PYTHON_EXE) scripts/handoff_tables.py view-check --handoff $(HANDOFF) --cell $(HANDOFF_CELL) \
+    --design $(TOP) --final $(BUILD)/final --corners "$(HANDOFF_CORNERS)"
+
+handoff-view-cases:
+	@test -f $(HANDOFF)/MANIFEST.rst || { echo "handoff-view-cases: no views in $(HANDOFF), run make handoff"; exit 1; }
+	@$(VIEW_CHECK)
+	@$(call spoiled_cases,handoff_views,$(VIEW_CHECK) --edit $$edit --out $$dir,handoff views: FAIL)
+	@echo "handoff view cases: every spoiled copy failed"
 
 # Sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which

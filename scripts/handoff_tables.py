@@ -858,6 +858,210 @@ def check_outline(args):
     print(f"handoff outline: PASS (the outline and pins of {args.reference}, the pin edges of {args.layout_settings})")
 
 
+# Hand-off views against the signed-off layout
+# The views carry the hand-off's cell name, and the layout database, its
+# final views and the sign-off keep the layout's own. Each view must be the
+# final stage's but for that name: the netlist and parasitics as text, the
+# GDS cell by cell and shape by shape, the LEF by its size and pins against
+# the final DEF, and each timing model by its names and pins against the LEF.
+VIEW_KINDS = {"lef": ".lef", "netlist": ".v", "parasitics": ".spef", "model": "_SS.lib", "layout": ".gds"}
+
+
+def renamed_text(view, final, pattern, cell, design, label, problem):
+    """The view must name the cell once where the pattern's group stands, and equal the final file but for it."""
+    text, reference = view.read_bytes(), final.read_bytes()
+    names = [name.decode() for name in re.findall(pattern, text, re.M)]
+    if names != [cell]:
+        problem(f"views: the {label} ({view.name}) names {' and '.join(names) or 'nothing'} there, not {cell}")
+        return
+    found = re.search(pattern, text, re.M)
+    restored = text[:found.start(1)] + design.encode() + text[found.end(1):]
+    if restored != reference:
+        ours, theirs = restored.split(b"\n"), reference.split(b"\n")
+        line = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+        quote = [lines[line].decode(errors="replace").strip()[:80] if line < len(lines) else "the end"
+                 for lines in (ours, theirs)]
+        problem(f"views: the {label} ({view.name}) differs from {final} at line {line + 1}: '{quote[0]}' against '{quote[1]}'")
+        return
+    say(f"views: the {label} ({view.name}) is {final} with the cell named {cell}")
+
+
+def lef_directions(path, cell):
+    """Direction of each signal pin of the macro."""
+    directions = {}
+    inside = False
+    pin = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if words[:1] == ["MACRO"]:
+            inside = words[1:2] == [cell]
+        elif inside and words[:1] == ["PIN"]:
+            pin = words[1].replace("\\", "")
+        elif inside and pin and words[:1] == ["DIRECTION"]:
+            directions[pin] = words[1].lower()
+        elif inside and pin and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+            directions.pop(pin, None)
+            pin = None
+        elif words[:1] == ["END"] and words[1:2] == [pin]:
+            pin = None
+    return directions
+
+
+def liberty_directions(text):
+    found = re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;', text, re.M)
+    return {name.replace("\\", ""): direction for name, direction in found}
+
+
+def compare_pin_sets(label, found, reference, problem):
+    only_found = sorted(set(found) - set(reference))
+    only_reference = sorted(set(reference) - set(found))
+    turned = sorted(name for name in set(found) & set(reference) if found[name] != reference[name])
+    if only_found or only_reference or turned:
+        problem(f"views: {label}: only there {only_found[:3]}, only in the LEF {only_reference[:3]}, "
+                f"of another direction {turned[:3]}")
+
+
+def compare_gds(view, final, cell, design, problem):
+    """The GDS's cells and shapes against the final GDS, with its top cell named back."""
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        problem(f"views: cannot compare the GDS without KLayout's Python module ({error})")
+        return
+    handed, signed = db.Layout(), db.Layout()
+    handed.read(str(view))
+    signed.read(str(final))
+    tops = sorted(top.name for top in handed.top_cells())
+    final_tops = sorted(top.name for top in signed.top_cells())
+    if final_tops != [design]:
+        problem(f"views: the final GDS ({final}) has the top cells {final_tops}, not {design}")
+        return
+    if tops != [cell]:
+        problem(f"views: the GDS ({view.name}) has the top cells {tops}, not {cell}")
+        return
+    if cell != design and handed.cell(design) is not None:
+        problem(f"views: the GDS ({view.name}) holds a cell {design} below its top")
+        return
+    if handed.dbu != signed.dbu:
+        problem(f"views: the GDS ({view.name}) has a database unit of {handed.dbu} um, the final GDS {signed.dbu} um")
+        return
+    handed.top_cell().name = design
+    if not db.LayoutDiff().compare(signed, handed, 0):
+        names, final_names = {c.name for c in handed.each_cell()}, {c.name for c in signed.each_cell()}
+        counts = []
+        for layer in signed.layer_indexes():
+            info = signed.get_info(layer)
+            other = handed.find_layer(info.layer, info.datatype)
+            for signed_cell in signed.each_cell():
+                handed_cell = handed.cell(signed_cell.name)
+                if handed_cell is None or other is None:
+                    continue
+                theirs, ours = signed_cell.shapes(layer).size(), handed_cell.shapes(other).size()
+                if ours != theirs:
+                    counts.append(f"{signed_cell.name} {info.layer}/{info.datatype} holds {ours} shapes, not {theirs}")
+        problem(f"views: the GDS's cells or shapes ({view.name}) differ from the final GDS's ({final}): "
+                f"cells only there {sorted(names - final_names)[:3]}, only in the final GDS {sorted(final_names - names)[:3]}"
+                + (f", {'; '.join(counts[:2])}" if counts else ", with the same count of shapes in each cell and layer"))
+        return
+    say(f"views: the GDS ({view.name}) is {final} with the top cell named {cell}, "
+        f"{handed.cells()} cells and {len(list(handed.layer_indexes()))} layers alike")
+
+
+def check_views(handoff, cell, final, design, corners, problem, spoiled=None):
+    """Names and contents of the hand-off views against the final stage (spoiled: file name to a spoiled copy)."""
+    final = Path(final)
+    views = {name: handoff / name for name in
+             [f"{cell}{suffix}" for suffix in (".lef", ".v", ".spef", ".gds")] +
+             [f"{cell}{mode}_{corner}.lib" for mode in ("", "_shift") for corner in corners]}
+    views.update(spoiled or {})
+    missing = [name for name, path in views.items() if not path.is_file()]
+    if missing:
+        problem(f"views: {', '.join(missing)} missing from {handoff}")
+        return
+
+    # Abstract: its names, and its size and pins against the final DEF
+    lef = views[f"{cell}.lef"]
+    lef_text = lef.read_text()
+    for keyword in ("MACRO", "FOREIGN"):
+        names = re.findall(rf"^\s*{keyword} (\S+)", lef_text, re.M)
+        if names != [cell]:
+            problem(f"views: the LEF ({lef.name}) names {' and '.join(names) or 'nothing'} in {keyword}, not {cell}")
+    def_file = final / f"{design}.def"
+    signed_die = def_die(def_file)
+    if re.findall(r"^MACRO (\S+)", lef_text, re.M) == [cell]:
+        sources = outline_sources(def_file, lef, handoff / f"{cell}_pins.csv", cell, signed_die[:2])
+        compare_places(f"the final DEF ({def_file.name})", signed_die, sources[0][2], sources[1:2], problem)
+        say(f"views: the LEF's size and {len(sources[1][2])} pins checked against {def_file}")
+    lef_pins_found = lef_directions(lef, cell)
+
+    # Netlist and parasitics
+    renamed_text(views[f"{cell}.v"], final / f"{design}.v", rb"^module (\S+) \(", cell, design, "netlist", problem)
+    renamed_text(views[f"{cell}.spef"], final / f"{design}.spef", rb'^\*DESIGN "([^"]*)"\s*$', cell, design,
+                 "parasitics", problem)
+
+    # Timing models
+    for name, path in views.items():
+        if not name.endswith(".lib"):
+            continue
+        text = path.read_text()
+        libraries = re.findall(r"^library\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
+        cells = re.findall(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', text, re.M)
+        if libraries != [Path(name).stem]:
+            problem(f"views: the model {name} names its library {' and '.join(libraries) or 'nothing'}, not {Path(name).stem}")
+        if cells != [cell]:
+            problem(f"views: the model {name} holds the cells {' and '.join(cells) or 'none'}, not {cell}")
+        compare_pin_sets(f"the pins of the model {name} against the LEF's", liberty_directions(text), lef_pins_found, problem)
+    say(f"views: {sum(name.endswith('.lib') for name in views)} models name {cell} and its {len(lef_pins_found)} LEF pins")
+
+    # Layout
+    compare_gds(views[f"{cell}.gds"], final / f"{design}.gds", cell, design, problem)
+
+
+def case_lines(path, key):
+    return [line.split(":", 1)[1].strip() for line in open(path) if line.startswith(f"# {key}:")]
+
+
+def spoiled_gds(path, case, out):
+    """A copy of the GDS changed by the case's spoil(layout)."""
+    import klayout.db as db
+    out.mkdir(parents=True, exist_ok=True)
+    layout = db.Layout()
+    layout.read(str(path))
+    steps = {}
+    exec(compile(Path(case).read_text(), str(case), "exec"), steps)
+    steps["spoil"](layout)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    edited = out / path.name
+    layout.write(str(edited), save)
+    say(f"{path} changed by {case} into {edited}")
+    return edited
+
+
+def check_view_case(args):
+    handoff = Path(args.handoff)
+    spoiled = {}
+    if args.edit:
+        kinds = case_lines(args.edit, "spoils")
+        if len(kinds) != 1 or kinds[0] not in VIEW_KINDS:
+            raise SystemExit(f"handoff tables: {args.edit} has no '# spoils:' line with one of {', '.join(VIEW_KINDS)}")
+        name = f"{args.cell}{VIEW_KINDS[kinds[0]]}"
+        copy = spoiled_gds if kinds[0] == "layout" else spoiled_copy
+        spoiled[name] = copy(handoff / name, args.edit, Path(args.out))
+    failures = 0
+
+    def problem(text):
+        nonlocal failures
+        failures += 1
+        fail(text)
+
+    check_views(handoff, args.cell, args.final, args.design, args.corners.split(), problem, spoiled)
+    if failures:
+        print(f"handoff views: FAIL ({failures} problems in {handoff} against {args.final})")
+        sys.exit(1)
+    print(f"handoff views: PASS ({handoff} holds {args.final}'s layout as {args.cell})")
+
+
 # GDS of the hand-off, with the top cell named after the hand-off cell
 def hand_off_gds(args):
     final, out = Path(args.gds), Path(args.out)
@@ -939,6 +1143,9 @@ def readback(args):
         if pins != table:
             problem(f"pins of {name} differ from the pin table: {sorted(pins ^ table)[:6]}")
     say(f"{len(table)} pins alike in the pin table, LEF and Liberty models")
+
+    # Views against the final stage
+    check_views(handoff, cell, args.final, args.design, args.corners.split(), problem)
 
     # Spare table against the DEF
     compare_spares(handoff / f"{cell}_spares.csv", args.def_file, args.lef, problem)
@@ -1145,7 +1352,9 @@ def main():
     check.add_argument("--handoff", required=True)
     check.add_argument("--work", required=True)
     check.add_argument("--cell", required=True, help="the hand-off's cell name")
+    check.add_argument("--design", required=True, help="the layout's own name")
     check.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the views were written from")
+    check.add_argument("--final", required=True, help="the final stage's folder")
     check.add_argument("--layout-settings", required=True, help="the layout's settings, for its pin order and pin edges")
     check.add_argument("--lef", nargs="+", required=True, help="the cells' LEF views, for the spares' input pins")
     check.add_argument("--outline", required=True, help="the released outline and pins")
@@ -1159,17 +1368,26 @@ def main():
     spare_check.add_argument("--edit", help="sed script applied to a copy of the table first")
     spare_check.add_argument("--def-edit", help="sed script applied to a copy of the DEF first")
     spare_check.add_argument("--out", help="folder for the edited copies")
+    view_check = commands.add_parser("view-check")
+    view_check.add_argument("--handoff", required=True)
+    view_check.add_argument("--cell", required=True, help="the hand-off's cell name")
+    view_check.add_argument("--design", required=True, help="the layout's own name")
+    view_check.add_argument("--final", required=True, help="the final stage's folder")
+    view_check.add_argument("--corners", default="SS FF")
+    view_check.add_argument("--edit", help="case that spoils a copy of the view that its '# spoils:' line names")
+    view_check.add_argument("--out", help="folder for the spoiled copy")
     gds = commands.add_parser("gds")
     gds.add_argument("--gds", required=True, help="the final GDS")
     gds.add_argument("--cell", required=True, help="the hand-off's cell name")
     gds.add_argument("--design", required=True, help="the layout's own name, the final GDS's top cell")
     gds.add_argument("--out", required=True)
     args = parser.parse_args()
-    edits = {"spares": ("edit", "def_edit"), "models": ("edit",), "outline": ("def_edit", "lef_edit", "table_edit")}
+    edits = {"spares": ("edit", "def_edit"), "models": ("edit",), "outline": ("def_edit", "lef_edit", "table_edit"),
+             "view-check": ("edit",)}
     if any(getattr(args, name) for name in edits.get(args.command, ())) and not args.out:
         parser.error("an edit needs --out")
     {"views": views, "readback": readback, "spares": check_spares, "grades": check_grades, "models": compare_models,
-     "outline-reference": write_outline_reference, "outline": check_outline,
+     "outline-reference": write_outline_reference, "outline": check_outline, "view-check": check_view_case,
      "gds": hand_off_gds}[args.command](args)
 
 
