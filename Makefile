@@ -945,6 +945,58 @@ handoff-view-cases:
 	@$(call spoiled_cases,handoff_views,$(VIEW_CHECK) --edit $$edit --out $$dir,handoff views: FAIL)
 	@echo "handoff view cases: every spoiled copy failed"
 
+# Hand-offs of several layouts in one library
+# The layout tool reads the LEF and the functional model at SS of each
+# layout in LIBRARY_LAYOUTS, from its hand-off folder under the one build
+# folder, into one session, and each must keep a macro and a Liberty cell
+# of its own, found by its own name. Each sed script in
+# tests/cases/handoff_library spoils copies of the LEF and model, names
+# included, of the layout that its "# spoils:" line names, and the session
+# must then fail with the message of its "# expect:" line.
+.PHONY: handoff-library-case handoff-where
+LIBRARY_LAYOUTS ?= release corner
+LIBRARY_BUILD = $(or $(RELEASE_BUILD),$(BUILD))
+LIBRARY_CASE = $(LIBRARY_BUILD)/handoff_library
+
+# The layout's name, cell name, LEF and functional model at SS
+handoff-where:
+	@echo "$(LAYOUT) $(HANDOFF_CELL) $(HANDOFF)/$(HANDOFF_CELL).lef $(HANDOFF)/$(HANDOFF_CELL)_SS.lib"
+
+# $(call library_session,FOLDER,HAND-OFFS): the session and its verdict on
+# HAND-OFFS, a file of handoff-where lines
+define library_session
+READBACK_VIEW=library READBACK_OUT=$(1) READBACK_LEFS="$$(cut -d' ' -f3 $(2))" READBACK_LIBS="$$(cut -d' ' -f4 $(2))" \
+    $(call layout,flow/readback.tcl,$(1)/session.log) && \
+python3 scripts/handoff_tables.py library --results $(1)/library.tsv $$(sed 's/^/--layout /' $(2))
+endef
+
+handoff-library-case:
+	@rm -rf $(LIBRARY_CASE) && mkdir -p $(LIBRARY_CASE)/views
+	@for layout in $(LIBRARY_LAYOUTS); do \
+	    $(MAKE) --no-print-directory -s LAYOUT=$$layout BUILD=$(LIBRARY_BUILD) handoff-where || exit 1; \
+	done > $(LIBRARY_CASE)/views/hand_offs.txt
+	@while read layout cell lef lib; do \
+	    test -f $$lef -a -f $$lib || { echo "handoff-library-case: no $$lef or $$lib, run make handoff LAYOUT=$$layout"; exit 1; }; \
+	done < $(LIBRARY_CASE)/views/hand_offs.txt
+	@$(call library_session,$(LIBRARY_CASE)/views,$(LIBRARY_CASE)/views/hand_offs.txt)
+	@test -n "$(wildcard tests/cases/handoff_library/*.sed)" || { echo "handoff-library-case: no case in tests/cases/handoff_library"; exit 1; }
+	@for edit in $(wildcard tests/cases/handoff_library/*.sed); do \
+	    dir=$(LIBRARY_CASE)/$$(basename $$edit .sed); mkdir -p $$dir; \
+	    spoils=$$(sed -n 's/^# spoils: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    grep -q "^$$spoils " $(LIBRARY_CASE)/views/hand_offs.txt || { echo "$$edit: spoils $$spoils, which is not read"; exit 1; }; \
+	    while read layout cell lef lib; do \
+	        if [ "$$layout" != "$$spoils" ]; then echo "$$layout $$cell $$lef $$lib"; continue; fi; \
+	        for view in $$lef $$lib; do sed -f $$edit $$view > $$dir/$$(basename $$view | sed -f $$edit); done; \
+	        echo "$$layout $$cell $$dir/$$(basename $$lef | sed -f $$edit) $$dir/$$(basename $$lib | sed -f $$edit)"; \
+	    done < $(LIBRARY_CASE)/views/hand_offs.txt > $$dir/hand_offs.txt; \
+	    status=0; ( $(call library_session,$$dir,$$dir/hand_offs.txt) ) > $$dir/case.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $$dir/case.log | grep -e "$$expect" | head -n 2; \
+	    if [ $$status -eq 0 ] || ! grep -q '^handoff library: FAIL' $$dir/case.log; then \
+	        echo "$$edit: the library session did not fail on it"; tail -n 3 $$dir/case.log; exit 1; fi; \
+	    grep -q "^FAIL.*$$expect" $$dir/case.log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
+	done
+	@echo "handoff library case: the views named alike failed"
+
 # Sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # is then committed.

@@ -1,14 +1,58 @@
 # Readback of the hand-off views
 
+set view $::env(READBACK_VIEW)
+set out $::env(READBACK_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+if {$view eq "library"} {
+    # Read several hand-offs' abstracts and models into one library
+    # As a chip's library would take them: the technology, every LEF, then
+    # every Liberty model, each in the order given.
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach lef $::env(READBACK_LEFS) { read_lef $lef }
+    foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
+    set results [open $out/library.tsv w]
+    set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+    # List every macro, and what each name finds
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set pins [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; $term getName }]
+            puts $results [join [list master [$lib getName] [$master getName] [expr {[$master getWidth] / double($microns)}] \
+                [expr {[$master getHeight] / double($microns)}] [join [lsort $pins] ,]] \t]
+            lappend names [$master getName]
+        }
+    }
+    foreach name [lsort -unique $names] {
+        set master [[ord::get_db] findMaster $name]
+        puts $results [join [list finds $name [[$master getLib] getName] [expr {[$master getWidth] / double($microns)}] \
+            [expr {[$master getHeight] / double($microns)}]] \t]
+    }
+
+    # List every Liberty cell, and which library each name finds
+    set names {}
+    foreach lib_cell [get_lib_cells */*] {
+        set pins [lmap pin [get_lib_pins -of_objects $lib_cell] { get_name $pin }]
+        puts $results [join [list cell [get_full_name $lib_cell] [join [lsort $pins] ,]] \t]
+        lappend names [get_name $lib_cell]
+    }
+    foreach name [lsort -unique $names] {
+        set lib_cell [sta::find_liberty_cell $name]
+        puts $results [join [list finds_cell $name [[$lib_cell liberty_library] name]] \t]
+    }
+    puts $results end
+    close $results
+    puts "readback: library of [llength $::env(READBACK_LEFS)] hand-offs listed in $out/library.tsv"
+    exit
+}
+
 package require json
 
-set view $::env(READBACK_VIEW)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set grade $::env(READBACK_GRADE)
-set out $::env(READBACK_OUT)
 set handoff $::env(BUILD_DIR)/handoff
-set platform $::env(FLOW_HOME)/platforms/asap7
 set cell $::env(READBACK_CELL)
 set session ${view}_${grade}_${mode}_$corner
 puts "readback: $session"

@@ -1084,6 +1084,86 @@ def hand_off_gds(args):
     say(f"{final} written to {out} with the top cell {args.design} named {args.cell}")
 
 
+# Several hand-offs in one library
+# The layout tool reads each hand-off's LEF and functional model at SS into
+# one session and lists what each cell name finds there. Every hand-off must
+# keep a macro and a Liberty cell of its own, found by its own name.
+def check_library(args):
+    failures = 0
+
+    def problem(text):
+        nonlocal failures
+        failures += 1
+        fail(text)
+
+    masters, finds, cells, finds_cell = [], {}, [], {}
+    try:
+        for row in read_session(Path(args.results)):
+            if row[0] == "master":
+                masters.append((row[1], row[2], float(row[3]), float(row[4]), set(filter(None, row[5].split(",")))))
+            elif row[0] == "finds":
+                finds[row[1]] = (row[2], float(row[3]), float(row[4]))
+            elif row[0] == "cell":
+                cells.append((*row[1].split("/", 1), set(filter(None, row[2].split(",")))))
+            elif row[0] == "finds_cell":
+                finds_cell[row[1]] = row[2]
+            elif row[0] != "end":
+                raise ValueError(f"it holds an unknown row '{row[0]}'")
+    except (OSError, ValueError) as error:
+        problem(f"library: no results in {args.results} ({error})")
+    hand_offs = []
+    for layout, cell, lef, lib in args.layout:
+        macros = re.findall(r"^MACRO (\S+)", Path(lef).read_text(), re.M)
+        sizes = re.findall(r"^\s*SIZE (\S+) BY (\S+) ;", Path(lef).read_text(), re.M)
+        text = Path(lib).read_text()
+        library = re.findall(r"^library\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
+        lib_cells = re.findall(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', text, re.M)
+        if len(macros) != 1 or len(sizes) != 1 or len(library) != 1 or len(lib_cells) != 1:
+            problem(f"library: {layout}: {lef} and {lib} must each hold one macro or cell")
+            continue
+        hand_offs.append((layout, cell, macros[0], tuple(float(value) for value in sizes[0]), library[0], lib_cells[0]))
+        if macros[0] != cell or lib_cells[0] != cell:
+            problem(f"library: {layout}: its hand-off names the macro {macros[0]} and the Liberty cell {lib_cells[0]}, "
+                    f"where the layout's settings name it {cell}")
+    say(f"library: {counted(len(masters), 'macro')} and {counted(len(cells), 'Liberty cell')} read from "
+        f"{counted(len(args.layout), 'hand-off')}")
+
+    # One name for each hand-off
+    for kind, index in (("macro", 2), ("Liberty cell", 5), ("Liberty library", 4)):
+        names = [hand_off[index] for hand_off in hand_offs]
+        for name in sorted({name for name in names if names.count(name) > 1}):
+            owners = [hand_off[0] for hand_off in hand_offs if hand_off[index] == name]
+            problem(f"library: {len(owners)} hand-offs ({', '.join(owners)}) name their {kind} {name}, "
+                    f"so a library that holds them keeps one of them")
+    if len(masters) != len(hand_offs) or len(cells) != len(hand_offs):
+        problem(f"library: the session holds {counted(len(masters), 'macro')} and {counted(len(cells), 'Liberty cell')} "
+                f"for {counted(len(hand_offs), 'hand-off')}")
+
+    # Each name finds its own abstract and model
+    for layout, cell, macro, size, library, lib_cell in hand_offs:
+        found = finds.get(macro)
+        if found is None:
+            problem(f"library: {layout}: the session finds no macro {macro}")
+        elif any(abs(a - b) > OUTLINE_TOLERANCE_UM for a, b in zip(found[1:], size)):
+            problem(f"library: {layout}: {macro} finds a {found[1]:.3f} x {found[2]:.3f} um abstract, "
+                    f"where its LEF is {size[0]:.3f} x {size[1]:.3f} um")
+        if finds_cell.get(lib_cell) != library:
+            problem(f"library: {layout}: {lib_cell} finds the Liberty library {finds_cell.get(lib_cell, 'none')}, not {library}")
+        abstract = [pins for _, name, *_, pins in masters if name == macro]
+        model = [pins for library_name, name, pins in cells if (library_name, name) == (library, lib_cell)]
+        if abstract and model and abstract[0] != model[0]:
+            problem(f"library: {layout}: the pins of {macro} in the LEF and the Liberty model differ, such as "
+                    f"{sorted(abstract[0] ^ model[0])[:3]}")
+    sizes = {hand_off[3] for hand_off in hand_offs}
+    if len(sizes) != len(hand_offs):
+        problem("library: two hand-offs have abstracts of one size, so the session cannot tell them apart by size")
+    listed = ", ".join(f"{macro} {size[0]:.3f} x {size[1]:.3f} um ({layout})" for layout, _, macro, size, *_ in hand_offs)
+    if failures:
+        print(f"handoff library: FAIL ({failures} problems; {listed})")
+        sys.exit(1)
+    print(f"handoff library: PASS ({len(hand_offs)} macros of different sizes in one library, each found by its own name: {listed})")
+
+
 # Copy a file through a sed script into a folder of its own
 # The copy must stand apart from the file, which writing it would otherwise
 # empty before sed reads it.
@@ -1381,6 +1461,10 @@ def main():
     gds.add_argument("--cell", required=True, help="the hand-off's cell name")
     gds.add_argument("--design", required=True, help="the layout's own name, the final GDS's top cell")
     gds.add_argument("--out", required=True)
+    library = commands.add_parser("library")
+    library.add_argument("--results", required=True, help="the library session's list")
+    library.add_argument("--layout", nargs=4, action="append", required=True, metavar=("LAYOUT", "CELL", "LEF", "LIBERTY"),
+                         help="each hand-off read, with the cell name of its layout's settings")
     args = parser.parse_args()
     edits = {"spares": ("edit", "def_edit"), "models": ("edit",), "outline": ("def_edit", "lef_edit", "table_edit"),
              "view-check": ("edit",)}
@@ -1388,7 +1472,7 @@ def main():
         parser.error("an edit needs --out")
     {"views": views, "readback": readback, "spares": check_spares, "grades": check_grades, "models": compare_models,
      "outline-reference": write_outline_reference, "outline": check_outline, "view-check": check_view_case,
-     "gds": hand_off_gds}[args.command](args)
+     "gds": hand_off_gds, "library": check_library}[args.command](args)
 
 
 if __name__ == "__main__":
