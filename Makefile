@@ -756,6 +756,11 @@ own-check-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb $(BUILD)/stitch/$(TOP).odb
 # constraints are written by the timer, one single-threaded session for
 # each grade, mode and corner, THREADS at a time. Logs and working files go
 # to handoff_work.
+# The views carry the layout's hand-off cell name (HANDOFF_CELL,
+# flow/layouts/LAYOUT.mk) in their cells, libraries, modules and file
+# names, and the layout database keeps $(TOP). The timing models take it
+# from the layout tool, the LEF, netlist and SPEF from a text step in the
+# same session, and the GDS from KLayout.
 .PHONY: handoff handoff-readback handoff-cases outline-reference
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
@@ -763,6 +768,7 @@ STA ?= sta
 OPENROAD ?= openroad
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= SS FF
+LAYOUT_SETTINGS = flow/layouts/$(LAYOUT).tcl
 
 # Speed grades
 # Each grade of the layout (HANDOFF_GRADES, flow/layouts/LAYOUT.mk) is its
@@ -778,7 +784,7 @@ MODEL_GRADE = $(firstword $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(WCLK
 MODEL_OTHER_GRADES = $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(WCLK_PERIOD_PS),$(call grade_period,$(grade))),,$(grade)))
 MODEL_CHECK_CORNER ?= FF
 MODEL_CHECKS = $(HANDOFF_WORK)/model_check
-MODEL_CHECK_LIB = $(TOP)_$(MODEL_CHECK_CORNER).lib
+MODEL_CHECK_LIB = $(HANDOFF_CELL)_$(MODEL_CHECK_CORNER).lib
 
 # Outline and pins that every hand-off of the layout must keep
 # (OUTLINE_REFERENCE, flow/layouts/LAYOUT.mk). make outline-reference
@@ -804,43 +810,46 @@ handoff: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds skew-table
 	@python3 scripts/handoff_tables.py grades --grades "$(HANDOFF_GRADES)" --model-period $(WCLK_PERIOD_PS)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(MODEL_CHECKS)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_STEP=model HANDOFF_GRADE=$(MODEL_GRADE) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_STEP=model HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_GRADE=$(MODEL_GRADE) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/model_$${mode}_$${corner}.log); done; done
 	@for entry in $(MODEL_OTHER_GRADES); do grade=$${entry%%:*}; period=$${entry#*:}; \
-	    HANDOFF_STEP=model HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=func \
+	    HANDOFF_STEP=model HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=func \
 	    HANDOFF_CORNER=$(MODEL_CHECK_CORNER) HANDOFF_MODEL_DIR=$(MODEL_CHECKS)/$$grade \
 	    $(call layout,flow/handoff.tcl,$(MODEL_CHECKS)/model_$$grade.log); \
 	    python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
 	        --against $(MODEL_CHECKS)/$$grade/$(MODEL_CHECK_LIB) --grade $$grade --period $$period \
 	        --summary $(MODEL_CHECKS)/$$grade.json || exit 1; done
 	@$(call each_session,BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	    HANDOFF_STEP=sdc HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_STEP=sdc HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_GRADE=$$grade WCLK_PERIOD_PS=$$period HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    nice $(STA) -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$${grade}_$${mode}_$${corner}.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$${grade}_$${mode}_$${corner}.log; exit 1; })
-	@cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	@$(PYTHON_EXE) scripts/handoff_tables.py gds --gds $(BUILD)/final/$(TOP).gds --cell $(HANDOFF_CELL) --design $(TOP) \
+	    --out $(HANDOFF)/$(HANDOFF_CELL).gds
 	@python3 scripts/handoff_tables.py views --def $(BUILD)/final/$(TOP).def \
-	    --skew-table $(BUILD)/final/skew_table.rst --top $(TOP) --out $(HANDOFF) \
+	    --skew-table $(BUILD)/final/skew_table.rst --cell $(HANDOFF_CELL) --design $(TOP) --out $(HANDOFF) \
 	    --grades "$(HANDOFF_GRADES)" --model-period $(WCLK_PERIOD_PS) \
 	    --model-checks $(foreach grade,$(MODEL_OTHER_GRADES),$(MODEL_CHECKS)/$(call grade_name,$(grade)).json)
-	@python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) --def $(BUILD)/final/$(TOP).def \
-	    --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/$(TOP)_pins.csv --top $(TOP)
-	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(MODEL_CHECKS)/model_*.log $(HANDOFF_WORK)/sdc_*.log
+	@$(OUTLINE_CHECK)
+	@grep -h '^handoff:' $(HANDOFF_WORK)/model_*.log $(if $(MODEL_OTHER_GRADES),$(MODEL_CHECKS)/model_*.log) $(HANDOFF_WORK)/sdc_*.log
 
 outline-reference: $(BUILD)/final/$(TOP).odb
 	@python3 scripts/handoff_tables.py outline-reference --def $(BUILD)/final/$(TOP).def --recorded $(RELEASE_SHA) \
-	    --release $(OUTLINE_RELEASE) --out $(OUTLINE_REFERENCE)
+	    --release $(OUTLINE_RELEASE) --layout-settings $(LAYOUT_SETTINGS) --out $(OUTLINE_REFERENCE)
 
 # Readback of the views, as an integrator reads them
 # The block is timed flat from the hand-off netlist and parasitics by the
 # timer, and as its timing model in a wrapper by OpenROAD, which reads the
 # LEF, with each grade's plain constraints alone in each mode and corner,
 # one session for each, without WCLK_PERIOD_PS. A session that fails leaves
-# no results, and the verdict then fails.
+# no results, and the verdict then fails. The verdict also holds each view
+# against the final stage under the hand-off cell name, and every view's
+# pins against the outline reference and the pin order and edge layers of
+# the layout's settings.
 # HANDOFF_SDC_EDIT names a sed script that spoils a copy of the constraints.
 READBACK ?= $(BUILD)/handoff_readback
 HANDOFF_SDC_EDIT ?=
-READBACK_ENV = env -u WCLK_PERIOD_PS BUILD_DIR=$(BUILD) READBACK_GRADE=$$grade READBACK_MODE=$$mode \
-    READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
+READBACK_ENV = env -u WCLK_PERIOD_PS BUILD_DIR=$(BUILD) READBACK_CELL=$(HANDOFF_CELL) READBACK_GRADE=$$grade \
+    READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_OUT=$(READBACK) HANDOFF_SDC_EDIT=$(abspath $(HANDOFF_SDC_EDIT))
 
 handoff-readback:
 	@test -f $(HANDOFF)/MANIFEST.rst || { echo "handoff-readback: no views in $(HANDOFF), run make handoff"; exit 1; }
@@ -851,8 +860,9 @@ handoff-readback:
 	@echo "handoff readback: model sessions"
 	@$(call each_session,$(READBACK_ENV) READBACK_VIEW=model \
 	    nice $(OPENROAD) -no_splash -exit flow/readback.tcl > $(READBACK)/model_$${grade}_$${mode}_$${corner}.log 2>&1) || true
-	@python3 scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --top $(TOP) --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) --outline $(OUTLINE_REFERENCE) \
+	@$(PYTHON_EXE) scripts/handoff_tables.py readback --dir $(READBACK) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	    --cell $(HANDOFF_CELL) --design $(TOP) --final $(BUILD)/final --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) \
+	    --outline $(OUTLINE_REFERENCE) --layout-settings $(LAYOUT_SETTINGS) \
 	    --grades "$(HANDOFF_GRADE_NAMES)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
 # Each sed script in tests/cases/handoff spoils a copy of the plain
@@ -870,15 +880,18 @@ handoff-cases:
 	    grep -q "^FAIL.*$$expect" $$log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
 	done
 	@echo "handoff cases: every spoiled copy failed"
+	$(if $(MODEL_OTHER_GRADES),,@echo "handoff cases: $(HANDOFF_GRADE_NAMES) is the layout's one grade, so no model is written at another period and no model case runs")
 
-# $(call spoiled_cases,FOLDER,COMMAND,VERDICT): COMMAND once for each sed
-# script in tests/cases/FOLDER, with $$edit set to the script, $$kind to the
-# word of its "# spoils:" line and $$dir to a folder of its own under
-# $(BUILD)/handoff_cases/FOLDER. Each must fail with VERDICT and with the
-# message that the script's "# expect:" line gives.
+# $(call spoiled_cases,FOLDER,COMMAND,VERDICT): COMMAND once for each case
+# (a sed script, or a Python script for a GDS) in tests/cases/FOLDER, with
+# $$edit set to the case, $$kind to the word of its "# spoils:" line and
+# $$dir to a folder of its own under $(BUILD)/handoff_cases/FOLDER. Each
+# must fail with VERDICT and with the message that the case's "# expect:"
+# line gives.
 define spoiled_cases
-for edit in tests/cases/$(1)/*.sed; do \
-    dir=$(BUILD)/handoff_cases/$(1)/$$(basename $$edit .sed); rm -rf $$dir; mkdir -p $$dir; \
+test -n "$(wildcard tests/cases/$(1)/*.sed tests/cases/$(1)/*.py)" || { echo "no case in tests/cases/$(1)"; exit 1; }; \
+for edit in $(wildcard tests/cases/$(1)/*.sed tests/cases/$(1)/*.py); do \
+    dir=$(BUILD)/handoff_cases/$(1)/$$(basename $${edit%.*}); rm -rf $$dir; mkdir -p $$dir; \
     kind=$$(sed -n 's/^# spoils: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
     status=0; $(2) > $$dir/case.log 2>&1 || status=$$?; \
     grep '^FAIL' $$dir/case.log | grep -e "$$expect" | head -n 2; \
@@ -889,25 +902,27 @@ done
 endef
 
 # Spoiled outlines and models
-# Each script in tests/cases/outline spoils a copy of the final DEF, the
-# hand-off LEF or the pin table, as its "# spoils:" line says, and the
-# comparison with release 2.0's outline must fail on it. Each script in
-# tests/cases/models spoils a copy of the model written at the first other
-# grade's period, and the comparison of the models must fail on it. The
-# hand-off folder is only read.
+# Each script in tests/cases/outline/LAYOUT spoils a copy of the final DEF,
+# the hand-off LEF or the pin table, as its "# spoils:" line says, and the
+# comparison with the layout's outline reference, pin order and pin edges
+# must fail on it. Each script in tests/cases/models spoils a copy of the
+# model written at the first other grade's period, and the comparison of the
+# models must fail on it. A layout of one grade writes no such model, and
+# has no model case. The hand-off folder is only read.
 .PHONY: handoff-outline-cases handoff-model-cases
-handoff-cases: handoff-outline-cases handoff-model-cases
+handoff-cases: handoff-outline-cases $(if $(MODEL_OTHER_GRADES),handoff-model-cases)
 OUTLINE_CHECK = python3 scripts/handoff_tables.py outline --reference $(OUTLINE_REFERENCE) \
-    --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(TOP).lef --table $(HANDOFF)/$(TOP)_pins.csv --top $(TOP)
+    --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(HANDOFF_CELL).lef --table $(HANDOFF)/$(HANDOFF_CELL)_pins.csv \
+    --cell $(HANDOFF_CELL) --layout-settings $(LAYOUT_SETTINGS)
 MODEL_CASE_GRADE = $(firstword $(MODEL_OTHER_GRADES))
 MODEL_CHECK = python3 scripts/handoff_tables.py models --model $(HANDOFF)/$(MODEL_CHECK_LIB) \
     --against $(MODEL_CHECKS)/$(call grade_name,$(MODEL_CASE_GRADE))/$(MODEL_CHECK_LIB) \
     --grade $(call grade_name,$(MODEL_CASE_GRADE)) --period $(call grade_period,$(MODEL_CASE_GRADE))
 
 handoff-outline-cases:
-	@test -f $(HANDOFF)/$(TOP).lef || { echo "handoff-outline-cases: no LEF in $(HANDOFF), run make handoff"; exit 1; }
+	@test -f $(HANDOFF)/$(HANDOFF_CELL).lef || { echo "handoff-outline-cases: no LEF in $(HANDOFF), run make handoff"; exit 1; }
 	@$(OUTLINE_CHECK)
-	@$(call spoiled_cases,outline,$(OUTLINE_CHECK) --$$kind-edit $$edit --out $$dir,handoff outline: FAIL)
+	@$(call spoiled_cases,outline/$(LAYOUT),$(OUTLINE_CHECK) --$$kind-edit $$edit --out $$dir,handoff outline: FAIL)
 	@echo "handoff outline cases: every spoiled copy failed"
 
 # The grade check must fail on a period that the grade's sign-off
@@ -944,13 +959,13 @@ handoff-model-cases:
 handoff-cases: handoff-spare-cases
 
 handoff-spare-cases:
-	@test -f $(HANDOFF)/$(TOP)_spares.csv || { echo "handoff-spare-cases: no spare map in $(HANDOFF), run make handoff"; exit 1; }
-	@python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
+	@test -f $(HANDOFF)/$(HANDOFF_CELL)_spares.csv || { echo "handoff-spare-cases: no spare map in $(HANDOFF), run make handoff"; exit 1; }
+	@python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(HANDOFF_CELL)_spares.csv \
 	    --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS)
 	@for edit in tests/cases/spares/*.sed; do \
 	    case=$$(basename $$edit .sed); dir=$(BUILD)/handoff_cases/spares/$$case; rm -rf $$dir; mkdir -p $$dir; \
 	    option=--edit; if grep -q '^# spoils: def$$' $$edit; then option=--def-edit; fi; \
-	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(TOP)_spares.csv \
+	    status=0; python3 scripts/handoff_tables.py spares --table $(HANDOFF)/$(HANDOFF_CELL)_spares.csv \
 	        --def $(BUILD)/final/$(TOP).def --lef $(GDS_LEFS) $$option $$edit --out $$dir > $$dir/spares.log 2>&1 || status=$$?; \
 	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
 	    grep '^FAIL' $$dir/spares.log | grep -e "$$expect" | head -n 2; \
@@ -959,6 +974,74 @@ handoff-spare-cases:
 	    grep -q "^FAIL.*$$expect" $$dir/spares.log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
 	done
 	@echo "handoff spare cases: every spoiled copy failed"
+
+# Spoiled views
+# Each case in tests/cases/handoff_views spoils a copy of one hand-off view,
+# as its "# spoils:" line says (lef, netlist, parasitics, the model at SS,
+# or the GDS through a Python script), and the comparison of the views with
+# the final stage must fail on it. The hand-off folder is only read.
+.PHONY: handoff-view-cases
+handoff-cases: handoff-view-cases
+VIEW_CHECK = $(PYTHON_EXE) scripts/handoff_tables.py view-check --handoff $(HANDOFF) --cell $(HANDOFF_CELL) \
+    --design $(TOP) --final $(BUILD)/final --corners "$(HANDOFF_CORNERS)"
+
+handoff-view-cases:
+	@test -f $(HANDOFF)/MANIFEST.rst || { echo "handoff-view-cases: no views in $(HANDOFF), run make handoff"; exit 1; }
+	@$(VIEW_CHECK)
+	@$(call spoiled_cases,handoff_views,$(VIEW_CHECK) --edit $$edit --out $$dir,handoff views: FAIL)
+	@echo "handoff view cases: every spoiled copy failed"
+
+# Hand-offs of several layouts in one library
+# The layout tool reads the LEF and the functional model at SS of each
+# layout in LIBRARY_LAYOUTS, from its hand-off folder under the one build
+# folder, into one session, and each must keep a macro and a Liberty cell
+# of its own, found by its own name. Each sed script in
+# tests/cases/handoff_library spoils copies of the LEF and model, names
+# included, of the layout that its "# spoils:" line names, and the session
+# must then fail with the message of its "# expect:" line.
+.PHONY: handoff-library-case handoff-where
+LIBRARY_LAYOUTS ?= release corner
+LIBRARY_BUILD = $(or $(RELEASE_BUILD),$(BUILD))
+LIBRARY_CASE = $(LIBRARY_BUILD)/handoff_library
+
+# The layout's name, cell name, LEF and functional model at SS
+handoff-where:
+	@echo "$(LAYOUT) $(HANDOFF_CELL) $(HANDOFF)/$(HANDOFF_CELL).lef $(HANDOFF)/$(HANDOFF_CELL)_SS.lib"
+
+# $(call library_session,FOLDER,HAND-OFFS): the session and its verdict on
+# HAND-OFFS, a file of handoff-where lines
+define library_session
+READBACK_VIEW=library READBACK_OUT=$(1) READBACK_LEFS="$$(cut -d' ' -f3 $(2))" READBACK_LIBS="$$(cut -d' ' -f4 $(2))" \
+    $(call layout,flow/readback.tcl,$(1)/session.log) && \
+python3 scripts/handoff_tables.py library --results $(1)/library.tsv $$(sed 's/^/--layout /' $(2))
+endef
+
+handoff-library-case:
+	@rm -rf $(LIBRARY_CASE) && mkdir -p $(LIBRARY_CASE)/views
+	@for layout in $(LIBRARY_LAYOUTS); do \
+	    $(MAKE) --no-print-directory -s LAYOUT=$$layout BUILD=$(LIBRARY_BUILD) handoff-where || exit 1; \
+	done > $(LIBRARY_CASE)/views/hand_offs.txt
+	@while read layout cell lef lib; do \
+	    test -f $$lef -a -f $$lib || { echo "handoff-library-case: no $$lef or $$lib, run make handoff LAYOUT=$$layout"; exit 1; }; \
+	done < $(LIBRARY_CASE)/views/hand_offs.txt
+	@$(call library_session,$(LIBRARY_CASE)/views,$(LIBRARY_CASE)/views/hand_offs.txt)
+	@test -n "$(wildcard tests/cases/handoff_library/*.sed)" || { echo "handoff-library-case: no case in tests/cases/handoff_library"; exit 1; }
+	@for edit in $(wildcard tests/cases/handoff_library/*.sed); do \
+	    dir=$(LIBRARY_CASE)/$$(basename $$edit .sed); mkdir -p $$dir; \
+	    spoils=$$(sed -n 's/^# spoils: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    grep -q "^$$spoils " $(LIBRARY_CASE)/views/hand_offs.txt || { echo "$$edit: spoils $$spoils, which is not read"; exit 1; }; \
+	    while read layout cell lef lib; do \
+	        if [ "$$layout" != "$$spoils" ]; then echo "$$layout $$cell $$lef $$lib"; continue; fi; \
+	        for view in $$lef $$lib; do sed -f $$edit $$view > $$dir/$$(basename $$view | sed -f $$edit); done; \
+	        echo "$$layout $$cell $$dir/$$(basename $$lef | sed -f $$edit) $$dir/$$(basename $$lib | sed -f $$edit)"; \
+	    done < $(LIBRARY_CASE)/views/hand_offs.txt > $$dir/hand_offs.txt; \
+	    status=0; ( $(call library_session,$$dir,$$dir/hand_offs.txt) ) > $$dir/case.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $$dir/case.log | grep -e "$$expect" | head -n 2; \
+	    if [ $$status -eq 0 ] || ! grep -q '^handoff library: FAIL' $$dir/case.log; then \
+	        echo "$$edit: the library session did not fail on it"; tail -n 3 $$dir/case.log; exit 1; fi; \
+	    grep -q "^FAIL.*$$expect" $$dir/case.log || { echo "$$edit: failed, but not on '$$expect'"; exit 1; }; \
+	done
+	@echo "handoff library case: the views named alike failed"
 
 # Sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which

@@ -1,15 +1,59 @@
 # Readback of the hand-off views
 
+set view $::env(READBACK_VIEW)
+set out $::env(READBACK_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+if {$view eq "library"} {
+    # Read several hand-offs' abstracts and models into one library
+    # As a chip's library would take them: the technology, every LEF, then
+    # every Liberty model, each in the order given.
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach lef $::env(READBACK_LEFS) { read_lef $lef }
+    foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
+    set results [open $out/library.tsv w]
+    set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+    # List every macro, and what each name finds
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set pins [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; $term getName }]
+            puts $results [join [list master [$lib getName] [$master getName] [expr {[$master getWidth] / double($microns)}] \
+                [expr {[$master getHeight] / double($microns)}] [join [lsort $pins] ,]] \t]
+            lappend names [$master getName]
+        }
+    }
+    foreach name [lsort -unique $names] {
+        set master [[ord::get_db] findMaster $name]
+        puts $results [join [list finds $name [[$master getLib] getName] [expr {[$master getWidth] / double($microns)}] \
+            [expr {[$master getHeight] / double($microns)}]] \t]
+    }
+
+    # List every Liberty cell, and which library each name finds
+    set names {}
+    foreach lib_cell [get_lib_cells */*] {
+        set pins [lmap pin [get_lib_pins -of_objects $lib_cell] { get_name $pin }]
+        puts $results [join [list cell [get_full_name $lib_cell] [join [lsort $pins] ,]] \t]
+        lappend names [get_name $lib_cell]
+    }
+    foreach name [lsort -unique $names] {
+        set lib_cell [sta::find_liberty_cell $name]
+        puts $results [join [list finds_cell $name [[$lib_cell liberty_library] name]] \t]
+    }
+    puts $results end
+    close $results
+    puts "readback: library of [llength $::env(READBACK_LEFS)] hand-offs listed in $out/library.tsv"
+    exit
+}
+
 package require json
 
-set view $::env(READBACK_VIEW)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set grade $::env(READBACK_GRADE)
-set out $::env(READBACK_OUT)
 set handoff $::env(BUILD_DIR)/handoff
-set platform $::env(FLOW_HOME)/platforms/asap7
-set design fsync
+set cell $::env(READBACK_CELL)
 set session ${view}_${grade}_${mode}_$corner
 puts "readback: $session"
 
@@ -35,16 +79,16 @@ if {$view eq "flat"} {
 
     # Read the routed netlist
     foreach lib $libs { read_liberty $lib }
-    read_verilog $handoff/$design.v
-    link_design $design
+    read_verilog $handoff/$cell.v
+    link_design $cell
 } else {
     # Read the abstract and the model, and wrap the block in a top of its own
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $handoff/$design.lef
+    read_lef $handoff/$cell.lef
     foreach lib $libs { read_liberty $lib }
-    read_liberty $handoff/[expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}].lib
-    set master [[ord::get_db] findMaster $design]
-    if {$master eq "NULL"} { error "$handoff/$design.lef has no $design" }
+    read_liberty $handoff/[expr {$mode eq "func" ? "${cell}_$corner" : "${cell}_${mode}_$corner"}].lib
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "$handoff/$cell.lef has no $cell" }
     set widths {}
     set directions {}
     foreach term [$master getMTerms] {
@@ -56,16 +100,16 @@ if {$view eq "flat"} {
         dict set widths $name [expr {max($bit + 1, [dict exists $widths $name] ? [dict get $widths $name] : 0)}]
     }
     set wrapper [open $out/$session.v w]
-    puts $wrapper "module ${design}_top ([join [dict keys $widths] {, }]);"
+    puts $wrapper "module ${cell}_top ([join [dict keys $widths] {, }]);"
     dict for {name width} $widths {
         set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
         puts $wrapper "  [dict get $directions $name] $range$name;"
     }
-    puts $wrapper "  $design u_block ([join [lmap name [dict keys $widths] { string cat . $name ( $name ) }] {, }]);"
+    puts $wrapper "  $cell u_block ([join [lmap name [dict keys $widths] { string cat . $name ( $name ) }] {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
     read_verilog $out/$session.v
-    link_design ${design}_top
+    link_design ${cell}_top
 }
 
 # Read the grade's plain constraints, or a spoiled copy of them
@@ -77,7 +121,7 @@ if {[info exists ::env(HANDOFF_SDC_EDIT)] && $::env(HANDOFF_SDC_EDIT) ne ""} {
 puts "readback: reading constraints $sdc"
 read_sdc $sdc
 puts "readback: constraints read"
-if {$view eq "flat"} { read_spef $handoff/$design.spef }
+if {$view eq "flat"} { read_spef $handoff/$cell.spef }
 
 set results [open $out/$session.tsv w]
 proc result {args} { puts $::results [join $args \t] }
@@ -121,7 +165,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # Sampled ports
 # Each bus is sampled at its west and east end, by the pin table, and every
 # other port that is neither a clock nor held constant is taken whole.
-set pins [open $handoff/${design}_pins.csv]
+set pins [open $handoff/${cell}_pins.csv]
 set west {}
 set east {}
 foreach line [lrange [split [read $pins] \n] 2 end] {
