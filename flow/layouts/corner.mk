@@ -17,7 +17,7 @@ PIN_ORDER := flow/pin_order_corner.txt
 # Sign-off configurations, each with the folder of its whole run, and the
 # hand-off cases that the sign-off sequence runs
 SIGNOFF_RUNS := signoff/fsync_corner.toml:signoff_full
-HANDOFF_CASES := handoff-spare-cases handoff-outline-cases handoff-grade-cases
+HANDOFF_CASES := handoff-spare-cases handoff-outline-cases handoff-grade-cases handoff-view-cases
 SIGNOFF_CONFIGS := signoff/fsync_corner.toml
 HANDOFF_GRADES := fsync_corner:964.5
 TIMING_GRADES := line:964.5:signoff_full:timing_report

@@ -7,7 +7,7 @@ PIN_ORDER := flow/pin_order.txt
 # Sign-off configurations, each with the folder of its whole run, and the
 # hand-off cases that the sign-off sequence runs
 SIGNOFF_RUNS := signoff/fsync.toml:signoff_full signoff/fsync_1140.toml:signoff_1140
-HANDOFF_CASES := handoff-spare-cases handoff-outline-cases handoff-model-cases handoff-grade-cases
+HANDOFF_CASES := handoff-spare-cases handoff-outline-cases handoff-model-cases handoff-grade-cases handoff-view-cases
 SIGNOFF_CONFIGS := signoff/fsync.toml signoff/fsync_1140.toml
 HANDOFF_GRADES ?= fsync:964.5 fsync_1140:876.8
 TIMING_GRADES := line:964.5:signoff_full:timing_report grade:876.8:signoff_1140:timing_report_1140
