@@ -401,11 +401,12 @@ derivative").
      - The east and west edges take the horizontal M4 and M6, alternating
        from pin to pin, and the south edge keeps M5 and M7. Each edge's
        layers are a layout setting.
-     - The floorplan check on the derivative's stitched DEF, and its
-       spoiled case with an east pin on M5. The check reads the south edge
-       alone so far, so neither has run on the derivative. The floorplan
-       stage's own test of a pitch and a pin width between pins of one
-       layer passed on all three edges in run k1
+     - The floorplan check on the derivative's stitched DEF, which CI
+       runs, and its spoiled case with an east pin on M5
+       (``tests/cases/floorplan/corner``), which fails the layer and
+       track tests. The readback's outline comparison holds each edge to
+       its layer pair too, and its case with an east pin on M5
+       (``tests/cases/outline/corner``) fails it
    * - I2
      - The build stamps tie synthesis to the period, so the derivative
        would either be synthesized again at 964.5 ps, which is not release
@@ -425,8 +426,10 @@ derivative").
        3.0's block in its square slot while each layout's readback passes.
      - Serious
      - The derivative's views are named ``fsync_corner``.
-     - The readback case that loads both layouts' views in one session. It
-       has not run, since the derivative has no hand-off yet
+     - The readback case that loads both layouts' views in one session
+       (``make handoff-library-case``), which finds the two macros of
+       different sizes and fails on copies of the derivative's views named
+       ``fsync``
    * - I4
      - The outline step lays out release 3.0's row of nine memories, about
        216.5 um long with its channels, so it stops on every square under

@@ -976,6 +976,17 @@ In k1 that is 92 inputs (46 of ``rx_soft``, 32 of ``cfg_in_data``, 13 of
 Placement
 ~~~~~~~~~
 
+.. image:: ../runs/k3_place.png
+   :width: 360
+
+The placement of run k3, before the tree: the hold-buffer channels'
+registers (yellow) between the memories, the input capture (orange) and
+the hunter (red) over the ``rx_soft`` pins, the shifter (pink) north of
+them, the syndrome checker (blue)
+toward the decoder's edge, the tap engine (green) at the inner corner of
+the memories and beside the snapshot store (violet) under the snapshot
+memories, and the configuration path and repair cells (grey).
+
 Run k1 is ``make place LAYOUT=corner`` on commit 3a7b69b at six threads.
 Release 3.0's placement is run p5, at 876.8 ps and eight threads. Each is
 timed at SS with ideal clocks at its own period, so their slacks do not
