@@ -52,22 +52,22 @@ specification, "Corner derivative").
 track put 8 nm of them into a memory's halo: ``dec_soft[191]`` under the
 tags memory and ``scan_out[15]`` under slice 2's bank 0 memory. The
 floorplan stage now moves such a pin one track inward (029bbfe). Run k3 is
-``make gds LAYOUT=corner`` after that change: the same plan, a different
+``make gds LAYOUT=corner`` on commit 8fff0f5, after that change: the same plan, a different
 placement, and the layout that the release signs off. Its flow figures at
 SS:
 
-====================================  =========  =========
-Figure                                k1         k3
-====================================  =========  =========
-Placement, worst setup (ideal)        +33.7 ps   +26.9 ps
-Tree stage, worst setup before repair  +6.6 ps   −14.5 ps
-Final, worst setup                    +38.7 ps   +22.1 ps
-Final, worst hold                     +7.5 ps    +6.0 ps
-Latest sink                           342.6 ps   331.0 ps
-Unscheduled skew                      32.4 ps    33.5 ps
-Utilization                           53.35%     53.30%
-Router violations                     0          0
-====================================  =========  =========
+=====================================  =========  =========
+Figure                                 k1         k3
+=====================================  =========  =========
+Placement, worst setup (ideal)         +33.7 ps   +26.9 ps
+Tree stage, worst setup before repair  +6.6 ps    −14.5 ps
+Final, worst setup                     +38.7 ps   +22.1 ps
+Final, worst hold                      +7.5 ps    +6.0 ps
+Latest sink                            342.6 ps   331.0 ps
+Unscheduled skew                       32.4 ps    33.5 ps
+Utilization                            53.35%     53.30%
+Router violations                      0          0
+=====================================  =========  =========
 
 The floorplan check passes on k3's final DEF. Nothing else was changed
 between k1 and k3, so the difference in slack is the placer's response

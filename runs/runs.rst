@@ -85,10 +85,19 @@ r14    76fc412   16              routed,       +24.6     0         +5.8 (FF)   0
 r15    5addd4b   16              routed,       +24.6     0         +5.8 (FF)   0          0      8,416.6       release 3.0: r14's layout again, make
                                  sign-off at                                                                   signoff to its end with the timing
                                  both clocks                                                                   report's output allowance; signoff_r15
+k1     3a7b69b   16              routed,       +42.2     0         +5.9 (FF)   0          0      8,419.5       corner derivative's first layout:
+                                 sign-off at                                                                   every check passes but the
+                                 964.5 ps                                                                      record; corner_k1
+k2     8fff0f5+  16              placement,    +23.6     0         not run     not run    not    8,000.0       south pins reordered, taps east:
+                                 at 964.5 ps                                              run                  dropped; corner_k1
+k3     8fff0f5   16              routed, at    +22.1     0         +6.0        0          0      8,397.0       end pins off the halos: the
+                                 964.5 ps,                                                                     derivative's layout; corner_k1
+                                 layout tool
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 p5 (marked +) is the placement stage of the build whose routed layout
-r14 signed off. f1 and f2 (marked +) timed the layout and placement of r13 with the
+r14 signed off. k1 to k3 are the corner derivative's, at six threads; k2
+(marked +) reordered the south pins in a scratch build. f1 and f2 (marked +) timed the layout and placement of r13 with the
 constraints and scripts of 6a594fe. b1's area is the placement stage's. x1 and x2 (marked +) ran the tree
 stage alone on b1's placement with the settings that their rows give.
 c16 and c32 (marked +) ran on 949b36d's RTL, the first commit of the
