@@ -462,9 +462,10 @@ receive equalizer against the block's south edge and the LDPC decoder
 against its east edge. It is release 3.0's RTL and synthesized netlist in
 a square outline of its own, laid out and timed at the line clock alone
 ("Tropea-FSYNC specification", section "Corner derivative"). Note that it
-is not yet signed off. The figures below come from its placement (run k1),
-and it has no signed-off timing, clock or supply figures and no hand-off
-views yet. For the chip's floorplan:
+is not yet signed off. The figures below come from its routed layout (run
+k3), and it has no signed-off timing, clock or supply figures yet. Its
+hand-off views are written by ``make handoff LAYOUT=corner`` into
+``build/corner/handoff``, named ``fsync_corner``. For the chip's floorplan:
 
 ======================  ==========================================  ==============================
 Item                    Release 4.0                                 Release 3.0
@@ -488,7 +489,7 @@ library, and neither abstract replaces the other.
 The pins follow ``flow/pin_order_corner.txt``, which gives each edge's
 order, and the specification's section "Corner derivative" gives the
 reasons.
-Positions are pin centres in run k1's DEF, along the edge: x from the west
+Positions are pin centres in run k3's DEF, along the edge: x from the west
 on the south edge, y from the south on the east and west edges.
 
 ======  =====================  ==============================================  =====  ========  ========
@@ -498,19 +499,19 @@ South   Taps and verdict       ``tap_coef[0:255]``, ``tap_valid``,             2
                                ``tap_restored``, ``vrd_*``
 South   Line controls          ``wrst_n``, ``wclk``, ``rx_valid``              3      119.868   120.780
 South   Soft input             ``rx_soft`` lanes 0 to 47                       192    121.232   207.132
-East    Lanes 0 to 23          ``dec_soft[0:95]``                              96     1.980     74.128
+East    Lanes 0 to 23          ``dec_soft[0:95]``                              96     2.028     74.128
 East    Decoder flags          ``dec_valid``, ``dec_start``, ``dec_frame``     3      74.892    76.428
-East    Lanes 24 to 47         ``dec_soft[96:191]``                            96     77.136    149.292
-West    Fabric stream          ``cfg_in_*``, ``cfg_out_*``                     68     1.980     18.832
+East    Lanes 24 to 47         ``dec_soft[96:191]``                            96     77.136    149.244
+West    Fabric stream          ``cfg_in_*``, ``cfg_out_*``                     68     2.028     18.832
 West    Clocks, resets, test   ``fclk``, ``frst_n``, ``sclk``, ``test_mode``,  5      19.068    20.076
                                ``scan_en``
-West    Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     20.304    28.092
+West    Scan ports             ``scan_in[0:15]``, ``scan_out[0:15]``           32     20.304    28.044
 ======  =====================  ==============================================  =====  ========  ========
 
 Neighbouring pins alternate between the edge's two layers, starting with
 ``tap_coef[0]`` on M5, ``dec_soft[0]`` on M4 and ``cfg_in_data[0]`` on M4,
 and each is moved to the nearest track of its layer (M4 every 48 nm and M6
-every 64 nm across the east and west edges). In run k1's DEF, pins on one
+every 64 nm across the east and west edges). In run k3's DEF, pins on one
 layer stand apart by:
 
 ======  ======  ==============  ===============
@@ -518,9 +519,9 @@ Edge    Layer   Apart, um       Neighbours, um
 ======  ======  ==============  ===============
 South   M5      0.864 to 0.912  0.396 to 0.500
 South   M7      0.896 to 0.960
-East    M4      1.488 to 1.536  0.708 to 0.804
+East    M4      1.488 to 1.536  0.684 to 0.804
 East    M6      1.472 to 1.536
-West    M4      0.480 to 0.528  0.196 to 0.300
+West    M4      0.432 to 0.528  0.188 to 0.300
 West    M6      0.448 to 0.512
 ======  ======  ==============  ===============
 
@@ -533,7 +534,7 @@ M7 and nothing above.
 The supply pins are of release 3.0's kind: vertical M7 straps across the
 core, 0.544 um wide, each net at a 10.8 um pitch, with the first ``VSS``
 strap centred 2.0 um from the core's west edge. The square core takes 19
-of each. In run k1's DEF the ``VSS`` centres lie at x = 3.080 + 10.8 k um
+of each. In run k3's DEF the ``VSS`` centres lie at x = 3.080 + 10.8 k um
 and the ``VDD`` centres at x = 4.168 + 10.8 k um (k = 0 to 18), from
 y = 1.071 to 208.179 um. Feed them as "Supplies" describes. The block's
 own drop has not been measured on this layout.
@@ -559,9 +560,9 @@ Verdict, any lock offset but 0             8       7.72 ns
 Verdict, lock offset 0                     9       8.68 ns
 =========================================  ======  ===========
 
-The verdict counts from the codeword's last input word. Its cycles were
-measured on release 3.0's RTL and routed netlist in run r14, and not yet on
-the derivative's netlist.
+The verdict counts from the codeword's last input word. The own latency
+check gave 8 and 9 cycles on the RTL and on the derivative's routed
+netlist of run k3 at 964.5 ps, as on release 3.0's.
 
 Open items
 ----------
