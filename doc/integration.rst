@@ -461,10 +461,15 @@ Release 4.0 is the block for a chip that places it in a corner, with the
 receive equalizer against the block's south edge and the LDPC decoder
 against its east edge. It is release 3.0's RTL and synthesized netlist in
 a square outline of its own, laid out and timed at the line clock alone
-("Tropea-FSYNC specification", section "Corner derivative"). Note that it
-is not yet signed off. The figures below come from its routed layout (run
-k3), and it has no signed-off timing, clock or supply figures yet. Its
-hand-off views are written by ``make handoff LAYOUT=corner`` into
+("Tropea-FSYNC specification", section "Corner derivative"). Its layout
+passed the sign-off with ``signoff/fsync_corner.toml`` in run r16, but it
+is not yet released, because its timing model is optimistic by up to
+7.3 ps on the setup of ``rx_soft[0]`` at SS and nearby inputs that reach
+the same register (README, Open items). Until that is fixed, time those
+inputs against the flat netlist and parasitics, or keep 7.3 ps of margin
+on them; their flat slack at the pin's budget is 181.7 ps. The figures
+below come from its routed layout (run k3, whose final DEF r16 rebuilt).
+Its hand-off views are written by ``make handoff LAYOUT=corner`` into
 ``build/corner/handoff``, named ``fsync_corner``. For the chip's floorplan:
 
 ======================  ==========================================  ==============================
@@ -537,15 +542,18 @@ strap centred 2.0 um from the core's west edge. The square core takes 19
 of each. In run k3's DEF the ``VSS`` centres lie at x = 3.080 + 10.8 k um
 and the ``VDD`` centres at x = 4.168 + 10.8 k um (k = 0 to 18), from
 y = 1.071 to 208.179 um. Feed them as "Supplies" describes. The block's
-own drop has not been measured on this layout.
+own static drop in run r16's sign-off is 1.18% on VDD and 1.67% on VSS,
+against release 3.0's 0.62%.
 
 ``wclk`` enters on the south edge at x = 120.336 um on M7, between
 ``wrst_n`` and ``rx_valid``, at the west end of the ``rx_soft`` lanes, so
 that the equalizer forwards it beside the data that it clocks. ``fclk``
 (M4, y = 19.068 um) and ``sclk`` (M4, y = 19.548 um) enter on the west
 edge. The port budgets are the line clock's of "Clocks", counted from the
-block's own mean register arrival, and that arrival and the offsets will
-be measured on the derivative's own tree.
+block's own mean register arrival, which is 312.5 ps at SS in run r16's
+sign-off. The port registers stay within 8.6 ps of it on the south edge
+and 11.2 ps on the east edge (``make port-skew``), inside the sign-off's
+48.2 ps.
 
 Software sees release 3.0's registers, with ID 0x46530002, and the ports
 behave as in release 3.0 in every cycle, since the netlist is release

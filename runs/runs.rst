@@ -93,6 +93,9 @@ k2     8fff0f5+  16              placement,    +23.6     0         not run     n
 k3     8fff0f5   16              routed, at    +22.1     0         +6.0        0          0      8,397.0       end pins off the halos: the
                                  964.5 ps,                                                                     derivative's layout; corner_k1
                                  layout tool
+r16    5d2da74   16              routed,       +37.5     0         +5.7 (FF)   0          0      8,397.0       both layouts in one make signoff:
+                                 sign-off,                                                                     three SIGNOFF PASS, the derivative's
+                                 derivative                                                                    readback misses; signoff_r16
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 p5 (marked +) is the placement stage of the build whose routed layout

@@ -29,3 +29,18 @@ fsync_1140,setup_slack_ns,0.024641
 fsync_1140,synth_cells,45055
 fsync_1140,timed_endpoints,45456
 fsync_1140,wire_length_um,503220
+fsync_corner,bench_bits_per_cycle,48
+fsync_corner,bench_verdict_latency_cycles,8
+fsync_corner,cell_area_um2,8397
+fsync_corner,core_area_um2,42863.9
+fsync_corner,die_area_um2,43763
+fsync_corner,excepted_endpoints,5592
+fsync_corner,exceptions,18
+fsync_corner,hold_slack_ns,0.005746
+fsync_corner,max_delays_ns,0.9645
+fsync_corner,period_ns,0.9645
+fsync_corner,power_mw,45.1847
+fsync_corner,setup_slack_ns,0.037475
+fsync_corner,synth_cells,45055
+fsync_corner,timed_endpoints,45456
+fsync_corner,wire_length_um,568058
