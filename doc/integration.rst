@@ -563,13 +563,15 @@ behave as in release 3.0 in every cycle, since the netlist is release
 =========================================  ======  ===========
 Event                                      Cycles  At 964.5 ps
 =========================================  ======  ===========
-Aligned word at ``dec_soft``               3       2.89 ns
+Aligned word, any lock offset but 0        3       2.89 ns
+Aligned word, lock offset 0                4       3.86 ns
 Verdict, any lock offset but 0             8       7.72 ns
 Verdict, lock offset 0                     9       8.68 ns
 =========================================  ======  ===========
 
-The verdict counts from the codeword's last input word. The own latency
-check gave 8 and 9 cycles on the RTL and on the derivative's routed
+An aligned word at ``dec_soft`` counts from its last input word, and the
+verdict from the codeword's last input word. The own latency check gave 8
+and 9 cycles for the verdict on the RTL and on the derivative's routed
 netlist of run k3 at 964.5 ps, as on release 3.0's.
 
 Open items

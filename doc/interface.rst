@@ -68,14 +68,17 @@ is 0 whenever ``tap_valid`` is 0. ``vrd_valid`` and
 ``tap_valid`` are one-cycle pulses. ``tap_coef`` holds the working tap set
 and changes only in the cycles where ``tap_valid`` is 1, at a wclk reset and
 while a release is in progress; you should load it only when ``tap_valid``
-is 1. ``vrd_ffe_hold`` is 1 while the block is not locked and after an
-errored verdict, and 0 after a clean verdict while locked.
+is 1. ``vrd_ffe_hold`` is 1 from the cycle after ``vrd_locked`` falls or
+after an errored verdict, and 0 from the cycle after a clean verdict while
+locked. After a wclk reset and across a new lock it stays 1 until a clean
+verdict while locked.
 
 Configuration packets
 ---------------------
 
 Both streams transfer a 32-bit word in each fclk cycle in which valid and
-ready are both 1. Valid must not depend on ready. Every packet is exactly two
+ready are both 1. Valid must not depend on ready. On both streams, valid,
+once 1, and the data stay until the word is taken, except in a reset. Every packet is exactly two
 words, and every request gets exactly one response, in request order.
 
 Request:
@@ -134,7 +137,7 @@ Address  Name           Type  Reset       Fields
 0x007    TAP_CFG        RW    see below   [7:0] TAP_STEP (1), [10:8] TAP_REF (4)
 0x010+j  TAP_DEFAULT    RW    0           j = 0..7: [15:0] tap 2j, [31:16] tap 2j+1 of the default set
 0x018+j  TAP_CURRENT    RO                j = 0..7: the working taps, packed as TAP_DEFAULT
-0x020    STATUS         RO                [0] locked, [2:1] state (0 hunt, 1 presync, 2 sync), [8:3] offset, [15:9] snapshot fill count, [21:16] snapshot write pointer
+0x020    STATUS         RO                [0] locked, [2:1] state (0 hunt, 1 presync, 2 sync), [8:3] offset of the latest match, kept while hunting (0 after a wclk reset), [15:9] snapshot fill count, [21:16] snapshot write pointer
 0x021    EVENTS         W1C   0           [0] LEN_REFUSED, [1] LOCK_LOST, [2] RESTORED; write 1 to clear a bit
 0x022    CNT_CLEAN      RW    0           [15:0] clean verdicts
 0x023    CNT_ERRORED    RW    0           [15:0] errored verdicts
@@ -151,7 +154,9 @@ Register rules:
   to work out R. A write executed at least 30 cycles before a frame start
   applies at that frame start; one executed within 9 cycles of it applies
   one frame later; in between, either can happen, so software should write
-  the length well clear of a frame start. A write that breaks this gets REFUSED, sets EVENTS.LEN_REFUSED and
+  the length well clear of a frame start. A frame start is the cycle in
+  which the frame's first input word is on ``rx_soft``. A write that breaks
+  this gets REFUSED, sets EVENTS.LEN_REFUSED and
   leaves the register unchanged. The minimum of 364 keeps at least one full
   codeword in every frame, which the three hold-buffer banks need (see the
   specification, section "Hold buffer").
@@ -184,11 +189,14 @@ Two FRAME_LEN writes before a frame start              The last one accepted app
 REHUNT while locked                                    Loss of lock at once: the codeword in progress gets an errored verdict. With LOSS_HOLD 0 a
                                                        restore follows; with LOSS_HOLD 1 none does, and the releases complete
 REHUNT while hunting or in presync                     The hunt restarts from group 0; no restore
-Restore during a release                               The restore wins: the release, its remaining tap updates and its snapshot write are cancelled
+Restore during a release                               The restore wins: the release, its remaining tap updates and its snapshot write are
+                                                       cancelled (a set published in the cycle after the trigger or earlier stays published and
+                                                       written, and the look-back counts it)
 Release waiting when a restore comes                   Cancelled too; its bank is freed
 Two restore triggers                                   Two restores, in trigger order; triggers in the same cycle give one
-Release under way at a loss of lock                    LOSS_HOLD 0: cancelled by the restore. LOSS_HOLD 1: completes, publishes and writes its
-                                                       snapshot, and so do the waiting releases, in order
+Release under way at a loss of lock                    LOSS_HOLD 0: cancelled by the restore (a set published in the cycle after the loss or
+                                                       earlier stays published and written, and the look-back counts it). LOSS_HOLD 1: completes,
+                                                       publishes and writes its snapshot, and so do the waiting releases, in order
 Restore under way at a loss of lock                    The restore completes. LOSS_HOLD 0: the loss is a second trigger and restores again.
                                                        LOSS_HOLD 1: the loss adds nothing
 Run trigger in the cycle of a loss of lock             One restore, counted in CNT_RESTORE and published with ``tap_restored`` 1, at either

@@ -111,17 +111,21 @@ The hunter has three states: HUNT, PRESYNC and SYNC. L is the frame length.
 - HUNT. On entering HUNT at window m, the search starts at window m + 3 with
   group 0. Each group is searched for L consecutive windows, then the next
   group (after the last group, group 0 again). L is the FRAME_LEN register.
+  The dwell is compared with the current FRAME_LEN in every window, so a
+  lower length can end the group at once.
   At each window, the matching offset with the lowest number in the current
   group is taken, and the hunter enters PRESYNC with frame start F = m and
   offset o. If none matches, nothing changes.
 - PRESYNC. The frame length L is taken from FRAME_LEN at each frame start.
   At the next frame start F + L the hunter checks the single candidate
-  (F + L, o). A match counts; when LOCK_COUNT matches have been counted, lock
-  is declared and the hunter enters SYNC. A miss returns it to HUNT, entered
+  (F + L, o). A match counts; when at least LOCK_COUNT matches have been
+  counted, lock is declared and the hunter enters SYNC. A miss returns it to HUNT, entered
   at that window.
 - SYNC. At every frame start the candidate at the locked offset is checked.
-  A match clears the miss count. LOSS_COUNT consecutive misses are a loss of
-  lock: the hunter enters HUNT at that frame start's window.
+  A match clears the miss count. LOSS_COUNT or more consecutive misses are a
+  loss of lock: the hunter enters HUNT at that frame start's window.
+
+Both counts are judged at each check with the register's current value.
 
 Writing CTRL.REHUNT enters HUNT at once from any state. From SYNC it is a
 loss of lock.
@@ -157,7 +161,8 @@ codewords is the low 19 bits of the counter, which are PSBd bits 96 to 114:
 bit 18 of the count is the sign of symbol 0 of aligned word 2, and bit 0 the
 sign of symbol 18. It is taken from every frame processed in PRESYNC or SYNC,
 including the frame at which lock is declared and frames whose pattern check
-fails. The HEC is not checked.
+fails. The frame at which HUNT finds the pattern is not taken. The HEC is not
+checked.
 
 Frames and codewords
 --------------------
@@ -243,7 +248,9 @@ last input word is on ``rx_soft``: counting that cycle as 0, ``vrd_valid`` is
 aligned word waits for the next input word.
 
 A codeword cut short by a loss of lock (only a REHUNT can cut one) gets an
-errored verdict within 12 cycles of the loss and frees its bank. WEAK_LEVEL
+errored verdict within 12 cycles of the loss and frees its bank. A codeword
+is cut when ``dec_valid`` falls before its last word; one whose last word
+left with ``dec_valid`` 1 gets its normal verdict. WEAK_LEVEL
 applies to each word as it reaches the checker, and CHECK_LIMIT and
 WEAK_LIMIT as they stand at the codeword's last word. Verdicts of
 codewords that ended before a loss of lock are still given after it.
@@ -283,7 +290,9 @@ each k = 1 to 16,
 and the tap steps by b(k) := saturate(b(k) + TAP_STEP × sign(c(k))), with
 sign(0) = 0 and saturation to −32,768 and 32,767. Decisions from before the
 codeword's first symbol are not used. The updates of a word take effect
-before the next word's.
+before the next word's. A word takes TAP_REF in the cycle in which it
+reaches the tap engine, and TAP_STEP two cycles later, when its step is
+applied.
 
 When the last word of a release has been applied, the new set is published:
 ``tap_valid`` is 1 for one cycle with ``tap_restored`` 0, and the set is
@@ -298,21 +307,24 @@ macro. Sets are written at addresses 0, 1, ... 63, 0, ... A write pointer W
 gives the next address and a 7-bit fill count N (0 to 64) the number of
 stored sets. Both are cleared by the wclk reset.
 
-A restore is triggered when the count of consecutive errored verdicts
-reaches RUN_LENGTH (RUN_LENGTH of 0 turns this off; the count stops at 255)
-and by a loss of lock while LOSS_HOLD is 0. A clean verdict, a restore and
-every loss of lock clear the run count. A restore:
+A restore is triggered when an errored verdict leaves the count of
+consecutive errored verdicts at or above RUN_LENGTH (RUN_LENGTH of 0 turns
+this off; the count stops at 255), and by a loss of lock while LOSS_HOLD is
+0. A clean verdict, a restore and every loss of lock clear the run count. A
+restore:
 
 1. cancels the release in progress and every waiting release whose verdict
    came before or in the trigger's cycle, with their remaining tap updates
-   and snapshot writes, and frees their banks (a set already published
-   stays published and written);
+   and snapshot writes, and frees their banks (a set published in the
+   cycle after the trigger or earlier stays published and written, and
+   the look-back counts it);
 2. reads the set chosen by the look-back B = LOOK_BACK: if N = 0, the
    TAP_DEFAULT registers; if B < N, the set at address (W − 1 − B) mod 64;
    otherwise the oldest set, at (W − N) mod 64;
 3. loads it as the working taps and publishes it with ``tap_valid`` and
    ``tap_restored`` both 1, within 8 cycles of the trigger.
 
+A release whose verdict follows the trigger adapts the restored set.
 The restore has priority at the snapshot macros, then writes, then
 configuration reads, among requests of the same cycle. A configuration read
 accepted in the cycle after a trigger, before the restore issues, reaches
@@ -444,15 +456,17 @@ Register                                           Cycle
 =================================================  =======
 Input register (window word 2)                     1
 Window word 1, read by the shifter as current      2
-Aligned word (``dec_soft`` at the pins)            3
+Aligned word (``dec_soft`` at the pins)            3 (4 at offset 0)
 Column-block staging (the last block)              4
 Rotation and accumulation (row block 9)            5
 Count of row block 9, then the total               6, 7
 Verdict register (``vrd_valid`` at the pins)       8
 =================================================  =======
 
-The verdict is at the pins in cycle 8 after the last input word (9 at
-offset 0), inside the limit of 12. The hunter's two score stages and its
+An aligned word is at the pins in cycle 3 after its last input word, and in
+cycle 4 at offset 0, where it is a single input word and the shifter waits
+for the next input word. The verdict is at the pins in cycle 8 after the
+codeword's last input word (9 at offset 0), inside the limit of 12. The hunter's two score stages and its
 decision run beside the shifter: a decision for window m, whose last word
 is captured in cycle m + 3, is in the state registers in cycle m + 6, and
 aligned word 4 of that frame is formed in cycle m + 7. The shifter passes 48
