@@ -3,10 +3,18 @@
 source flow/common.tcl
 set stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)
+# Where the list of unconstrained endpoints goes: the stage's folder unless
+# CHECK_OUT names another
+set out $build/$stage
+if {[info exists ::env(CHECK_OUT)] && $::env(CHECK_OUT) ne ""} { set out $::env(CHECK_OUT) }
+file mkdir $out
 
 read_libraries
 read_db $build/$stage/$design.odb
-read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+# The mode's constraints, or the copy that CHECK_SDC names
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} { set sdc $::env(CHECK_SDC) }
+read_sdc $sdc
 source $rc_script
 estimate_parasitics -placement
 
@@ -31,15 +39,13 @@ proc open_endpoints {report} {
 }
 
 # Judge the run
-# In shift the clock gates are forced open, and the timer passes no clock
-# edge through such a gate, so the registers behind them read as unclocked
-# there. That mode is checked for its constraints alone, and the functional
-# mode for timing ends, clocks, supplies and placement.
-if {$mode eq "func"} {
-    set open [open_endpoints $build/$stage/unconstrained_$mode.txt]
-    if {[llength $open]} {
-        error "[llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
-    }
-    check_run -last {clocked power_grid placement}
+# Both modes are judged alike: no unconstrained endpoint, every register
+# clocked, every supply net whole and the placement legal. In shift,
+# test_mode at 1 forces the clock gates open and laypnr's timer passes sclk
+# through them, so the registers behind them are clocked and timed there.
+set open [open_endpoints $out/unconstrained_$mode.txt]
+if {[llength $open]} {
+    error "[llength $open] unconstrained endpoints in $mode, such as [lrange $open 0 4]"
 }
+check_run -last {clocked power_grid placement}
 puts "$stage $mode: checked"

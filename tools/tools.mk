@@ -22,15 +22,19 @@ nice $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 || { tail -n 30 $(2); exit 1; }
 endef
 
-# $(call layout_checks,STAGE,MODE): constraints, timing ends, supplies and placement of a stage
-# --no-guess stops at any constraint that matches nothing. ORD-2056 only says
-# that the libraries hold cells without a LEF view, which are barred anyway,
-# and STA-9764 counts endpoints that the script sorts out itself.
+# $(call layout_checks,STAGE,MODE[,OUT,SDC]): constraints, timing ends, supplies and placement of a stage
+# OUT, the stage's folder unless given, takes the run record, the log and
+# the list of unconstrained endpoints; SDC, if given, replaces the mode's
+# constraints. --no-guess stops at any constraint
+# that matches nothing. ORD-2056 only says that the libraries hold cells
+# without a LEF view, which are barred anyway, and STA-9764 counts
+# endpoints that the script sorts out itself.
 define layout_checks
-BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CHECK_STAGE=$(1) CHECK_MODE=$(2) \
-nice $(LAYPNR) --run-record $(BUILD)/$(1)/checks_$(2).json --no-guess --allow ORD-2056,STA-9764 \
--threads $(THREADS) -no_splash -exit tools/layout_checks.tcl > $(BUILD)/$(1)/checks_$(2).log 2>&1 \
-|| { tail -n 30 $(BUILD)/$(1)/checks_$(2).log; exit 1; }
+mkdir -p $(or $(3),$(BUILD)/$(1)) && \
+BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CHECK_STAGE=$(1) CHECK_MODE=$(2) CHECK_OUT=$(or $(3),$(BUILD)/$(1)) CHECK_SDC=$(4) \
+nice $(LAYPNR) --run-record $(or $(3),$(BUILD)/$(1))/checks_$(2).json --no-guess --allow ORD-2056,STA-9764 \
+-threads $(THREADS) -no_splash -exit tools/layout_checks.tcl > $(or $(3),$(BUILD)/$(1))/checks_$(2).log 2>&1 \
+|| { tail -n 30 $(or $(3),$(BUILD)/$(1))/checks_$(2).log; exit 1; }
 endef
 
 # $(call equivalence,NETLIST,OUT): the netlist against the RTL
