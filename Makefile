@@ -452,6 +452,28 @@ check-layout: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@$(call layout_checks,$(CHECK_STAGE),shift)
 	@echo "layout checks: PASS"
 
+# Each sed script in tests/cases/layout_checks spoils a copy of the
+# constraints of the mode that its "# mode:" line names. The layout checks
+# must fail on the copy with a message that matches its "# expect:" line,
+# and must pass with the committed constraints (check-layout, run first).
+.PHONY: check-layout-cases
+check-layout-cases: check-layout
+	@out=$(BUILD)/layout_check_cases/$(CHECK_STAGE); mkdir -p $$out; run=0; \
+	for edit in tests/cases/layout_checks/*.sed; do \
+	    case=$$(basename $$edit .sed); mode=$$(sed -n 's/^# mode: //p' $$edit); expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    case "$$mode" in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; *) echo "$$edit: no mode line"; exit 1;; esac; \
+	    [ -n "$$expect" ] || { echo "$$edit: no expect line"; exit 1; }; \
+	    mkdir -p $$out/$$case; sed -f $$edit $$sdc > $$out/$$case/$$mode.sdc; \
+	    if cmp -s $$sdc $$out/$$case/$$mode.sdc; then echo "$$edit: changed nothing in $$sdc"; exit 1; fi; \
+	    status=0; ( $(call layout_checks,$(CHECK_STAGE),$$mode,$$out/$$case,$$out/$$case/$$mode.sdc) ) > /dev/null 2>&1 || status=$$?; \
+	    log=$$out/$$case/checks_$$mode.log; \
+	    if [ $$status -eq 0 ]; then echo "$$edit: the $$mode layout checks passed it"; exit 1; fi; \
+	    grep -q -e "$$expect" $$log || { echo "$$edit: failed, but not with '$$expect' (see $$log)"; exit 1; }; \
+	    echo "$$edit: failed in $$mode: $$(grep -o 'unconstrained endpoints in [a-z]*' $$log | head -n 1)"; \
+	    run=$$((run + 1)); \
+	done; \
+	echo "layout check cases: all $$run spoiled constraint copies failed at $(CHECK_STAGE)"
+
 equivalence: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	@$(call equivalence,$(BUILD)/$(CHECK_STAGE)/$(TOP).v,$(BUILD)/equivalence/$(CHECK_STAGE))
 
@@ -510,7 +532,7 @@ check-floorplan-cases: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	echo "floorplan cases: all $$run spoiled DEFs of the $(LAYOUT) layout failed at $(CHECK_STAGE)$$([ $$left -eq 0 ] || echo ", $$left left out for a later stage")"
 
 ci-flow:
-	@$(MAKE) --no-print-directory CHECK_STAGE=stitch check-layout equivalence early check-floorplan
+	@$(MAKE) --no-print-directory CHECK_STAGE=stitch check-layout check-layout-cases equivalence early check-floorplan
 
 # Both layouts' flows side by side, once synthesis has written the netlist
 # that both read, each with its log in BUILD/ci_flow_LAYOUT.log
