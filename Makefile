@@ -1104,7 +1104,7 @@ signoff-layout:
 	@for run in $(SIGNOFF_RUNS); do \
 	    echo "signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS)"; \
 	    signoff run $${run%%:*} -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$${run#*:} $(SIGNOFF_FLAGS) || exit 1; done
-	@$(MAKE) --no-print-directory timing-report
+	@$(MAKE) --no-print-directory timing-report timing-report-cases
 	@$(MAKE) --no-print-directory port-skew-case port-skew
 	@$(MAKE) --no-print-directory test-mode-slews SLEW_STAGE=base
 	@$(MAKE) --no-print-directory equivalence CHECK_STAGE=final
@@ -1157,6 +1157,23 @@ timing-report:
 	    done; \
 	    cat $(foreach run,$(TIMING_RUNS),$$out/$(run).txt) $(foreach run,func_SS func_FF,$$out/$(run)_memory_clocks.txt); \
 	done
+
+# Each Tcl file in tests/cases/timing_report spoils the constraints of one
+# session (func at FF, the first grade of TIMING_GRADES) after they are
+# read; the report must fail on it with a hold miss. Run it after
+# timing-report, which it reads nothing of.
+.PHONY: timing-report-cases
+timing-report-cases:
+	@grade=$(firstword $(TIMING_GRADES)); period=$$(echo $$grade | cut -d: -f2); run_dir=$(BUILD)/$$(echo $$grade | cut -d: -f3); \
+	run=0; for case in tests/cases/timing_report/*.tcl; do \
+	    name=$$(basename $$case .tcl); out=$(BUILD)/timing_report_cases/$$name; mkdir -p $$out; log=$$out/func_FF.log; \
+	    status=0; ( WCLK_PERIOD_PS=$$period TIMING_SIGNOFF=$$run_dir TIMING_OUT=$$out TIMING_MODE=func TIMING_CASE=$$case \
+	        $(call layout_corner,flow/timing_report.tcl,FF,$$log) ) > /dev/null 2>&1 || status=$$?; \
+	    grep -q '^timing report: case: ' $$log || { echo "$$case: the case did not apply (see $$log)"; exit 1; }; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL hold func at FF' $$log; then echo "$$case: the report did not fail on hold"; exit 1; fi; \
+	    echo "$$case: $$(grep '^FAIL hold' $$log)"; run=$$((run + 1)); \
+	done; \
+	echo "timing report cases: all $$run spoiled sessions failed"
 
 # Wire by unit
 # Cell area and place of each unit, half-perimeter wire by the unit of each

@@ -66,6 +66,28 @@ source tools/timer_settings.tcl
 read_spef $spef
 read_sdc $sdc
 
+# Read the sign-off's worst slack of a check (ps)
+# Its reports list the worst paths of each path group, in ns.
+proc signoff_worst {report} {
+    if {![file readable $report]} { error "cannot read the sign-off report $report" }
+    set file [open $report]
+    set slacks {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} { lappend slacks $slack }
+    }
+    close $file
+    if {![llength $slacks]} { error "no slack line in $report" }
+    expr {[tcl::mathfunc::min {*}$slacks] * 1000.0}
+}
+
+# A case may change the constraints
+# TIMING_CASE names a Tcl file from tests/cases/timing_report, sourced
+# here with the constraints read, which spoils what the report compares.
+if {[info exists ::env(TIMING_CASE)] && $::env(TIMING_CASE) ne ""} {
+    puts "timing report: case $::env(TIMING_CASE)"
+    source $::env(TIMING_CASE)
+}
+
 proc by_slack {ends} {
     lsort -command {apply {{a b} { expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1} }}} $ends
 }
@@ -100,20 +122,6 @@ foreach {check side} {setup max hold min} {
     dict set worst_paths $check $path
 }
 
-# Read the sign-off's worst slack of a check (ps)
-# Its reports list the worst paths of each path group, in ns.
-proc signoff_worst {report} {
-    if {![file readable $report]} { error "cannot read the sign-off report $report" }
-    set file [open $report]
-    set slacks {}
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} { lappend slacks $slack }
-    }
-    close $file
-    if {![llength $slacks]} { error "no slack line in $report" }
-    expr {[tcl::mathfunc::min {*}$slacks] * 1000.0}
-}
-
 # Compare with the sign-off
 # The layout tool times the inputs of a gate that carry one signal as
 # switching together, and the sign-off one by one. On the reset paths of
@@ -123,11 +131,12 @@ proc signoff_worst {report} {
 # back the reconvergence credit of the clock path that it shares with the
 # launch; the sign-off's timer takes the late arrival with no credit (run
 # r14, func at TT at 964.5 ps, dec_soft[11]: +260.1 ps here, +277.1 ps
-# there, over the same data path). Where this report's worst path ends at
-# an output port, it may therefore read lower than the sign-off by up to
-# the reference register's early-to-late spread at this corner, which
+# there, over the same data path). Where this report's worst setup path
+# ends at an output port, it may therefore read lower than the sign-off by
+# up to the reference register's early-to-late spread at this corner, which
 # bounds that difference; that spread is added to the 10 ps on the low side
-# only. Above the sign-off the allowance stays 10 ps.
+# only. Hold is held to 10 ps either way, at outputs too, and so is setup
+# above the sign-off.
 set tolerance 10.0
 set rows {}
 set failures {}
@@ -139,7 +148,7 @@ foreach check {setup hold} {
     set stop [dict get $path stop]
     set below $tolerance
     set note ""
-    if {[$stop is_top_level_port] && [get_property $stop direction] eq "output" && [dict get $path capture_pin] ne ""} {
+    if {$check eq "setup" && [$stop is_top_level_port] && [get_property $stop direction] eq "output" && [dict get $path capture_pin] ne ""} {
         set reference [dict get $path capture_pin]
         set spread [expr {[get_property $reference arrival_max_rise] - [get_property $reference arrival_min_rise]}]
         if {$spread < 0} { error "the reference register [get_full_name $reference] arrives early after its late arrival" }
@@ -180,7 +189,7 @@ set summary [format "%s %s wclk %s ps: setup %s ps hold %s ps" $mode $corner $::
     [ps [dict get $worst setup]] [ps [dict get $worst hold]]]
 write_file $out/$name.txt $summary
 write_file $out/$name.rst [join [list \
-    "Worst slack in $mode mode at $corner, against the sign-off's own reports. Times in ps. Below the sign-off, an output port's worst path is allowed its reference register's early-to-late clock spread beyond 10 ps." "" \
+    "Worst slack in $mode mode at $corner, against the sign-off's own reports. Times in ps. Below the sign-off, a worst setup path that ends at an output port is allowed its reference register's early-to-late clock spread beyond 10 ps; hold is allowed 10 ps either way." "" \
     [rst_table {Check Report Sign-off Difference "Allowed below" "Allowed above"} $rows]] \n]
 puts [rst_table {Check Report Sign-off Difference "Allowed below" "Allowed above"} $rows]
 
