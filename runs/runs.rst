@@ -96,6 +96,9 @@ k3     8fff0f5   16              routed, at    +22.1     0         +6.0        0
 r16    5d2da74   16              routed,       +37.5     0         +5.7 (FF)   0          0      8,397.0       both layouts in one make signoff:
                                  sign-off,                                                                     three SIGNOFF PASS, the derivative's
                                  derivative                                                                    readback misses; signoff_r16
+v1     854ce10   16              routed and    +24.6     0         +5.7 (FF)   not run    not    not run       layout checks judge shift; the timing
+                                 stitched,                                           run                       report holds hold to 10 ps at outputs
+                                 slack only                                                                    (18 sessions pass); checks_v1
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 p5 (marked +) is the placement stage of the build whose routed layout
