@@ -112,15 +112,15 @@ The hunter has three states: HUNT, PRESYNC and SYNC. L is the frame length.
   group 0. Each group is searched for L consecutive windows, then the next
   group (after the last group, group 0 again). L is the FRAME_LEN register.
   The dwell is compared with the current FRAME_LEN in every window, so a
-  lower length can end the group at once.
-  At each window, the matching offset with the lowest number in the current
-  group is taken, and the hunter enters PRESYNC with frame start F = m and
-  offset o. If none matches, nothing changes.
+  lower length can end the group at once. At each window, the matching
+  offset with the lowest number in the current group is taken, and the
+  hunter enters PRESYNC with frame start F = m and offset o. If none
+  matches, nothing changes.
 - PRESYNC. The frame length L is taken from FRAME_LEN at each frame start.
   At the next frame start F + L the hunter checks the single candidate
   (F + L, o). A match counts; when at least LOCK_COUNT matches have been
-  counted, lock is declared and the hunter enters SYNC. A miss returns it to HUNT, entered
-  at that window.
+  counted, lock is declared and the hunter enters SYNC. A miss returns it
+  to HUNT, entered at that window.
 - SYNC. At every frame start the candidate at the locked offset is checked.
   A match clears the miss count. LOSS_COUNT or more consecutive misses are a
   loss of lock: the hunter enters HUNT at that frame start's window.
