@@ -99,6 +99,9 @@ r16    5d2da74   16              routed,       +37.5     0         +5.7 (FF)   0
 v1     854ce10   16              routed and    +24.6     0         +5.7 (FF)   not run    not    not run       layout checks judge shift; the timing
                                  stitched,                                           run                       report holds hold to 10 ps at outputs
                                  slack only                                                                    (18 sessions pass); checks_v1
+r17    65aee0d   16              routed,       +24.6     0         +5.7 (FF)   0          0      8,397.0       r16 again with the changed report and
+                                 sign-off,                                                                     its case: three SIGNOFF PASS, the
+                                 both layouts                                                                  derivative's readback misses; signoff_r17
 =====  ========  ==============  ============  ========  ========  ==========  =========  =====  ============  ==================================
 
 p5 (marked +) is the placement stage of the build whose routed layout
